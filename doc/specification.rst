@@ -1,0 +1,425 @@
+=============================================
+Trailhead-ACQ acquisition engine specification
+=============================================
+
+.. sectnum::
+
+Design
+======
+
+The acquisition engine is the assisted hot-start search block of a standalone
+GPS and QZSS L1 receiver. It is hardened on IHP SG13G2 as one hard macro,
+``acq_top``, closed at 118.668 MHz. The macro contains four copies of one
+hardened correlator tile, ``acq_tile``, and 16 kit SRAMs. With fine time and
+coarse position from the modem, each satellite's search window is narrow, so
+the engine searches many small windows at once.
+
+The front end delivers 2-bit I/Q baseband at 4.092 MS/s with a strobe on the
+core clock, one cycle in 29. A capture unit fills two snapshot SRAMs in
+ping-pong, one millisecond each. Every captured millisecond is replayed 28
+times, once per pass, through 16 correlator lanes (four per tile). In a pass a
+lane correlates one code group of 16 half-chip taps at one Doppler bin of one
+window. A dump chain carries the 256 tap sums of a pass to the differential
+combiner, which keeps each window in its own grid SRAM of 512 cells. A peak
+unit reports the best and second cell of each window at the end of its dwell.
+Descriptors and results travel as packets on two 32-bit AXI4-Stream links on
+the fabric clock. The host-visible behaviour is given in the interface
+specification (Trailhead-ACQ acquisition engine interface).
+
+Sizing
+------
+
+The sizing parameter is ``LANES_PER_TILE`` in package ``acq_pkg``. The values
+that follow from it are listed in the table below.
+
+==========================  =======================  =========
+Quantity                    Rule                     Value
+==========================  =======================  =========
+Lanes per tile              ``LANES_PER_TILE``       4
+Lanes                       4 tiles x lanes per tile 16
+Windows ``W``               floor(lanes x 28 / 32)   14
+Grid SRAMs                  one per window           14
+Snapshot SRAMs              ping-pong                2
+Lane passes per millisecond lanes x 28               448
+Lane passes per window      2 code groups x 16 bins  32
+==========================  =======================  =========
+
+Every window receives its 32 lane passes in every millisecond, which is the
+real-time condition. ``LANES_PER_TILE`` = 4 was set at the first synthesis
+(section 10.1).
+
+Clocks, resets and modes
+========================
+
+The clocks and modes are listed in the table below.
+
+===============  ======================  ================================================
+Name             Frequency               Use
+===============  ======================  ================================================
+``clk_core``     118.668 MHz (8.427 ns)  capture, replay, tiles, combiner, peak, windows
+``clk_fabric``   75 MHz (13.333 ns)      packet links, fabric side of both FIFOs
+mode ``func``    both clocks at speed    operation
+mode ``shift``   both clocks at 25 MHz   scan shift with ``scan_en`` = 1
+===============  ======================  ================================================
+
+The clocks are asynchronous. Setup uncertainty is 0.25 ns on ``clk_core`` and
+0.40 ns on ``clk_fabric``, hold uncertainty 50 ps on both, and on-chip
+variation is a 5% derate, early and late. Setup is closed at the slow corner
+(1.08 V, 125 C) and hold at the slow and fast corners.
+
+Reset synchronization
+---------------------
+
+Each domain has an active-low reset that is asserted asynchronously and
+released through a two-flop synchronizer (``acq_reset_sync``) in its own domain.
+Each FIFO side also takes the other domain's internal reset through a second
+``acq_reset_sync``, which asserts at once and releases through two flops, so a
+reset in either domain empties both sides of both FIFOs. The pointers are
+therefore never out of step.
+
+``s_axis_tready`` and the receiver's packet flag are reset by the fabric reset
+alone. The core reset reaches them only through a two-flop level synchronizer
+(``acq_sync``), so ``s_axis_tready`` falls on a clock edge. The ``m_axis``
+output register and the transmitter's packet flag are also reset by the fabric
+reset alone. A core reset that cuts a packet makes the transmitter send an
+abort beat after the beat it presents.
+
+Reset and synchronizer flops are left off the scan chains, and ``scan_en``
+holds every internal reset inactive.
+
+Tile reset
+----------
+
+The tiles have no reset port. The top drives ``bc_rst`` on the broadcast bus
+from its core reset, and every tile registers it at its west input and again
+at its east output. The four tiles therefore leave reset in a fixed order, two
+cycles apart. Inside the tile the reset is synchronous.
+
+Frame timing
+============
+
+A millisecond is 118,668 cycles, exactly 29 slots of 4,092 cycles. The replay
+runs one frame per captured millisecond. Slots 0 to 27 are passes and slot 28
+is housekeeping. The fixed order of slot 28 is given in the table below, in
+cycles from the start of the slot.
+
+=============  ==============================================================
+Cycles         Step
+=============  ==============================================================
+0 to 600       Last dumps of pass 27 drain into the grid SRAMs
+640 to 2599    Finished windows report their results
+1664           Pending descriptors are installed
+1664 to 2047   Code phase, bit-edge counter and carrier of every active window
+               are computed for the next millisecond
+2048 to 2303   Configuration of slot 0 of the next frame is shifted out
+=============  ==============================================================
+
+In slots 0 to 27 the configuration for the next pass is shifted out from
+cycle 64. In every slot the last configuration byte reaches every lane at
+least 1,700 cycles before the next pass starts, and a lane needs at most 1,039
+cycles to seek its code phase (section 5.3).
+
+Pass map
+--------
+
+The pass map is fixed. Lane ``l`` (0 to 15, numbered from the west) in slot
+``p`` (0 to 27) takes assignment ``a = 28 l + p``, which is window
+``a / 32``, code group ``(a / 16) mod 2`` and Doppler bin ``a mod 16``. An
+assignment whose window is ``W`` or more, or whose window is idle, leaves the
+lane idle for that pass.
+
+Top units
+=========
+
+Each unit is one module in its own file. SRAMs, clock gates and synchronizers
+sit behind wrappers (``acq_sram_snap``, ``acq_sram_grid``, ``acq_clock_gate``,
+``acq_sync``, ``acq_reset_sync``). The units of the top are listed in the table
+below in data-flow order.
+
+======================  ==============================================================
+Unit                    Function
+======================  ==============================================================
+``acq_capture``         Registers ``smp_*`` at the pins, packs 16 samples per 64-bit
+                        word and fills a free snapshot SRAM
+``acq_replay``          Starts a frame per captured millisecond, reads the snapshot
+                        once per pass and drives samples and pass starts onto the
+                        broadcast bus, keeps the slot counter
+``acq_sched``           Builds each lane's configuration for the next pass from the
+                        pass map and the window table, and shifts it onto the
+                        broadcast bus
+``acq_window_table``    Holds the active and pending descriptor of each window,
+                        installs, and computes each window's phase per millisecond
+``acq_pkt_rx``          Descriptor receiver: ``s_axis`` register, packet flag,
+                        descriptor FIFO, descriptor parser and checks
+``acq_pkt_tx``          Result transmitter: result FIFO, ``m_axis`` register, abort
+                        beat, status packet builder
+``acq_async_fifo``      16-entry Gray-pointer FIFO of 33 bits, one each way
+``acq_combiner``        Read-modify-write of grid cells
+``acq_grid_port``       One per grid SRAM at its pins: request delay, address,
+                        write data and enable registers, read capture register
+``acq_peak``            Best and second cell of each window in the last millisecond
+                        of its dwell, and the result queue
+``acq_top``             Integration, broadcast and dump chain ends, scan ports
+======================  ==============================================================
+
+Capture
+-------
+
+Sample ``n`` of a millisecond is stored in word ``n / 16`` of the buffer, in
+bits ``4 (n mod 16) + 3`` down to ``4 (n mod 16)``, as ``{smp_i, smp_q}``.
+4,092 samples fill 255 words and 12 samples of word 255. The last word is
+written when the 4,092nd sample arrives. Each buffer is in one of the states
+free, filling, ready and replaying. The capture unit takes a free buffer at the
+first strobe of each millisecond, or counts a dropped millisecond. It keeps the
+millisecond number ``capture_ms``.
+
+Replay
+------
+
+The replay starts a frame when a buffer is ready and no frame is running. It
+reads one word every 16 cycles ahead of use, and broadcasts one sample per
+cycle in slots 0 to 27 with ``bc_smp_valid`` = 1 and ``bc_pass_start`` = 1 on
+sample 0. The buffer becomes free at the end of slot 27. The frame's
+millisecond number travels with it, and the frame is void if that number is
+not the one slot 28 prepared. Every unit that follows the frame takes the slot
+and cycle count from the replay.
+
+Scheduler
+---------
+
+The scheduler builds one 120-bit lane configuration per lane and pass and
+shifts all of them onto ``bc_cfg_data``, eight bits per cycle with
+``bc_cfg_valid`` = 1, lane 15 first and the most significant byte of each lane
+first. The lane configuration is given in the table below.
+
+==========  =========  ==================================================
+Bits        Field      Meaning
+==========  =========  ==================================================
+119:116     window     window index, 15 for an idle lane
+115         group      code group ``g``
+114:111     bin        Doppler bin ``b``
+110:99      dump       dump start, cycles from the lane's dump load
+98:89       g2_init    G2 initial state
+88:65       carrier    ``f_b``
+64:38       rate       ``R``
+37:27       index      half-chip index of ``P(M) - 16 g``
+26:0        fraction   fraction of ``P(M) - 16 g``
+==========  =========  ==================================================
+
+The dump start of lane ``l`` in tile ``k = l / LANES_PER_TILE`` is
+``16 + 32 l - 4 k``. Samples reach tile ``k`` 2 ``k`` cycles after tile 0, and
+its dump words need ``3 + 2 k`` cycles to the combiner, so word ``t`` of lane
+``l`` reaches the combiner ``19 + 32 l + 2 t`` cycles after tile 0's dump load
+plus the fixed lane latency. The 256 sums of a pass arrive two cycles apart in
+512 cycles, and the dump chain never carries two sums in one cycle.
+
+Window table
+------------
+
+Each window holds an active and a pending descriptor. At installation the
+table computes, for every active window and the next millisecond, the lane
+code phase base ``P(M)``, the bit-edge flag and the carrier base, by a serial
+multiply of ``d`` with ``A`` modulo ``2046 x 2^27`` and a serial remainder of
+``d`` modulo 20 (16 steps each). It also supplies the combiner with each
+window's flags for the frame: active, first millisecond, bit edge and last
+millisecond.
+
+Combiner and grid ports
+-----------------------
+
+The combiner takes one sum every two cycles from its input register. For each
+sum it reads the cell from the window's grid SRAM, computes the new cell as the
+interface specification states, and writes it back. Reads leave the combiner
+on even cycles of the arrival grid and writes on odd cycles, so that a
+single-port SRAM never sees two accesses in one cycle. In the first
+millisecond of a dwell the read is skipped.
+
+The grid request bus runs from the combiner along channels S and N with one
+register per SRAM column. Read data return along the same channels through an
+OR chain with one register per column. A grid port delays its read requests by
+``2 (3 - j)`` cycles, where ``j`` is its column's distance from the logic column
+(0 nearest), so that every read returns to the combiner at one fixed latency
+and two returns never meet in one cycle. Writes are not delayed. Window ``w``
+uses the SRAM at column distance ``w / 4`` and row ``w mod 4`` (rows A to D from
+the south), and windows 12 and 13 take rows A and D of the farthest column.
+
+Peak unit
+---------
+
+The peak unit holds the best and second cell of every window. It compares each
+new running sum of a window in its last millisecond and, in slot 28, writes one
+result packet per finished window into the result FIFO in window order, each
+only when the whole packet fits.
+
+Tile
+====
+
+Broadcast bus
+-------------
+
+The broadcast bus runs west to east and is registered at each tile's west
+input and east output. Its fields are given in the table below.
+
+====================  =====  ======================================
+Field                 Width  Meaning
+====================  =====  ======================================
+``bc_rst``            1      synchronous core reset
+``bc_smp_valid``      1      sample present
+``bc_smp_i``          2      in-phase sample
+``bc_smp_q``          2      quadrature sample
+``bc_pass_start``     1      sample 0 of a pass
+``bc_cfg_valid``      1      configuration byte present
+``bc_cfg_data``       8      configuration byte
+====================  =====  ======================================
+
+The configuration stream is one shift chain through all lanes. On every cycle
+with ``bc_cfg_valid`` = 1 each lane shifts its 120-bit configuration register by
+one byte and passes its oldest byte east with the valid bit. After 240 bytes
+each lane holds its own configuration. No tile needs to know its position.
+
+Dump chain
+----------
+
+The dump chain runs east to west, one tagged sum per word, registered at each
+tile's east input and west output. Its fields are given in the table below.
+
+=================  =====  ==========================================
+Field              Width  Meaning
+=================  =====  ==========================================
+``dump_valid``     1      word present
+``dump_window``    4      window index
+``dump_cell``      9      cell index, ``32 b + 16 g + t``
+``dump_i``         17     tap sum, in-phase
+``dump_q``         17     tap sum, quadrature
+=================  =====  ==========================================
+
+A lane's dump register feeds its word register, and the word register feeds
+the west output register through the merge multiplexer. The east input
+register feeds the same multiplexer. From the dump register to the combiner's
+input register a sum takes 3 cycles from tile 0 and 3 + 2 ``k`` from tile
+``k``, 9 from tile 3.
+
+Lane
+----
+
+A lane contains an eight-phase carrier NCO and wipe-off, a C/A code generator
+with a 27-bit fraction code NCO, a 16-tap half-chip delay line, 32 17-bit
+accumulators and a dump register. At sample 0 of a pass the lane applies the
+configuration that it holds, clears its carrier phase and loads its code
+generator and delay line from its code seeker. Each sample is wiped, and each
+tap adds the wiped sample, negated where its chip is 1, to its two
+accumulators. The negate and the 17-bit add form a one-cycle loop in every
+tap. After sample 4,091 the 32 sums are loaded into the dump register with the
+pass's valid bit and tag, and the accumulators start the next pass without a
+gap. The dump register therefore never takes the tag of the pass that follows.
+
+The code seeker runs whenever the configuration register shifts. It steps a
+copy of G1 and G2 from their initial states to the chip of half-chip
+``index - 15`` and then fills a 16-bit register with the chips of half-chips
+``index - 15`` to ``index``. It needs at most 1,039 cycles.
+
+A lane whose pass is idle has its datapath clock gated (NCOs, code generator,
+delay line, accumulators) through ``acq_clock_gate``, which instantiates the
+kit's gate by name because it is on the platform's do-not-use list. The
+configuration register, code seeker, dump register and slot logic stay on the
+tile clock. Reset and ``scan_en`` force every gate open.
+
+Memories
+========
+
+The block uses 16 single-port SRAMs from the kit, listed in the table below.
+BIST pins are tied off, ``A_DLY`` is tied to 1 and byte masks are all ones.
+
+============  ===================================  ===============  =====  ====================
+Instance      Macro                                Size (um)        Count  Contents
+============  ===================================  ===============  =====  ====================
+snapshot      ``RM_IHPSG13_1P_256x64_c2_bm_bist``  784.48 x 118.78  2      one millisecond each
+grid          ``RM_IHPSG13_1P_512x64_c2_bm_bist``  784.48 x 191.34  14     one window
+============  ===================================  ===============  =====  ====================
+
+The grid word layout is given in the table below. Word ``c`` holds cell ``c``.
+
+=======  ======================
+Bits     Field
+=======  ======================
+63:52    previous sum ``p_I``
+51:40    previous sum ``p_Q``
+39:20    running sum ``r_I``
+19:0     running sum ``r_Q``
+=======  ======================
+
+At the slow corner the grid macro's clock-to-output is 6.42 to 6.56 ns and its
+data and address hold time is up to 1.05 ns. Every SRAM output is therefore
+captured by a flop at its pins with no logic between.
+
+Levels, floorplan and budgets
+=============================
+
+Levels
+------
+
+The design has two levels, listed in the table below.
+
+============  ===========================  ==============  =====================================
+Level         Cells (estimate)             Routing         Supply
+============  ===========================  ==============  =====================================
+``acq_tile``  18,500 each, four copies     Metal1-Metal4   Metal1 rails, TopMetal1 straps as pins
+``acq_top``   14,000 own, 88,000 placed    Metal1-Metal5   TopMetal1 and TopMetal2, Metal5 straps
+                                                           over the SRAMs
+============  ===========================  ==============  =====================================
+
+Floorplan
+---------
+
+The die is a 4.5:1 strip between the tracking channels to the north and the
+navigation processor's memories to the south. From west to east it holds the
+SRAM field, the top's logic column and tiles 0 to 3 in a row, all in
+orientation R0 with channels of at most 20 um. A service strip of top rows,
+about 30 um high, runs along the south side of the tile row and carries the
+``clk_core`` trunk, ``scan_en`` and the scan returns from tile 3, because the
+tile abstract blocks Metal5.
+
+The SRAM field is four columns of four macros. Rows A (MX) and B (R0) face
+channel S, rows C (MX) and D (R0) face channel N, and a centre band lies
+between rows B and C. The snapshot macros take the farthest column's rows B
+and C, turned to face the centre band, with the capture unit between them.
+The grid ports sit in channels S and N at their macros' pins.
+
+Budgets
+-------
+
+The timing budgets are listed in the table below.
+
+==================  ====================================================================
+Path                Budget
+==================  ====================================================================
+Sample input        3.8 ns input delay, captured at the pin
+Packet links        6.7 ns input and output delay, every port registered
+Tap loop            negate and 17-bit add in one cycle
+Grid read           6.9 ns derated clock-to-output, early SRAM clock branch of at most
+                    0.4 ns
+SRAM input hold     one delay cell at each data and address pin
+Neighbour crossing  flop to flop, hold margin 0.21 ns slow and 0.12 ns fast at the
+                    receiving tile
+Dump chain          9 cycles from tile 3 to the combiner
+Clock               insertion at most 5.1 ns, skew at most 0.7 ns over all sinks
+==================  ====================================================================
+
+Hold buffers stay under 10% of each level's cell area. Static IR drop is 3% per
+rail in total, shared as 1.5% in the tile and 1.5% in the top.
+
+Scan
+====
+
+Scan chains 0 to 7 enter tile 0 at its west edge, run through the four tiles
+by abutment and return from tile 3 through the service strip. Chains 8 to 10
+hold the top's own ``clk_core`` flops and chain 11 its ``clk_fabric`` flops.
+
+Records
+=======
+
+First synthesis
+---------------
+
+The first synthesis sets ``LANES_PER_TILE``. Its cell counts are recorded in the
+run records.
