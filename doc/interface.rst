@@ -286,8 +286,9 @@ Beat   Bits     Field        Meaning
 
 Every result takes the next sequence number, starting from 0 after a core
 reset and counting modulo 2^16. A result that cannot be sent still takes its
-number, so the host sees the gap. The result buffer holds 16 beats. A result is
-written only when the whole packet fits. A result that has not been written by
+number, so the host sees the gap. The result buffer holds 16 beats, not
+counting the beat presented on ``m_axis``, and a beat leaves the buffer only to
+be presented. A result is written only when the whole packet fits. A result that has not been written by
 cycle 2,600 of slot 28 is dropped, and status flag ``RESULT_DROPPED`` is
 raised.
 
@@ -368,8 +369,9 @@ buffers on both sides.
 * A descriptor that the core had partly received is discarded. Windows, dwells
   and the capture continue.
 * Results in the result buffer are lost, and their sequence numbers are not
-  reused. ``FABRIC_RESET`` is raised, so a status packet follows once the link
-  is up.
+  reused. ``FABRIC_RESET`` is raised when a fabric reset begins while the core
+  is out of reset, so a status packet follows once the link is up. A fabric
+  reset that overlaps a core reset raises only ``CORE_RESET``.
 
 Both resets
 -----------
