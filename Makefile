@@ -1,0 +1,141 @@
+# ==============================================================================
+# Makefile : synthesis and layout stages of acq_tile and acq_top
+# ==============================================================================
+
+SHELL       := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME  ?= /opt/orfs/flow
+BUILD_ROOT ?= build
+RTL_DIR    ?= $(CURDIR)/rtl
+PYTHON     ?= python3
+
+STAGE := $(PYTHON) flow/stage.py
+TOOLS := $(shell openroad -version 2>/dev/null | head -1) $(shell yosys -V 2>/dev/null)
+
+.PHONY: help
+help:
+	@echo "tile-synth tile-floorplan tile-pdn tile-place tile-image check-tile-floorplan"
+	@echo "top-synth top-floorplan top-pdn top-place"
+	@echo "test-check-floorplan"
+
+# ==============================================================================
+# acq_tile
+# ==============================================================================
+TILE_DIR     := $(BUILD_ROOT)/acq_tile
+TILE_ABS     := $(abspath $(TILE_DIR))
+TILE_CONFIG  := flow/acq_tile/config.mk
+TILE_LAYOUT  := flow/acq_tile/layout.mk
+TILE_SDC     := constraints/acq_tile.sdc
+TILE_RTL     := $(sort $(wildcard $(RTL_DIR)/*.sv))
+TILE_RESULTS := $(TILE_ABS)/orfs/results/ihp-sg13g2/acq_tile/base
+TILE_COMMON  := flow/common/open.tcl $(TILE_CONFIG) $(TILE_LAYOUT) $(TILE_SDC)
+
+TILE_ORFS := STAGE_DIR=$(TILE_ABS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(CURDIR)/$(TILE_CONFIG) WORK_HOME=$(TILE_ABS)/orfs \
+             RTL_DIR=$(RTL_DIR)
+
+# Synthesis
+.PHONY: tile-synth do-tile-synth
+tile-synth:
+	@mkdir -p $(TILE_DIR)
+	$(STAGE) --stamp $(TILE_DIR)/1_synth.stamp \
+	  $(addprefix --input ,$(TILE_RTL) $(TILE_CONFIG) $(TILE_SDC)) \
+	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
+	  --output $(TILE_DIR)/1_synth.odb \
+	  -- $(MAKE) --no-print-directory do-tile-synth
+
+do-tile-synth:
+	$(TILE_ORFS) clean_synth
+	$(TILE_ORFS) synth
+	mkdir -p $(TILE_DIR)/reports
+	cp $(TILE_RESULTS)/1_synth.odb $(TILE_DIR)/1_synth.odb
+	cp $(TILE_RESULTS)/1_2_yosys.v $(TILE_DIR)/1_synth.v
+	cp $(TILE_ABS)/orfs/reports/ihp-sg13g2/acq_tile/base/synth_stat.txt $(TILE_DIR)/reports/
+
+# Floorplan, pins and scan flops
+.PHONY: tile-floorplan do-tile-floorplan
+tile-floorplan: tile-synth
+	$(STAGE) --stamp $(TILE_DIR)/2_floorplan.stamp \
+	  $(addprefix --input ,$(TILE_DIR)/1_synth.odb flow/acq_tile/floorplan.tcl \
+	    flow/common/make_tracks.tcl $(TILE_COMMON)) \
+	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
+	  --output $(TILE_DIR)/2_1_outline.odb --output $(TILE_DIR)/2_floorplan.odb \
+	  -- $(MAKE) --no-print-directory do-tile-floorplan
+
+do-tile-floorplan:
+	$(TILE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/acq_tile/floorplan.tcl RUN_LOG_NAME_STEM=2_floorplan run
+
+# Power grid
+.PHONY: tile-pdn do-tile-pdn
+tile-pdn: tile-floorplan
+	$(STAGE) --stamp $(TILE_DIR)/3_pdn.stamp \
+	  $(addprefix --input ,$(TILE_DIR)/2_floorplan.odb flow/acq_tile/pdn.tcl $(TILE_COMMON)) \
+	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
+	  --output $(TILE_DIR)/3_pdn.odb \
+	  -- $(MAKE) --no-print-directory do-tile-pdn
+
+do-tile-pdn:
+	$(TILE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/acq_tile/pdn.tcl RUN_LOG_NAME_STEM=3_pdn run
+
+# Placement, scan chains and timing at placement
+.PHONY: tile-place do-tile-place
+tile-place: tile-pdn
+	$(STAGE) --stamp $(TILE_DIR)/4_place.stamp \
+	  $(addprefix --input ,$(TILE_DIR)/3_pdn.odb flow/acq_tile/place.tcl \
+	    flow/common/scan_chains.tcl flow/common/report_timing.tcl $(TILE_COMMON)) \
+	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
+	  --output $(TILE_DIR)/4_place.odb \
+	  -- $(MAKE) --no-print-directory do-tile-place
+
+do-tile-place:
+	$(TILE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/acq_tile/place.tcl RUN_LOG_NAME_STEM=4_place run
+	$(MAKE) --no-print-directory tile-timing-place
+
+# Timing at one corner a session, as sign-off reads it
+.PHONY: tile-timing-place
+tile-timing-place:
+	$(TILE_ORFS) CORNERS=slow REPORT_STAGE=4_place \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=4_timing_slow run
+	$(TILE_ORFS) CORNERS=fast REPORT_STAGE=4_place \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=4_timing_fast run
+
+# Checks and picture
+.PHONY: check-tile-floorplan tile-image
+check-tile-floorplan:
+	openroad -python -exit scripts/check_floorplan.py \
+	  --settings $(TILE_LAYOUT) $(TILE_DIR)/4_place.odb
+
+tile-image: tile-place
+	QT_QPA_PLATFORM=offscreen $(TILE_ORFS) IMAGE_STAGE=4_place IMAGE_RESOLUTION=0.5 \
+	  IMAGE_FILE=$(CURDIR)/runs/acq_tile_place.png \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/image.tcl RUN_LOG_NAME_STEM=image run
+
+# ==============================================================================
+# acq_top
+# ==============================================================================
+# The top's stages follow the tile's once it has an abstract; until then each
+# target stops here.
+TOP_STAGES := top-synth top-floorplan top-pdn top-place
+
+.PHONY: $(TOP_STAGES)
+$(TOP_STAGES):
+	@echo "$@: flow/acq_top has no configuration yet" >&2
+	@exit 1
+
+# ==============================================================================
+# Tests
+# ==============================================================================
+.PHONY: test-check-floorplan
+test-check-floorplan:
+	@mkdir -p $(TILE_DIR)/reports
+	openroad -python -exit scripts/check_floorplan.py --settings $(TILE_LAYOUT) \
+	  $(TILE_DIR)/4_place.odb > $(TILE_DIR)/reports/check_floorplan_good.log 2>&1 \
+	  || { cat $(TILE_DIR)/reports/check_floorplan_good.log; echo "check_floorplan failed on the flow's own settings"; exit 1; }
+	! openroad -python -exit scripts/check_floorplan.py --settings tests/cases/check_floorplan_top_layer.mk \
+	  $(TILE_DIR)/4_place.odb > $(TILE_DIR)/reports/check_floorplan_top_layer.log 2>&1 \
+	  || { echo "check_floorplan passed settings with Metal5 as top layer"; exit 1; }
+	grep -q "^FAIL routing_layers: settings Metal2-Metal5" $(TILE_DIR)/reports/check_floorplan_top_layer.log \
+	  || { cat $(TILE_DIR)/reports/check_floorplan_top_layer.log; echo "the Metal5 settings failed for another reason"; exit 1; }
+	@grep "^FAIL" $(TILE_DIR)/reports/check_floorplan_top_layer.log
+	@echo "test-check-floorplan: 2 passed, 0 failed"

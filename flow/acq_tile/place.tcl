@@ -1,0 +1,65 @@
+# ==============================================================================
+# place.tcl : acq_tile clock gates, placement and scan chains
+# ==============================================================================
+
+source $::env(ACQ_ROOT)/flow/common/open.tcl
+source $::env(ACQ_ROOT)/flow/common/scan_chains.tcl
+open_stage $::env(STAGE_DIR)/3_pdn.odb
+set block [ord::get_db_block]
+
+# ==============================================================================
+# Clock gates
+# ==============================================================================
+# The RTL instantiates each gate by name behind acq_clock_gate. They are kept
+# as drawn, so repair neither resizes nor removes them ahead of the clock tree.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[is_clock_gate_master [$inst getMaster]]} {
+        lappend gates $inst
+    }
+}
+foreach inst $gates {
+    set gated [llength [get_cells -quiet -of_objects \
+        [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [$inst getName]/GCLK]] -filter "direction == input"]]]
+    puts "clock gate [$inst getName]: [[$inst getMaster] getName], $gated sinks"
+    set_dont_touch [get_cells [$inst getName]]
+}
+puts "clock gates: [llength $gates]"
+save_stage $::env(STAGE_DIR)/4_1_gates.odb
+
+# ==============================================================================
+# Global placement
+# ==============================================================================
+global_placement -density $::env(PLACE_DENSITY) -routability_driven
+save_stage $::env(STAGE_DIR)/4_2_global.odb
+
+# ==============================================================================
+# Scan chains
+# ==============================================================================
+set chain_count $::env(SCAN_CHAINS)
+stitch_scan_chains $chain_count $::env(SCAN_ENABLE_PORT) scan_in scan_out
+puts "scan: traced chains of [join [trace_scan_chains $chain_count scan_in scan_out] {, }] flops"
+save_stage $::env(STAGE_DIR)/4_3_scan.odb
+
+# ==============================================================================
+# Port buffers and electrical repair
+# ==============================================================================
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
+save_stage $::env(STAGE_DIR)/4_4_repair.odb
+
+# ==============================================================================
+# Detailed placement
+# ==============================================================================
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+puts "scan: traced chains of [join [trace_scan_chains $chain_count scan_in scan_out] {, }] flops"
+
+report_design_area
+save_stage $::env(STAGE_DIR)/4_place.odb

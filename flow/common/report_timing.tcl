@@ -1,0 +1,35 @@
+# ==============================================================================
+# report_timing.tcl : slack, endpoints and utilization of one corner
+# ==============================================================================
+
+source $::env(ACQ_ROOT)/flow/common/open.tcl
+set stage  $::env(REPORT_STAGE)
+set corner $::env(CORNERS)
+open_stage $::env(STAGE_DIR)/$stage.odb
+estimate_parasitics -placement
+
+set report_dir $::env(STAGE_DIR)/reports
+file mkdir $report_dir
+set report_file $report_dir/${stage}_timing_$corner.rpt
+
+sta::redirect_file_begin $report_file
+puts "$stage, corner $corner, mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "flow"}]"
+puts "clocks ideal, parasitics estimated from placement"
+puts ""
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+puts ""
+puts "Ten worst setup endpoints"
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 3
+puts "Ten worst hold endpoints"
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 3
+puts "Worst setup path"
+report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew} -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+puts ""
+report_design_area
+sta::redirect_file_end
+
+puts [exec cat $report_file]
