@@ -190,7 +190,7 @@ module acq_sched
       end
 
       // code group g starts 16 half-chips earlier
-      if (busy && (period_cycle == 4'd1) && stage_group) begin
+      if (busy && (period_cycle == 4'd1) && stage_active && stage_group) begin
         if (stage_index >= 11'(TAPS)) begin
           stage_index <= stage_index - 11'(TAPS);
         end else begin
