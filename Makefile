@@ -92,13 +92,18 @@ do-tile-place:
 	$(TILE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/acq_tile/place.tcl RUN_LOG_NAME_STEM=4_place run
 	$(MAKE) --no-print-directory tile-timing-place
 
-# Timing at one corner a session, as sign-off reads it
+# Timing at one corner a session, as sign-off reads it, before and after the
+# setup repair of placement
 .PHONY: tile-timing-place
 tile-timing-place:
-	$(TILE_ORFS) CORNERS=slow REPORT_STAGE=4_place \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=4_timing_slow run
-	$(TILE_ORFS) CORNERS=fast REPORT_STAGE=4_place \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=4_timing_fast run
+	for stage in 4_5_detailed 4_place; do \
+	  for corner in slow fast; do \
+	    $(TILE_ORFS) CORNERS=$$corner REPORT_STAGE=$$stage \
+	      RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=$${stage}_timing_$$corner run \
+	      > /dev/null || exit 1; \
+	  done; \
+	done
+	grep -H "worst slack\|^tns" $(TILE_DIR)/reports/4_*_timing_*.rpt
 
 # Checks and picture
 .PHONY: check-tile-floorplan tile-image

@@ -55,6 +55,17 @@ save_stage $::env(STAGE_DIR)/4_4_repair.odb
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+save_stage $::env(STAGE_DIR)/4_5_detailed.odb
+
+# ==============================================================================
+# Setup repair
+# ==============================================================================
+# Clocks are still ideal, so hold waits for the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
 
 global_connect
 check_power_grid -net VDD
