@@ -105,9 +105,10 @@ Each frame is prepared for one millisecond number during slot 28 of the frame
 before it. A frame whose millisecond is not the one it was prepared for is a
 void frame. The first frame after a core reset is always void. A void frame
 writes no grid cell and reports no result. Every dwell that is active when a
-void frame starts is cancelled without a result, and status flag
-``MS_DROPPED`` is raised. A missing or late strobe only delays the frame and
-does not make it void.
+void frame starts is cancelled without a result. A void frame that cancels at
+least one dwell raises status flag ``MS_DROPPED``, and one that cancels none
+raises nothing. A missing or late strobe only delays the frame and does not
+make it void.
 
 Descriptor packets
 ==================
