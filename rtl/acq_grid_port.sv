@@ -134,17 +134,12 @@ module acq_grid_port #(
   end
 
   always_ff @(posedge clk) begin
-    if (own_write) begin
-      pin_address <= stage_cell;
-    end else if (read_now) begin
-      pin_address <= read_cell;
-    end
+    pin_address <= own_write ? stage_cell : read_cell;
   end
 
+  // The data pins follow the bus, since the macro takes them only with WEN.
   always_ff @(posedge clk) begin
-    if (own_write) begin
-      pin_data <= stage_data;
-    end
+    pin_data <= stage_data;
   end
 
   // ---------------------------------------------------------------- macro
