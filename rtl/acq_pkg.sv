@@ -47,6 +47,35 @@ package acq_pkg;
   localparam int RUN_WIDTH       = 20;
   localparam int PRODUCT_WIDTH   = 16;
 
+  // ---------------------------------------------------------------- tile
+  localparam int BIN_BITS         = 4;
+  localparam int PASS_COUNT_BITS  = 12;
+  localparam int DUMP_START_WIDTH = 12;
+  localparam int G2_WIDTH         = 10;
+  localparam int WIPE_WIDTH       = 5;
+
+  // lane configuration, shifted in most significant byte first
+  typedef struct packed {
+    logic [WINDOW_BITS-1:0]      window;
+    logic                        group;
+    logic [BIN_BITS-1:0]         bin;
+    logic [DUMP_START_WIDTH-1:0] dump_start;
+    logic [G2_WIDTH-1:0]         g2_init;
+    logic [CARRIER_WIDTH-1:0]    carrier;
+    logic [CODE_FRAC_WIDTH-1:0]  rate;
+    logic [CODE_INDEX_WIDTH-1:0] index;
+    logic [CODE_FRAC_WIDTH-1:0]  fraction;
+  } lane_cfg_t;
+
+  // dump chain word
+  typedef struct packed {
+    logic                        valid;
+    logic [WINDOW_BITS-1:0]      window;
+    logic [CELL_BITS-1:0]        cell_index;
+    logic signed [SUM_WIDTH-1:0] sum_i;
+    logic signed [SUM_WIDTH-1:0] sum_q;
+  } dump_word_t;
+
   // ---------------------------------------------------------------- scan
   localparam int TILE_CHAINS     = 8;
   localparam int TOP_CHAINS      = 12;
