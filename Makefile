@@ -83,7 +83,8 @@ do-tile-pdn:
 tile-place: tile-pdn
 	$(STAGE) --stamp $(TILE_DIR)/4_place.stamp \
 	  $(addprefix --input ,$(TILE_DIR)/3_pdn.odb flow/acq_tile/place.tcl \
-	    flow/common/scan_chains.tcl flow/common/report_timing.tcl $(TILE_COMMON)) \
+	    flow/common/scan_chains.tcl flow/common/ties.tcl flow/common/report_timing.tcl \
+	    $(TILE_COMMON)) \
 	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
 	  --output $(TILE_DIR)/4_place.odb \
 	  -- $(MAKE) --no-print-directory do-tile-place

@@ -52,5 +52,5 @@ export PDN_TCL = $(ACQ_ROOT)/flow/acq_tile/pdn.tcl
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-export PLACE_DENSITY     = 0.66
-export GPL_TIMING_DRIVEN = 0
+export PLACE_DENSITY = 0.66
+export TIE_SHARE_UM  = 30

@@ -4,6 +4,7 @@
 
 source $::env(ACQ_ROOT)/flow/common/open.tcl
 source $::env(ACQ_ROOT)/flow/common/scan_chains.tcl
+source $::env(ACQ_ROOT)/flow/common/ties.tcl
 open_stage $::env(STAGE_DIR)/3_pdn.odb
 set block [ord::get_db_block]
 
@@ -31,6 +32,12 @@ save_stage $::env(STAGE_DIR)/4_1_gates.odb
 # Global placement
 # ==============================================================================
 global_placement -density $::env(PLACE_DENSITY) -routability_driven
+
+# Registers without a reset hold RESET_B high through a tie cell each, which
+# on this tile is several thousand cells. Nearby loads share one, up to the
+# kit's fanout limit of eight.
+share_tie_cells sg13g2_tiehi 8 $::env(TIE_SHARE_UM)
+share_tie_cells sg13g2_tielo 8 $::env(TIE_SHARE_UM)
 save_stage $::env(STAGE_DIR)/4_2_global.odb
 
 # ==============================================================================
