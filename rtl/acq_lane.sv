@@ -155,10 +155,25 @@ module acq_lane
       seek_state <= SEEK_START;
     end else begin
       case (seek_state)
-        SEEK_START: seek_state <= seek_steps == '0 ? SEEK_FILL : SEEK_STEP;
-        SEEK_STEP:  seek_state <= seek_count == STEP_BITS'(1) ? SEEK_FILL : SEEK_STEP;
-        SEEK_FILL:  seek_state <= seek_count == '0 ? SEEK_DONE : SEEK_FILL;
-        default:    seek_state <= SEEK_DONE;
+        SEEK_START: begin
+          if (seek_steps == '0) begin
+            seek_state <= SEEK_FILL;
+          end else begin
+            seek_state <= SEEK_STEP;
+          end
+        end
+        SEEK_STEP: begin
+          if (seek_count == STEP_BITS'(1)) begin
+            seek_state <= SEEK_FILL;
+          end
+        end
+        SEEK_FILL: begin
+          if (seek_count == '0) begin
+            seek_state <= SEEK_DONE;
+          end
+        end
+        default: begin
+        end
       endcase
     end
   end
@@ -326,8 +341,10 @@ module acq_lane
   // The register shifts one word towards tap 0 after each word is sent.
   always_ff @(posedge clk) begin
     if (dump_load) begin
-      dump_i <= acc_i;
-      dump_q <= acc_q;
+      for (int t = 0; t < TAPS; t++) begin
+        dump_i[t] <= acc_i[t];
+        dump_q[t] <= acc_q[t];
+      end
     end else if (word_send) begin
       for (int t = 0; t < TAPS - 1; t++) begin
         dump_i[t] <= dump_i[t+1];
