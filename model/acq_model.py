@@ -617,9 +617,9 @@ class Simulation:
         blocked = []
         for fall, edge1 in self.core_resets:
             release = edge1 + 2 + 3 * self.clocks.ratio
-            blocked.append((fall, release, "core"))
+            blocked.append((fall, release))
         for fall, rise in self.fabric_resets:
-            blocked.append((fall, rise + 3 * self.clocks.ratio, "fabric"))
+            blocked.append((fall, rise + 3 * self.clocks.ratio))
         return sorted(blocked)
 
     def _accept_beats(self):
@@ -634,7 +634,7 @@ class Simulation:
             if previous > -math.inf:
                 earliest = max(earliest, previous + 1)
             time = clocks.fabric_time(earliest)
-            for start, end, _ in blocked:
+            for start, end in blocked:
                 if abs(time - start) < MARGIN:
                     raise ScenarioError(f"{self.scenario.name}: beat at {time:.0f} "
                                         f"within the margin of a reset at {start:.0f}")
@@ -669,7 +669,6 @@ class Simulation:
             if last:
                 self.packets.append((time, partial))
                 partial = []
-        self.accepted = accepted
 
     # ---------------------------------------------------------------- heap
 
@@ -986,7 +985,7 @@ class Simulation:
     # ---------------------------------------------------------------- packets in
 
     def on_descriptor(self, time, accepted, data):
-        if self.in_reset_at(time) or self.lost_in_flight(accepted, time):
+        if self.epoch_id < 0 or self.lost_in_flight(accepted, time):
             self.note(time, "descriptor lost in a reset")
             return
         problem = check_packet(data)
@@ -1007,9 +1006,6 @@ class Simulation:
             return
         self.pending[window] = descriptor
         self.note(time, f"window {window} pending tag {tag}")
-
-    def in_reset_at(self, time):
-        return self.epoch_id < 0
 
     def lost_in_flight(self, accepted, time):
         for fall, _ in self.core_resets:
