@@ -111,22 +111,20 @@ module acq_sched
   // Lane configuration
   // --------------------------------------------------------------------------
 
-  logic        stage_active;
-  logic [3:0]  stage_window;
-  logic        stage_group;
-  logic [3:0]  stage_bin;
-  logic [11:0] stage_dump;
-  logic [9:0]  stage_g2_init;
-  logic [26:0] stage_rate;
-  logic [10:0] stage_index;
-  logic [26:0] stage_frac;
-  logic [23:0] stage_step;
-  logic [23:0] carrier;
-  logic [11:0] lane_dump;
-  logic        window_active;
-  logic        carrier_add;
-  logic [1:0]  carrier_bit;
-  logic [23:0] carrier_term;
+  logic [W-1:0] stage_select;
+  logic         stage_active;
+  logic [3:0]   stage_window;
+  logic         stage_group;
+  logic [3:0]   stage_bin;
+  logic [3:0]   stage_bin_shift;
+  logic [11:0]  stage_dump;
+  logic [9:0]   stage_g2_init;
+  logic [26:0]  stage_rate;
+  logic [10:0]  stage_index;
+  logic [26:0]  stage_frac;
+  logic [23:0]  stage_step;
+  logic [23:0]  carrier;
+  logic [11:0]  lane_dump;
 
   always_comb begin
     lane_dump = '0;
@@ -137,26 +135,17 @@ module acq_sched
     end
   end
 
-  always_comb begin
-    window_active = 1'b0;
-    for (int w = 0; w < W; w++) begin
-      if (assign_window == 4'(w)) begin
-        window_active = win_active[w];
-      end
-    end
-  end
-
-  // Carrier f_b = F0 + b Fs, one partial product per cycle in cycles 1 to 4.
-  assign carrier_add = busy && (period_cycle >= 4'd1) && (period_cycle <= 4'd4);
-  assign carrier_bit = 2'(period_cycle - 4'd1);
-  assign carrier_term = stage_bin[carrier_bit] ? (stage_step << carrier_bit) : 24'd0;
-
+  // Cycle 0 decodes the window, cycle 1 selects its parameters, cycle 2
+  // moves the code index to group g and cycles 2 to 5 add one partial
+  // product b_j 2^j Fs of the carrier f_b = F0 + b Fs each.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      stage_select <= '0;
       stage_active <= 1'b0;
       stage_window <= '0;
       stage_group <= 1'b0;
       stage_bin <= '0;
+      stage_bin_shift <= '0;
       stage_dump <= '0;
       stage_g2_init <= '0;
       stage_rate <= '0;
@@ -166,11 +155,20 @@ module acq_sched
       carrier <= '0;
     end else begin
       if (busy && (period_cycle == 4'd0)) begin
-        stage_active <= window_active;
+        stage_active <= 1'b0;
+        for (int w = 0; w < W; w++) begin
+          stage_select[w] <= (assign_window == 4'(w)) && win_active[w];
+          if (assign_window == 4'(w)) begin
+            stage_active <= win_active[w];
+          end
+        end
         stage_window <= assign_window;
         stage_group <= assign_index[4];
         stage_bin <= assign_index[3:0];
         stage_dump <= lane_dump;
+      end
+
+      if (busy && (period_cycle == 4'd1)) begin
         stage_g2_init <= '0;
         stage_rate <= '0;
         stage_index <= '0;
@@ -178,7 +176,7 @@ module acq_sched
         stage_step <= '0;
         carrier <= '0;
         for (int w = 0; w < W; w++) begin
-          if ((assign_window == 4'(w)) && win_active[w]) begin
+          if (stage_select[w]) begin
             stage_g2_init <= win_g2_init[w];
             stage_rate <= win_code_rate[w];
             stage_index <= win_code_index[w];
@@ -187,10 +185,11 @@ module acq_sched
             carrier <= win_carrier_start[w];
           end
         end
+        stage_bin_shift <= stage_bin;
       end
 
       // code group g starts 16 half-chips earlier
-      if (busy && (period_cycle == 4'd1) && stage_active && stage_group) begin
+      if (busy && (period_cycle == 4'd2) && stage_active && stage_group) begin
         if (stage_index >= 11'(TAPS)) begin
           stage_index <= stage_index - 11'(TAPS);
         end else begin
@@ -198,8 +197,12 @@ module acq_sched
         end
       end
 
-      if (carrier_add) begin
-        carrier <= carrier + carrier_term;
+      if (busy && (period_cycle >= 4'd2) && (period_cycle <= 4'd5)) begin
+        if (stage_bin_shift[0]) begin
+          carrier <= carrier + stage_step;
+        end
+        stage_bin_shift <= {1'b0, stage_bin_shift[3:1]};
+        stage_step <= {stage_step[22:0], 1'b0};
       end
     end
   end

@@ -95,6 +95,7 @@ module acq_window_table
   typedef enum logic [3:0] {
     SEQ_IDLE,
     SEQ_INSTALL,
+    SEQ_SELECT,
     SEQ_LOAD,
     SEQ_MULTIPLY,
     SEQ_SCALE_LOW,
@@ -110,10 +111,13 @@ module acq_window_table
   logic [15:0] m_next;
   logic        install_start;
   logic        seq_last_window;
+  logic        fetch_valid;
 
   assign install_start = frame_running && (frame_slot == 5'(HOUSEKEEP_SLOT)) && (frame_cycle == 12'(INSTALL_CYCLE - 1));
   assign seq_last_window = (seq_window == 4'(W - 1));
 
+  // Descriptors are held from the first installation fetch to the last
+  // installation write, so each one sees the entry as installation left it.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       seq <= SEQ_IDLE;
@@ -126,34 +130,35 @@ module acq_window_table
         assert (seq == SEQ_IDLE);
       end
       assert (!(void_frame_next && (seq != SEQ_IDLE)));
-      desc_ready <= 1'b1;
+      desc_ready <= !(install_start || (seq == SEQ_INSTALL) || fetch_valid);
       case (seq)
         SEQ_IDLE: begin
           if (install_start) begin
             seq <= SEQ_INSTALL;
             seq_window <= '0;
             m_next <= frame_ms + 16'd1;
-            desc_ready <= 1'b0;
           end
         end
         SEQ_INSTALL: begin
           if (seq_last_window) begin
-            seq <= SEQ_LOAD;
+            seq <= SEQ_SELECT;
             seq_window <= '0;
           end else begin
             seq_window <= seq_window + 4'd1;
-            desc_ready <= 1'b0;
           end
         end
-        SEQ_LOAD: begin
-          seq_step <= '0;
+        SEQ_SELECT: begin
           if (win_active[seq_window]) begin
-            seq <= SEQ_MULTIPLY;
+            seq <= SEQ_LOAD;
           end else if (seq_last_window) begin
             seq <= SEQ_IDLE;
           end else begin
             seq_window <= seq_window + 4'd1;
           end
+        end
+        SEQ_LOAD: begin
+          seq <= SEQ_MULTIPLY;
+          seq_step <= '0;
         end
         SEQ_MULTIPLY: begin
           seq_step <= seq_step + 4'd1;
@@ -177,7 +182,7 @@ module acq_window_table
           if (seq_last_window) begin
             seq <= SEQ_IDLE;
           end else begin
-            seq <= SEQ_LOAD;
+            seq <= SEQ_SELECT;
             seq_window <= seq_window + 4'd1;
           end
         end
@@ -189,18 +194,46 @@ module acq_window_table
   end
 
   // --------------------------------------------------------------------------
-  // Installation step
+  // Installation pipeline
   // --------------------------------------------------------------------------
 
-  logic        step_install;
-  logic [15:0] pend_distance;
-  logic        window_stays;
-  logic        window_installs;
+  // One window enters per cycle: fetch its entries, decide, then write.
+  logic [3:0]  fetch_window;
+  logic [15:0] fetch_ref_ms;
+  logic        fetch_pending;
+  logic        fetch_stays;
+  logic        apply_valid;
+  logic [3:0]  apply_window;
+  logic        apply_installs;
+  logic        apply_stays;
 
-  assign step_install = (seq == SEQ_INSTALL);
-  assign pend_distance = m_next - pend_ref_ms[seq_window];
-  assign window_stays = win_active[seq_window] && !win_last[seq_window];
-  assign window_installs = !window_stays && pend_valid[seq_window] && (pend_distance < 16'h8000);
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      fetch_valid <= 1'b0;
+      fetch_window <= '0;
+      fetch_ref_ms <= '0;
+      fetch_pending <= 1'b0;
+      fetch_stays <= 1'b0;
+      apply_valid <= 1'b0;
+      apply_window <= '0;
+      apply_installs <= 1'b0;
+      apply_stays <= 1'b0;
+    end else begin
+      fetch_valid <= (seq == SEQ_INSTALL);
+      if (seq == SEQ_INSTALL) begin
+        fetch_window <= seq_window;
+        fetch_ref_ms <= pend_ref_ms[seq_window];
+        fetch_pending <= pend_valid[seq_window];
+        fetch_stays <= win_active[seq_window] && !win_last[seq_window];
+      end
+      apply_valid <= fetch_valid;
+      if (fetch_valid) begin
+        apply_window <= fetch_window;
+        apply_stays <= fetch_stays;
+        apply_installs <= !fetch_stays && fetch_pending && (16'(m_next - fetch_ref_ms) < 16'h8000);
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Serial code phase and bit-edge remainder
@@ -209,6 +242,11 @@ module acq_window_table
   // With A = 4092 R' and R' = R mod 2^26, d A mod (2046 x 2^27) equals
   // 2046 x ((2 R' d) mod 2^27), so the multiply runs modulo 2^27 and the
   // product is scaled by 2046 = 2^11 - 2 afterwards.
+  logic [15:0] select_ref_ms;
+  logic [25:0] select_rate;
+  logic [4:0]  select_edge;
+  logic [10:0] select_ref_index;
+  logic [26:0] select_ref_frac;
   logic [15:0] mul_distance;
   logic [26:0] mul_rate;
   logic [26:0] mul_product;
@@ -225,10 +263,15 @@ module acq_window_table
   assign mul_partial = {mul_product[25:0], 1'b0} + (mul_distance[15] ? mul_rate : 27'd0);
   assign edge_partial = {edge_remainder, mul_distance[15]};
   assign index_wrapped = (index_sum >= 12'(HALF_CHIPS)) ? 11'(index_sum - 12'(HALF_CHIPS)) : index_sum[10:0];
-  assign edge_hit = (act_edge[seq_window] < 5'(EDGE_PERIOD)) && (edge_remainder == act_edge[seq_window]);
+  assign edge_hit = (select_edge < 5'(EDGE_PERIOD)) && (edge_remainder == select_edge);
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      select_ref_ms <= '0;
+      select_rate <= '0;
+      select_edge <= '0;
+      select_ref_index <= '0;
+      select_ref_frac <= '0;
       mul_distance <= '0;
       mul_rate <= '0;
       mul_product <= '0;
@@ -239,9 +282,16 @@ module acq_window_table
       index_sum <= '0;
     end else begin
       case (seq)
+        SEQ_SELECT: begin
+          select_ref_ms <= act_ref_ms[seq_window];
+          select_rate <= win_code_rate[seq_window][25:0];
+          select_edge <= act_edge[seq_window];
+          select_ref_index <= act_ref_index[seq_window];
+          select_ref_frac <= act_ref_frac[seq_window];
+        end
         SEQ_LOAD: begin
-          mul_distance <= m_next - act_ref_ms[seq_window];
-          mul_rate <= {win_code_rate[seq_window][25:0], 1'b0};
+          mul_distance <= m_next - select_ref_ms;
+          mul_rate <= {select_rate, 1'b0};
           mul_product <= '0;
           edge_remainder <= '0;
         end
@@ -261,10 +311,10 @@ module acq_window_table
           scale_high <= mul_product[26:8] - {10'd0, mul_product[26:18]} - {18'd0, scale_low[19]};
         end
         SEQ_ADD_FRAC: begin
-          frac_sum <= {1'b0, act_ref_frac[seq_window]} + {1'b0, scale_high[7:0], scale_low[18:0]};
+          frac_sum <= {1'b0, select_ref_frac} + {1'b0, scale_high[7:0], scale_low[18:0]};
         end
         SEQ_ADD_INDEX: begin
-          index_sum <= {1'b0, act_ref_index[seq_window]} + {1'b0, scale_high[18:8]} + {11'd0, frac_sum[27]};
+          index_sum <= {1'b0, select_ref_index} + {1'b0, scale_high[18:8]} + {11'd0, frac_sum[27]};
         end
         default: begin
         end
@@ -299,7 +349,7 @@ module acq_window_table
       discard_tag <= '0;
     end else begin
       assert (!desc_accept || desc_malformed || (desc_select != '0));
-      assert (!(desc_accept && step_install));
+      assert (!(desc_accept && (fetch_valid || apply_valid)));
       discard_valid <= desc_accept && (desc_malformed || desc_full);
       if (desc_accept && (desc_malformed || desc_full)) begin
         discard_reason <= desc_malformed ? 4'(REASON_MALFORMED) : 4'(REASON_FULL);
@@ -328,7 +378,7 @@ module acq_window_table
       pend_carrier_step <= '0;
     end else begin
       for (int w = 0; w < W; w++) begin
-        if (step_install && (seq_window == 4'(w)) && window_installs) begin
+        if (apply_valid && (apply_window == 4'(w)) && apply_installs) begin
           pend_valid[w] <= 1'b0;
         end
         if (desc_write && desc_select[w]) begin
@@ -374,8 +424,8 @@ module acq_window_table
       for (int w = 0; w < W; w++) begin
 
         // install, continue or end the dwell
-        if (step_install && (seq_window == 4'(w))) begin
-          if (window_installs) begin
+        if (apply_valid && (apply_window == 4'(w))) begin
+          if (apply_installs) begin
             win_active[w] <= 1'b1;
             win_first[w] <= 1'b1;
             win_last[w] <= (pend_dwell[w] == 8'd1);
@@ -389,7 +439,7 @@ module acq_window_table
             win_code_rate[w] <= pend_code_rate[w];
             win_carrier_start[w] <= pend_carrier_start[w];
             win_carrier_step[w] <= pend_carrier_step[w];
-          end else if (window_stays) begin
+          end else if (apply_stays) begin
             win_first[w] <= 1'b0;
             win_last[w] <= (act_remaining[w] == 8'd2);
             act_remaining[w] <= act_remaining[w] - 8'd1;
