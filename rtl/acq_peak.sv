@@ -43,10 +43,6 @@ module acq_peak
   // A packet starts only if its last beat is presented before REPORT_END.
   localparam int LAST_START = REPORT_END - PACKET_BEATS - 2;
 
-  // res_free and status_busy are sampled again only this many cycles after
-  // the last beat of a packet, so that they count the beats just written.
-  localparam int PACKET_GAP = 4;
-
   // ---------------------------------------------------------------- slot 28 events
   logic housekeeping;
   logic report_start;
@@ -283,15 +279,16 @@ module acq_peak
   end
 
   // ---------------------------------------------------------------- packet control
+  // res_free counts a beat from the edge that writes it, so no packet
+  // starts while the last beat of the previous one is still presented.
   logic       sending;
   logic [2:0] beat;
-  logic [2:0] gap;
   logic       start;
 
   assign start = housekeeping
                  && (pending != '0)
                  && !sending
-                 && (gap == 3'd0)
+                 && !res_beat_valid
                  && (res_free >= 5'(PACKET_BEATS))
                  && !status_busy
                  && (frame_cycle <= 12'(LAST_START));
@@ -302,17 +299,12 @@ module acq_peak
       sending             <= 1'b0;
       beat                <= 3'd0;
       packet_window       <= 4'd0;
-      gap                 <= 3'd0;
       next_seq            <= 16'd0;
       flag_result_dropped <= 1'b0;
       results_busy        <= 1'b0;
     end else begin
       flag_result_dropped <= 1'b0;
       results_busy        <= (frame_finishes && (frame_cycle <= 12'(REPORT_START))) || (pending != '0) || sending;
-
-      if (gap != 3'd0) begin
-        gap <= gap - 3'd1;
-      end
 
       if (report_start) begin
         pending <= frame_void ? '0 : (win_active & win_last);
@@ -332,7 +324,6 @@ module acq_peak
         beat <= beat + 3'd1;
         if (beat == 3'(PACKET_BEATS - 1)) begin
           sending <= 1'b0;
-          gap     <= 3'(PACKET_GAP);
         end
       end
     end
