@@ -16,7 +16,7 @@ module acq_capture (
   input  logic [1:0]       buffer_release,
   output logic [1:0]       buffer_ready,
   output logic [1:0][15:0] buffer_ms,
-  input  logic             void_frame_next,
+  input  logic             dwells_cancelled,
 
   // snapshot read port for acq_replay
   input  logic             snap_rd_en,
@@ -168,7 +168,7 @@ module acq_capture (
       flag_ms_dropped <= 1'b0;
     end else begin
       dropped_ms_pulse <= pin_stb && ms_first && (free_now == 2'b00);
-      flag_ms_dropped <= (pin_stb && ms_first && (free_now == 2'b00)) || void_frame_next;
+      flag_ms_dropped <= (pin_stb && ms_first && (free_now == 2'b00)) || dwells_cancelled;
     end
   end
 

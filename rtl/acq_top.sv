@@ -63,6 +63,7 @@ module acq_top
   logic [15:0]      capture_ms;
   logic             dropped_ms_pulse;
   logic             flag_ms_dropped;
+  logic             dwells_cancelled;
 
   acq_capture u_capture (
     .clk_core         (clk_core),
@@ -74,7 +75,7 @@ module acq_top
     .buffer_release   (buffer_release),
     .buffer_ready     (buffer_ready),
     .buffer_ms        (buffer_ms),
-    .void_frame_next  (void_frame_next),
+    .dwells_cancelled (dwells_cancelled),
     .snap_rd_en       (snap_rd_en),
     .snap_rd_buffer   (snap_rd_buffer),
     .snap_rd_addr     (snap_rd_addr),
@@ -226,6 +227,9 @@ module acq_top
     .win_code_index     (win_code_index),
     .win_code_frac      (win_code_frac)
   );
+
+  // A void frame raises MS_DROPPED only when it cancels a dwell.
+  assign dwells_cancelled = void_frame_next && (|win_active);
 
   // ---------------------------------------------------------------- scheduler
   acq_sched u_sched (
