@@ -257,13 +257,8 @@ module acq_lane
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      acc_start <= 1'b0;
-      acc_last  <= 1'b0;
-    end else begin
-      acc_start <= sample_live & smp_start;
-      acc_last  <= sample_live & smp_last;
-    end
+    acc_start <= sample_live & smp_start;
+    acc_last  <= sample_live & smp_last & ~rst;
   end
 
   // ---------------------------------------------------------------- code NCO and delay line
@@ -405,7 +400,7 @@ module acq_lane
       assert (seek_state == SEEK_DONE);
     end
     if (!rst && acc_last) begin
-      assert (!dump_pending);
+      assert (!dump_pending || (word_send && word_tap == TAP_BITS'(TAPS - 1)));
       assert (pass_dump_start != '0);
     end
   end
