@@ -108,6 +108,7 @@ module acq_lane
     end
   end
 
+  // tag and dump start of the running pass
   always_ff @(posedge clk) begin
     if (smp_start) begin
       pass_group      <= cfg.group;
@@ -142,12 +143,13 @@ module acq_lane
   logic [G2_WIDTH-1:0]         seek_g2;
   logic [TAPS-1:0]             seek_chips;
 
-  // Half-chip of the last tap, index - 15 modulo 2046.
+  // half-chip of tap 15, index - 15 modulo 2046
   assign seek_first = cfg.index >= CODE_INDEX_WIDTH'(SEEK_LEAD) ?
                       cfg.index - CODE_INDEX_WIDTH'(SEEK_LEAD) :
                       cfg.index + CODE_INDEX_WIDTH'(HALF_CHIPS - SEEK_LEAD);
   assign seek_steps = seek_first[CODE_INDEX_WIDTH-1:1];
 
+  // seeker state
   always_ff @(posedge clk) begin
     if (rst) begin
       seek_state <= SEEK_DONE;
@@ -240,6 +242,7 @@ module acq_lane
   logic                         acc_start;
   logic                         acc_last;
 
+  // wipe-off table
   assign value_i   = sample_value(smp_i);
   assign value_q   = sample_value(smp_q);
   assign cos_value = carrier_cos(carrier_index);
@@ -256,6 +259,7 @@ module acq_lane
     wipe_minus_q <= sample_live ? WIPE_WIDTH'(WIPE_BIAS) - wiped_q : '0;
   end
 
+  // pass marks of the wipe-off register
   always_ff @(posedge clk) begin
     acc_start <= sample_live & smp_start;
     acc_last  <= sample_live & smp_last & ~rst;
@@ -272,20 +276,21 @@ module acq_lane
   logic [TAPS-1:0]             code_chips;
   logic                        next_chip;
 
-  // The code registers hold the state of the sample in the wipe-off
-  // register, one sample behind the carrier phase, so the taps read the chips
-  // directly. The sum register already holds the fraction of the next sample
-  // and its carry, so the carry comes from a flop.
+  // The code state belongs to the sample in the wipe-off register, one sample
+  // behind the carrier phase. The sum register holds the next fraction and
+  // its carry, so the carry leaves a flop.
   assign fraction_base = smp_start ? cfg.fraction : code_sum[CODE_FRAC_WIDTH-1:0];
   assign fraction_step = smp_start ? cfg.rate : code_rate;
   assign next_chip     = code_g1[8] ^ code_g2[8];
 
+  // fraction and carry
   always_ff @(posedge datapath_clk) begin
     if (sample_live) begin
       code_sum <= {1'b0, fraction_base} + {1'b0, fraction_step};
     end
   end
 
+  // half-chip index, generator and delay line
   always_ff @(posedge datapath_clk) begin
     if (smp_start) begin
       code_rate  <= cfg.rate;
@@ -329,11 +334,12 @@ module acq_lane
   logic [TAP_BITS-1:0]          word_tap;
   logic                         word_send;
 
+  // sums complete
   always_ff @(posedge clk) begin
     dump_load <= acc_last;
   end
 
-  // The register shifts one word towards tap 0 after each word is sent.
+  // load, or shift towards tap 0
   always_ff @(posedge clk) begin
     if (dump_load) begin
       for (int t = 0; t < TAPS; t++) begin
@@ -363,6 +369,7 @@ module acq_lane
   // and word t is sent dump_start + 2 t cycles after the load.
   assign word_send = dump_pending & (word_wait == '0);
 
+  // dump pending until word 15 leaves
   always_ff @(posedge clk) begin
     if (rst) begin
       dump_pending <= 1'b0;
@@ -373,6 +380,7 @@ module acq_lane
     end
   end
 
+  // wait and tap counters
   always_ff @(posedge clk) begin
     if (acc_last) begin
       word_wait <= pass_dump_start;

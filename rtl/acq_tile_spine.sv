@@ -70,7 +70,7 @@ module acq_tile_spine
     west_cfg_data   <= bc_in_cfg_data;
   end
 
-  // Scan shift holds the tile out of reset.
+  // tile reset, held off in scan shift
   assign tile_rst = west_rst & ~scan_en;
 
   // ---------------------------------------------------------------- east output registers
@@ -131,11 +131,11 @@ module acq_tile_spine
   logic       merge_collision;
 
   always_ff @(posedge clk) begin
-    east_word.valid  <= dump_in_valid & ~tile_rst;
-    east_word.window <= dump_in_window;
+    east_word.valid      <= dump_in_valid & ~tile_rst;
+    east_word.window     <= dump_in_window;
     east_word.cell_index <= dump_in_cell;
-    east_word.sum_i  <= dump_in_i;
-    east_word.sum_q  <= dump_in_q;
+    east_word.sum_i      <= dump_in_i;
+    east_word.sum_q      <= dump_in_q;
   end
 
   // Merge multiplexer: at most one source is valid in a cycle, so the
