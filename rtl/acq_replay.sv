@@ -216,13 +216,24 @@ module acq_replay (
   assign send_next_pass = pass_slot && slot_end && (frame_slot < 5'(PASSES - 1));
   assign send_lead = lead_done;
 
+  // next_fresh marks a word that has not yet been moved to sample_shift.
+  logic next_fresh;
+
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       next_word <= '0;
+      next_fresh <= 1'b0;
       sample_shift <= '0;
     end else begin
+      assert (!snap_rd_valid || !next_fresh);
+      if (load_in_pass || load_next_pass || load_lead) begin
+        assert (next_fresh);
+      end
       if (snap_rd_valid) begin
         next_word <= snap_rd_data;
+        next_fresh <= 1'b1;
+      end else if (load_in_pass || load_next_pass || load_lead) begin
+        next_fresh <= 1'b0;
       end
       if (load_in_pass || load_next_pass || load_lead) begin
         sample_shift <= next_word;

@@ -363,6 +363,10 @@ module acq_window_table
   // Pending entries
   // --------------------------------------------------------------------------
 
+  logic [W-1:0] pend_write;
+
+  assign pend_write = desc_write ? desc_select : '0;
+
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pend_valid <= '0;
@@ -377,11 +381,12 @@ module acq_window_table
       pend_carrier_start <= '0;
       pend_carrier_step <= '0;
     end else begin
+      assert ((pend_write & (pend_write - 1'b1)) == '0);
       for (int w = 0; w < W; w++) begin
         if (apply_valid && (apply_window == 4'(w)) && apply_installs) begin
           pend_valid[w] <= 1'b0;
         end
-        if (desc_write && desc_select[w]) begin
+        if (pend_write[w]) begin
           pend_valid[w] <= 1'b1;
           pend_tag[w] <= desc_tag;
           pend_dwell[w] <= desc_dwell;
