@@ -120,14 +120,7 @@ tile-image: tile-place
 # ==============================================================================
 # acq_top
 # ==============================================================================
-# The top's stages follow the tile's once it has an abstract; until then each
-# target stops here.
-TOP_STAGES := top-synth top-floorplan top-pdn top-place
-
-.PHONY: $(TOP_STAGES)
-$(TOP_STAGES):
-	@echo "$@: flow/acq_top has no configuration yet" >&2
-	@exit 1
+include flow/acq_top/acq_top.mk
 
 # ==============================================================================
 # Tests

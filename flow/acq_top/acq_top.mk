@@ -1,0 +1,130 @@
+# ==============================================================================
+# acq_top.mk : acq_tile views and the stages of acq_top
+# ==============================================================================
+
+TOP_DIR     := $(BUILD_ROOT)/acq_top
+TOP_ABS     := $(abspath $(TOP_DIR))
+TOP_CONFIG  := flow/acq_top/config.mk
+TOP_LAYOUT  := flow/acq_top/layout.mk
+TOP_SDC     := constraints/acq_top.sdc
+TOP_RTL     := $(sort $(wildcard $(RTL_DIR)/*.sv))
+TOP_REPORTS := $(TOP_DIR)/reports
+TOP_ORFS_RESULTS := $(TOP_ABS)/orfs/results/ihp-sg13g2/acq_top/base
+TOP_ORFS_REPORTS := $(TOP_ABS)/orfs/reports/ihp-sg13g2/acq_top/base
+
+VIEW_DIR := $(TILE_DIR)/views
+VIEW_ABS := $(abspath $(VIEW_DIR))
+VIEWS    := $(VIEW_DIR)/acq_tile.lef $(VIEW_DIR)/acq_tile_slow.lib \
+            $(VIEW_DIR)/acq_tile_fast.lib $(VIEW_DIR)/acq_tile_typ.lib
+
+TOP_COMMON := flow/common/open.tcl $(TOP_CONFIG) $(TOP_LAYOUT) $(TOP_SDC) $(VIEWS)
+
+TOP_ORFS := STAGE_DIR=$(TOP_ABS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_ABS)/orfs \
+            RTL_DIR=$(RTL_DIR) TILE_VIEW_DIR=$(VIEW_ABS)
+
+# ==============================================================================
+# acq_tile views
+# ==============================================================================
+# The newest tile database with a power grid gives the views, one corner a
+# session: with several corners loaded, the fast view takes the slow corner's
+# clock-to-output.
+VIEW_SOURCE := $(firstword $(wildcard $(addprefix $(TILE_DIR)/,6_final.odb 4_place.odb 3_pdn.odb)))
+
+VIEW_ORFS := STAGE_DIR=$(TILE_ABS) VIEW_DIR=$(VIEW_ABS) VIEW_SOURCE=$(abspath $(VIEW_SOURCE)) \
+             $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(CURDIR)/$(TILE_CONFIG) WORK_HOME=$(VIEW_ABS)/orfs RTL_DIR=$(RTL_DIR)
+
+.PHONY: tile-views do-tile-views
+tile-views:
+	@test -n "$(VIEW_SOURCE)" || \
+	  { echo "tile-views: $(TILE_DIR) has no 3_pdn.odb, 4_place.odb or 6_final.odb" >&2; exit 1; }
+	@mkdir -p $(VIEW_DIR)
+	$(STAGE) --stamp $(VIEW_DIR)/views.stamp \
+	  $(addprefix --input ,$(VIEW_SOURCE) flow/acq_top/views.tcl flow/common/open.tcl \
+	    $(TILE_CONFIG) $(TILE_LAYOUT) $(TILE_SDC)) \
+	  --value "tools=$(TOOLS)" --value "source=$(VIEW_SOURCE)" \
+	  $(addprefix --output ,$(VIEWS)) \
+	  -- $(MAKE) --no-print-directory do-tile-views
+
+do-tile-views:
+	$(VIEW_ORFS) CORNERS=slow VIEW_LEF=$(VIEW_ABS)/acq_tile.lef \
+	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/views.tcl RUN_LOG_NAME_STEM=views_slow run
+	$(VIEW_ORFS) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/acq_top/views.tcl RUN_LOG_NAME_STEM=views_fast run
+	$(VIEW_ORFS) CORNERS=typ  RUN_SCRIPT=$(CURDIR)/flow/acq_top/views.tcl RUN_LOG_NAME_STEM=views_typ run
+
+# ==============================================================================
+# acq_top
+# ==============================================================================
+
+# Synthesis
+.PHONY: top-synth do-top-synth
+top-synth: tile-views
+	@mkdir -p $(TOP_REPORTS)
+	$(STAGE) --stamp $(TOP_DIR)/1_synth.stamp \
+	  $(addprefix --input ,$(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(VIEWS) flow/acq_top/cells.tcl) \
+	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
+	  --output $(TOP_DIR)/1_synth.odb --output $(TOP_DIR)/1_synth.v \
+	  -- $(MAKE) --no-print-directory do-top-synth
+
+do-top-synth:
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) synth
+	cp $(TOP_ORFS_RESULTS)/1_synth.odb $(TOP_DIR)/1_synth.odb
+	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $(TOP_DIR)/1_synth.v
+	cp $(TOP_ORFS_REPORTS)/synth_stat.txt $(TOP_REPORTS)/
+	$(TOP_ORFS) CELLS_STAGE=1_synth RUN_SCRIPT=$(CURDIR)/flow/acq_top/cells.tcl \
+	  RUN_LOG_NAME_STEM=1_synth_cells run
+
+# Floorplan, macros, pins and scan flops
+.PHONY: top-floorplan do-top-floorplan
+top-floorplan: top-synth
+	$(STAGE) --stamp $(TOP_DIR)/2_floorplan.stamp \
+	  $(addprefix --input ,$(TOP_DIR)/1_synth.odb flow/acq_top/floorplan.tcl \
+	    flow/common/make_tracks.tcl flow/common/scan_chains.tcl flow/acq_top/cells.tcl $(TOP_COMMON)) \
+	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
+	  --output $(TOP_DIR)/2_floorplan.odb \
+	  -- $(MAKE) --no-print-directory do-top-floorplan
+
+do-top-floorplan:
+	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/acq_top/floorplan.tcl RUN_LOG_NAME_STEM=2_floorplan run
+
+# Power grid
+.PHONY: top-pdn do-top-pdn
+top-pdn: top-floorplan
+	$(STAGE) --stamp $(TOP_DIR)/3_pdn.stamp \
+	  $(addprefix --input ,$(TOP_DIR)/2_floorplan.odb flow/acq_top/pdn.tcl $(TOP_COMMON)) \
+	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
+	  --output $(TOP_DIR)/3_pdn.odb \
+	  -- $(MAKE) --no-print-directory do-top-pdn
+
+do-top-pdn:
+	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/acq_top/pdn.tcl RUN_LOG_NAME_STEM=3_pdn run
+
+# Placement, scan chains and timing at placement
+.PHONY: top-place do-top-place
+top-place: top-pdn
+	$(STAGE) --stamp $(TOP_DIR)/4_place.stamp \
+	  $(addprefix --input ,$(TOP_DIR)/3_pdn.odb flow/acq_top/place.tcl flow/acq_top/scan.tcl \
+	    flow/acq_top/ties.tcl flow/common/scan_chains.tcl flow/acq_top/cells.tcl flow/acq_top/timing.tcl $(TOP_COMMON)) \
+	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
+	  --output $(TOP_DIR)/4_place.odb \
+	  -- $(MAKE) --no-print-directory do-top-place
+
+do-top-place:
+	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/acq_top/place.tcl RUN_LOG_NAME_STEM=4_place run
+	$(MAKE) --no-print-directory top-timing-place
+
+# Timing at the slow corner alone, as sign-off reads it
+.PHONY: top-timing-place
+top-timing-place:
+	$(TOP_ORFS) CORNERS=slow REPORT_STAGE=4_place \
+	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/timing.tcl RUN_LOG_NAME_STEM=4_place_timing_slow run > /dev/null
+	grep -A4 "^clock " $(TOP_REPORTS)/4_place_timing_slow.rpt
+
+# Picture
+.PHONY: top-image
+top-image: top-place
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) IMAGE_STAGE=4_place IMAGE_RESOLUTION=4 \
+	  IMAGE_FILE=$(CURDIR)/runs/acq_top_place.png \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/image.tcl RUN_LOG_NAME_STEM=image run
