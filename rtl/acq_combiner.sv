@@ -304,7 +304,9 @@ module acq_combiner
   end
 
   // ---------------------------------------------------------------- dot product
-  // z r is split into four 20 x 4 products on the nibbles of z.
+  // z r is split into four 20 x 4 products on the nibbles of z. The sums
+  // r + z and r - z are saturated only after the sign choice, because z and
+  // r_op reach them through the buffer trees of the products.
   logic signed [19:0] r_q_hold;
   logic signed [19:0] r_op;
 
@@ -317,16 +319,16 @@ module acq_combiner
   end
 
   logic signed [23:0] part [4];
-  logic signed [19:0] run_plus;
-  logic signed [19:0] run_minus;
+  logic signed [20:0] run_plus;
+  logic signed [20:0] run_minus;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
       part[k] <= 24'(r_op * $signed({1'b0, z[4 * k +: 4]}));
     end
     part[3]   <= 24'(r_op * $signed(z[15:12]));
-    run_plus  <= sat20(21'(r_op) + 21'(z));
-    run_minus <= sat20(21'(r_op) - 21'(z));
+    run_plus  <= 21'(r_op) + 21'(z);
+    run_minus <= 21'(r_op) - 21'(z);
   end
 
   logic signed [35:0] part_sum;
@@ -349,10 +351,10 @@ module acq_combiner
 
   // ---------------------------------------------------------------- sign choice
   // A zero dot product keeps the sign of z.
-  logic signed [19:0] plus_i;
-  logic signed [19:0] minus_i;
-  logic signed [19:0] plus_q;
-  logic signed [19:0] minus_q;
+  logic signed [20:0] plus_i;
+  logic signed [20:0] minus_i;
+  logic signed [20:0] plus_q;
+  logic signed [20:0] minus_q;
   logic               flip;
   logic signed [19:0] new_i;
   logic signed [19:0] new_q;
@@ -374,11 +376,11 @@ module acq_combiner
       new_i <= 20'sd0;
       new_q <= 20'sd0;
     end else if (flip) begin
-      new_i <= minus_i;
-      new_q <= minus_q;
+      new_i <= sat20(minus_i);
+      new_q <= sat20(minus_q);
     end else begin
-      new_i <= plus_i;
-      new_q <= plus_q;
+      new_i <= sat20(plus_i);
+      new_q <= sat20(plus_q);
     end
   end
 

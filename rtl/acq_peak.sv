@@ -55,8 +55,11 @@ module acq_peak
   assign frame_finishes = housekeeping && !frame_void && ((win_active & win_last) != '0);
 
   // ---------------------------------------------------------------- window view
-  // One window's best and second entries are viewed at a time: the window of
-  // the new sum while sums arrive, the window of the packet while reporting.
+  // One window's entries are viewed at a time through a registered one-hot
+  // select: the window of the new sum while sums arrive, the window of the
+  // packet while reporting. A sum arriving in cycle X is viewed in X+1,
+  // ranked in X+2 and written at edge X+3, so the next sum of its window,
+  // two or more cycles later, is viewed after the update.
   logic                    best_valid   [WINDOWS];
   logic [8:0]              best_cell    [WINDOWS];
   logic [19:0]             best_i       [WINDOWS];
@@ -66,34 +69,51 @@ module acq_peak
   logic [19:0]             second_i     [WINDOWS];
   logic [19:0]             second_q     [WINDOWS];
 
-  logic [3:0] packet_window;
-  logic [3:0] view_window;
-  logic       view_best_valid;
-  logic [8:0] view_best_cell;
+  logic [3:0]         packet_window;
+  logic [WINDOWS-1:0] view_select;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      view_select <= '0;
+    end else begin
+      for (int w = 0; w < WINDOWS; w++) begin
+        view_select[w] <= peak_valid ? (peak_window == 4'(w)) : (packet_window == 4'(w));
+      end
+    end
+  end
+
+  logic        view_best_valid;
+  logic [8:0]  view_best_cell;
   logic [19:0] view_best_i;
   logic [19:0] view_best_q;
-  logic       view_second_valid;
-  logic [8:0] view_second_cell;
+  logic        view_second_valid;
+  logic [8:0]  view_second_cell;
   logic [19:0] view_second_i;
   logic [19:0] view_second_q;
 
-  assign view_window = (peak_valid && (peak_window < 4'(WINDOWS))) ? peak_window : packet_window;
-
   always_comb begin
-    view_best_valid   = best_valid[view_window];
-    view_best_cell    = best_cell[view_window];
-    view_best_i       = best_i[view_window];
-    view_best_q       = best_q[view_window];
-    view_second_valid = second_valid[view_window];
-    view_second_cell  = second_cell[view_window];
-    view_second_i     = second_i[view_window];
-    view_second_q     = second_q[view_window];
+    view_best_valid   = 1'b0;
+    view_best_cell    = 9'd0;
+    view_best_i       = 20'd0;
+    view_best_q       = 20'd0;
+    view_second_valid = 1'b0;
+    view_second_cell  = 9'd0;
+    view_second_i     = 20'd0;
+    view_second_q     = 20'd0;
+    for (int w = 0; w < WINDOWS; w++) begin
+      view_best_valid   = view_best_valid | (best_valid[w] & view_select[w]);
+      view_best_cell    = view_best_cell | (best_cell[w] & {9{view_select[w]}});
+      view_best_i       = view_best_i | (best_i[w] & {20{view_select[w]}});
+      view_best_q       = view_best_q | (best_q[w] & {20{view_select[w]}});
+      view_second_valid = view_second_valid | (second_valid[w] & view_select[w]);
+      view_second_cell  = view_second_cell | (second_cell[w] & {9{view_select[w]}});
+      view_second_i     = view_second_i | (second_i[w] & {20{view_select[w]}});
+      view_second_q     = view_second_q | (second_q[w] & {20{view_select[w]}});
+    end
   end
 
   // ---------------------------------------------------------------- metrics
-  // Metric |r_I| + |r_Q| of the new sum and of the viewed entries. The entries
-  // are updated one cycle later, before the next sum of the same window
-  // arrives two cycles later.
+  // Metric |r_I| + |r_Q| of the new sum and of the viewed entries.
   function automatic logic [METRIC_WIDTH-1:0] metric(input logic [19:0] run_i, input logic [19:0] run_q);
     logic [19:0] abs_i;
     logic [19:0] abs_q;
@@ -107,7 +127,12 @@ module acq_peak
   logic [8:0]              cand_cell;
   logic [19:0]             cand_i;
   logic [19:0]             cand_q;
-  logic [METRIC_WIDTH-1:0] cand_metric;
+  logic                    rank_valid;
+  logic [3:0]              rank_window;
+  logic [8:0]              rank_cell;
+  logic [19:0]             rank_i;
+  logic [19:0]             rank_q;
+  logic [METRIC_WIDTH-1:0] rank_metric;
   logic                    held_best_valid;
   logic [8:0]              held_best_cell;
   logic [METRIC_WIDTH-1:0] held_best_metric;
@@ -118,8 +143,10 @@ module acq_peak
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cand_valid <= 1'b0;
+      rank_valid <= 1'b0;
     end else begin
       cand_valid <= peak_valid && (peak_window < 4'(WINDOWS));
+      rank_valid <= cand_valid;
     end
   end
 
@@ -128,7 +155,11 @@ module acq_peak
     cand_cell          <= peak_cell;
     cand_i             <= peak_i;
     cand_q             <= peak_q;
-    cand_metric        <= metric(peak_i, peak_q);
+    rank_window        <= cand_window;
+    rank_cell          <= cand_cell;
+    rank_i             <= cand_i;
+    rank_q             <= cand_q;
+    rank_metric        <= metric(cand_i, cand_q);
     held_best_valid    <= view_best_valid;
     held_best_cell     <= view_best_cell;
     held_best_metric   <= metric(view_best_i, view_best_q);
@@ -143,12 +174,12 @@ module acq_peak
   logic beats_second;
 
   assign beats_best = !held_best_valid
-                      || (cand_metric > held_best_metric)
-                      || ((cand_metric == held_best_metric) && (cand_cell < held_best_cell));
+                      || (rank_metric > held_best_metric)
+                      || ((rank_metric == held_best_metric) && (rank_cell < held_best_cell));
 
   assign beats_second = !held_second_valid
-                        || (cand_metric > held_second_metric)
-                        || ((cand_metric == held_second_metric) && (cand_cell < held_second_cell));
+                        || (rank_metric > held_second_metric)
+                        || ((rank_metric == held_second_metric) && (rank_cell < held_second_cell));
 
   // ---------------------------------------------------------------- update
   // Every window is cleared at REPORT_END, after its packet has been written
@@ -158,8 +189,8 @@ module acq_peak
 
   always_comb begin
     for (int w = 0; w < WINDOWS; w++) begin
-      take_best[w]   = cand_valid && (cand_window == 4'(w)) && beats_best;
-      take_second[w] = cand_valid && (cand_window == 4'(w)) && (beats_best || beats_second);
+      take_best[w]   = rank_valid && (rank_window == 4'(w)) && beats_best;
+      take_second[w] = rank_valid && (rank_window == 4'(w)) && (beats_best || beats_second);
     end
   end
 
@@ -213,9 +244,9 @@ module acq_peak
     );
 
     always_ff @(posedge clk_best) begin
-      entry_best_cell <= cand_cell;
-      entry_best_i    <= cand_i;
-      entry_best_q    <= cand_q;
+      entry_best_cell <= rank_cell;
+      entry_best_i    <= rank_i;
+      entry_best_q    <= rank_q;
     end
 
     always_ff @(posedge clk_second) begin
@@ -224,9 +255,9 @@ module acq_peak
         entry_second_i    <= entry_best_i;
         entry_second_q    <= entry_best_q;
       end else begin
-        entry_second_cell <= cand_cell;
-        entry_second_i    <= cand_i;
-        entry_second_q    <= cand_q;
+        entry_second_cell <= rank_cell;
+        entry_second_i    <= rank_i;
+        entry_second_q    <= rank_q;
       end
     end
 
