@@ -66,7 +66,10 @@ module acq_combiner
   // Reads reach column j at edge R+9-j and writes at R+22+j, so in every
   // column they fall on edges of opposite parity. A sum in the input
   // register at edge E is written in column 3 at edge E+26, or at E+27 when
-  // it waits in hold_slot for a read edge.
+  // it waits in hold_slot for a read edge. The last sum of pass 27 reaches
+  // the input register 529 cycles after tile 0's dump load plus the lane
+  // latency, so it is written by cycle 600 of slot 28 as long as that load
+  // and latency together end within 44 cycles of the slot start.
   localparam int SLOTS_WAIT = 10;
 
   typedef struct packed {
@@ -131,24 +134,25 @@ module acq_combiner
   end
 
   // ---------------------------------------------------------------- window flags
-  logic  in_known;
-  logic  in_active;
-  logic  in_keep;
-  slot_t in_slot;
+  logic       in_known;
+  logic [3:0] in_index;
+  logic       in_active;
+  logic       in_keep;
+  slot_t      in_slot;
 
   assign in_known  = (in_window < 4'(WINDOWS));
-  assign in_active = in_known && win_active[in_known ? in_window : 4'd0];
-
-  assign in_keep = in_valid && in_active && frame_running && !frame_void;
+  assign in_index  = in_known ? in_window : 4'd0;
+  assign in_active = in_known && win_active[in_index];
+  assign in_keep   = in_valid && in_active && frame_running && !frame_void;
 
   always_comb begin
-    in_slot.first   = win_first[in_known ? in_window : 4'd0];
-    in_slot.edge_ms = win_edge[in_known ? in_window : 4'd0];
-    in_slot.last    = win_last[in_known ? in_window : 4'd0];
-    in_slot.window  = in_window;
-    in_slot.cell_index  = in_cell;
-    in_slot.u_i     = scale_sum(in_i);
-    in_slot.u_q     = scale_sum(in_q);
+    in_slot.first      = win_first[in_index];
+    in_slot.edge_ms    = win_edge[in_index];
+    in_slot.last       = win_last[in_index];
+    in_slot.window     = in_window;
+    in_slot.cell_index = in_cell;
+    in_slot.u_i        = scale_sum(in_i);
+    in_slot.u_q        = scale_sum(in_q);
   end
 
   // ---------------------------------------------------------------- issue phase
@@ -182,6 +186,9 @@ module acq_combiner
     hold_slot <= in_slot;
   end
 
+  assign issue_valid = in_keep || hold_valid;
+  assign issue_slot  = in_keep ? in_slot : hold_slot;
+
   // ---------------------------------------------------------------- clock gates
   // Registers that hold a value for a whole slot run on gated clocks.
   logic write_cycle;
@@ -213,9 +220,6 @@ module acq_combiner
     .gated_clk (clk_data)
   );
 
-  assign issue_valid = in_keep || hold_valid;
-  assign issue_slot  = in_keep ? in_slot : hold_slot;
-
   // ---------------------------------------------------------------- slot pipeline
   // Slot k is loaded at edge R + 2k and holds the tag and u of its sum.
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -239,6 +243,7 @@ module acq_combiner
   end
 
   // ---------------------------------------------------------------- read return
+  // Every read returns exactly at edge R+12, one return per cycle at most.
   logic        ret_valid;
   logic [63:0] ret_data;
   logic        ret_expected;
