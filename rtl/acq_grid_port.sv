@@ -87,31 +87,37 @@ module acq_grid_port #(
   // ---------------------------------------------------------------- read delay
   // Reads are padded to the farthest column so that every read returns to
   // the combiner at one latency.
-  logic       delay_valid [READ_DELAY + 1];
-  logic [8:0] delay_cell  [READ_DELAY + 1];
+  logic       read_now;
+  logic [8:0] read_cell;
 
-  assign delay_valid[0] = own_read;
-  assign delay_cell[0]  = stage_cell;
+  if (READ_DELAY > 0) begin : g_delay
+    logic [READ_DELAY-1:0] line_valid;
+    logic [8:0]            line_cell [READ_DELAY];
 
-  for (genvar k = 1; k <= READ_DELAY; k++) begin : g_delay
     always_ff @(posedge clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        delay_valid[k] <= 1'b0;
+        line_valid <= '0;
       end else begin
-        delay_valid[k] <= delay_valid[k - 1];
+        line_valid[0] <= own_read;
+        for (int k = 1; k < READ_DELAY; k++) begin
+          line_valid[k] <= line_valid[k - 1];
+        end
       end
     end
 
     always_ff @(posedge clk) begin
-      delay_cell[k] <= delay_cell[k - 1];
+      line_cell[0] <= stage_cell;
+      for (int k = 1; k < READ_DELAY; k++) begin
+        line_cell[k] <= line_cell[k - 1];
+      end
     end
+
+    assign read_now  = line_valid[READ_DELAY-1];
+    assign read_cell = line_cell[READ_DELAY-1];
+  end else begin : g_direct
+    assign read_now  = own_read;
+    assign read_cell = stage_cell;
   end
-
-  logic       read_now;
-  logic [8:0] read_cell;
-
-  assign read_now  = delay_valid[READ_DELAY];
-  assign read_cell = delay_cell[READ_DELAY];
 
   // ---------------------------------------------------------------- pin registers
   logic        pin_enable;
