@@ -2,7 +2,9 @@
 // acq_capture.sv : sample capture into ping-pong snapshot SRAMs
 // ============================================================================
 
-module acq_capture (
+module acq_capture
+  import acq_pkg::*;
+(
   input  logic             clk_core,
   input  logic             core_rst_n,
 
@@ -30,8 +32,6 @@ module acq_capture (
   output logic             dropped_ms_pulse,
   output logic             flag_ms_dropped
 );
-
-  import acq_pkg::*;
 
   typedef enum logic [1:0] {
     BUFFER_FREE,

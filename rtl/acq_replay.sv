@@ -2,7 +2,9 @@
 // acq_replay.sv : frame sequencer and broadcast sample driver
 // ============================================================================
 
-module acq_replay (
+module acq_replay
+  import acq_pkg::*;
+(
   input  logic             clk_core,
   input  logic             core_rst_n,
 
@@ -34,8 +36,6 @@ module acq_replay (
   output logic [1:0]       bc_smp_q,
   output logic             bc_pass_start
 );
-
-  import acq_pkg::*;
 
   localparam int LAST_CYCLE  = PASS_CYCLES - 1;
   localparam int LAST_WORD   = (SAMPLES_PER_MS - 1) / SAMPLES_PER_WORD;

@@ -48,6 +48,8 @@ module acq_sched
   logic [3:0] period_cycle;
   logic       period_end;
 
+  // Slot 27 shifts nothing. Slot 0 of the next frame is shifted in slot 28
+  // after installation, so that a reloaded window starts on its new descriptor.
   assign start_pass = frame_running && (frame_slot < 5'(PASSES - 1)) && (frame_cycle == 12'(CFG_START_PASS - PREP_CYCLES));
   assign start_housekeeping = frame_running && (frame_slot == 5'(HOUSEKEEP_SLOT)) && (frame_cycle == 12'(CFG_START_HK - PREP_CYCLES));
   assign period_end = (period_cycle == 4'(CFG_BYTES - 1));
