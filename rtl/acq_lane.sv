@@ -10,11 +10,11 @@ module acq_lane
   input  logic       rst,
 
   // samples from the spine, start and last qualified by valid
-  input  logic       smp_valid,
-  input  logic       smp_start,
-  input  logic       smp_last,
-  input  logic [1:0] smp_i,
-  input  logic [1:0] smp_q,
+  input  logic       in_valid,
+  input  logic       in_start,
+  input  logic       in_last,
+  input  logic [1:0] in_i,
+  input  logic [1:0] in_q,
 
   // configuration chain
   input  logic       cfg_shift,
@@ -75,6 +75,27 @@ module acq_lane
       default:    return -WIPE_WIDTH'(2);
     endcase
   endfunction
+
+  // ---------------------------------------------------------------- input register
+  logic       smp_valid;
+  logic       smp_start;
+  logic       smp_last;
+  logic [1:0] smp_i;
+  logic [1:0] smp_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      smp_valid <= 1'b0;
+      smp_start <= 1'b0;
+      smp_last  <= 1'b0;
+    end else begin
+      smp_valid <= in_valid;
+      smp_start <= in_start;
+      smp_last  <= in_last;
+    end
+    smp_i <= in_i;
+    smp_q <= in_q;
+  end
 
   // ---------------------------------------------------------------- configuration register
   lane_cfg_t cfg;

@@ -106,22 +106,15 @@ module acq_tile_spine
   end
 
   // ---------------------------------------------------------------- distribution to the lanes
-  always_ff @(posedge clk) begin
-    if (tile_rst) begin
-      lane_smp_valid <= 1'b0;
-      lane_smp_start <= 1'b0;
-      lane_smp_last  <= 1'b0;
-    end else begin
-      lane_smp_valid <= west_smp_valid;
-      lane_smp_start <= west_start;
-      lane_smp_last  <= west_last;
-    end
-    lane_smp_i <= west_smp_i;
-    lane_smp_q <= west_smp_q;
-  end
-
-  assign cfg_shift = west_cfg_valid;
-  assign cfg_byte  = west_cfg_data;
+  // Every lane registers these at its input, so the wires across the tile
+  // end in a flop and the start mark fans out inside each lane.
+  assign lane_smp_valid = west_smp_valid;
+  assign lane_smp_start = west_start;
+  assign lane_smp_last  = west_last;
+  assign lane_smp_i     = west_smp_i;
+  assign lane_smp_q     = west_smp_q;
+  assign cfg_shift      = west_cfg_valid;
+  assign cfg_byte       = west_cfg_data;
 
   // ---------------------------------------------------------------- dump chain
   dump_word_t east_word;
