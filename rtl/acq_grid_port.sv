@@ -34,9 +34,15 @@ module acq_grid_port #(
 
   // ---------------------------------------------------------------- placement
   // Rows A and D hold the column register of channel S and N, because the
-  // farthest column has no grid macro in rows B and C.
-  localparam int  ROW         = (WINDOW == 12) ? 0 : (WINDOW == 13) ? 3 : WINDOW % 4;
+  // farthest column has no grid macro in rows B and C. Its two windows are
+  // the last two.
+  localparam int  ROW         = (WINDOW == acq_pkg::WINDOWS - 2) ? 0
+                              : (WINDOW == acq_pkg::WINDOWS - 1) ? 3
+                              : WINDOW % 4;
   localparam bit  HOLDS_STAGE = (ROW == 0) || (ROW == 3);
+
+  // Reads are padded to four column positions whatever the number of
+  // columns, because the combiner's return latency is fixed at that depth.
   localparam int  READ_DELAY  = 2 * (3 - COLUMN);
   localparam logic [3:0] OWN_WINDOW = 4'(WINDOW);
 

@@ -5,12 +5,16 @@
 package acq_pkg;
 
   // ---------------------------------------------------------------- sizing
-  localparam int LANES_PER_TILE = 4;
+  localparam int LANES_PER_TILE = 3;
   localparam int TILES          = 4;
   localparam int LANES          = TILES * LANES_PER_TILE;
   localparam int WINDOWS        = LANES * 28 / 32;
   localparam int WINDOW_BITS    = 4;
   localparam int IDLE_WINDOW    = 15;
+
+  // grid SRAM field: four rows, the farthest column holding the last two
+  // windows beside the snapshot SRAMs
+  localparam int GRID_COLUMNS   = (WINDOWS + 2 + 3) / 4;
 
   // ---------------------------------------------------------------- frame
   localparam int PASS_CYCLES     = 4092;

@@ -457,11 +457,11 @@ module acq_top
   );
 
   // ---------------------------------------------------------------- grid field
-  // Columns count from the logic column (0) to the farthest (3). Rows A and B
+  // Columns count from the logic column (0) to the farthest. Rows A and B
   // face channel S, rows C and D channel N. Rows A and D hold each column's
-  // bus registers and rows B and C tap them. Windows 12 and 13 take rows A
-  // and D of the farthest column, beside the snapshot SRAMs.
-  localparam int COLUMNS = 4;
+  // bus registers and rows B and C tap them. The last two windows take rows
+  // A and D of the farthest column, beside the snapshot SRAMs.
+  localparam int COLUMNS = GRID_COLUMNS;
   localparam int ROWS    = 4;
 
   logic [COLUMNS-1:0][ROWS-1:0]        port_req_read;
@@ -483,8 +483,8 @@ module acq_top
     for (genvar row = 0; row < ROWS; row++) begin : g_row
       // window at this place, or -1 where a snapshot SRAM stands
       localparam int  WINDOW  = (column < COLUMNS - 1) ? 4 * column + row
-                              : (row == 0) ? 12
-                              : (row == 3) ? 13
+                              : (row == 0) ? WINDOWS - 2
+                              : (row == 3) ? WINDOWS - 1
                               : -1;
       localparam int  HEAD    = (row < 2) ? 0 : 3;
       localparam int  PARTNER = (row < 2) ? 1 : 2;
