@@ -7,7 +7,7 @@ Trailhead-ACQ acquisition engine interface
 Overview
 ========
 
-The acquisition engine (``acq_top``) searches up to 14 windows of GPS and QZSS
+The acquisition engine (``acq_top``) searches up to 10 windows of GPS and QZSS
 L1 C/A signal space at once. The host describes each window in a descriptor
 packet. The engine correlates every millisecond of captured baseband against
 512 cells of the window (32 code bins by 16 Doppler bins), combines the
@@ -18,9 +18,9 @@ milliseconds and rejected descriptors.
 The block has no software-visible registers. All control passes through the
 two packet links, and all samples through the sample port.
 
-The figures below hold for ``LANES_PER_TILE`` = 4. The number of windows is
-``W = floor(4 x LANES_PER_TILE x 28 / 32)``, which is 14 (10 for three
-lanes per tile).
+The number of windows is ``W = floor(4 x LANES_PER_TILE x 28 / 32)``. The
+engine is built with ``LANES_PER_TILE`` = 3, so ``W`` is 10 and window indices
+run from 0 to 9.
 
 Ports
 =====
@@ -413,7 +413,7 @@ packets of a frame enter the result buffer from cycle 640 of slot 28, which is
 115,216 cycles after the frame start. With ``m_axis_tready`` held at 1, the
 first beat appears on ``m_axis`` within 12 ``clk_fabric`` cycles after that.
 
-With 14 windows active and every next descriptor pending in time, every window
+With all ``W`` windows active and every next descriptor pending in time, every window
 completes each dwell in real time, one millisecond per frame.
 
 Scan

@@ -10,14 +10,14 @@ Design
 The acquisition engine is the assisted hot-start search block of a standalone
 GPS and QZSS L1 receiver. It is hardened on IHP SG13G2 as one hard macro,
 ``acq_top``, closed at 118.668 MHz. The macro contains four copies of one
-hardened correlator tile, ``acq_tile``, and 16 kit SRAMs. With fine time and
+hardened correlator tile, ``acq_tile``, and 12 kit SRAMs. With fine time and
 coarse position from the modem, each satellite's search window is narrow, so
 the engine searches many small windows at once.
 
 The front end delivers 2-bit I/Q baseband at 4.092 MS/s with a strobe on the
 core clock, one cycle in 29. A capture unit fills two snapshot SRAMs in
 ping-pong, one millisecond each. Every captured millisecond is replayed 28
-times, once per pass, through 16 correlator lanes (four per tile). In a pass a
+times, once per pass, through 12 correlator lanes (three per tile). In a pass a
 lane correlates one code group of 16 half-chip taps at one Doppler bin of one
 window. A dump chain carries the 256 tap sums of a pass to the differential
 combiner, which keeps each window in its own grid SRAM of 512 cells. A peak
@@ -35,18 +35,36 @@ that follow from it are listed in the table below.
 ==========================  =======================  =========
 Quantity                    Rule                     Value
 ==========================  =======================  =========
-Lanes per tile              ``LANES_PER_TILE``       4
-Lanes                       4 tiles x lanes per tile 16
-Windows ``W``               floor(lanes x 28 / 32)   14
-Grid SRAMs                  one per window           14
+Lanes per tile              ``LANES_PER_TILE``       3
+Lanes                       4 tiles x lanes per tile 12
+Windows ``W``               floor(lanes x 28 / 32)   10
+Grid SRAMs                  one per window           10
 Snapshot SRAMs              ping-pong                2
-Lane passes per millisecond lanes x 28               448
+Lane passes per millisecond lanes x 28               336
 Lane passes per window      2 code groups x 16 bins  32
 ==========================  =======================  =========
 
 Every window receives its 32 lane passes in every millisecond, which is the
-real-time condition. ``LANES_PER_TILE`` = 4 was set at the first synthesis
-(section 10.1).
+real-time condition. Lane passes whose assignment falls on window 10 or above
+(assignments 320 to 335) leave the lane idle.
+
+``LANES_PER_TILE`` was set at the first synthesis to the value whose tile
+comes nearest the planned 18,500 cells. The counts are given in the table
+below (ORFS synthesis with the area script, hierarchy kept, before scan).
+
+==============  ===========  ============  ==============
+Lanes per tile  Tile cells   Tile area     From the plan
+==============  ===========  ============  ==============
+4               32,357       538,279 um2   +13,857 cells
+3               24,594       408,850 um2   +6,094 cells
+==============  ===========  ============  ==============
+
+Three lanes per tile come nearer, so the engine is built with 12 lanes and 10
+windows. Each lane is about 8,000 cells against the plan's 4,500, mostly
+because the kit has no enable flip-flop, so every held register (dump,
+configuration) carries a multiplexer, and because the 32 tap adders take about
+2,300 cells a lane. Note that the specification's goal of 14 windows in real
+time assumes four lanes per tile and cannot be met with three.
 
 Clocks, resets and modes
 ========================
@@ -241,7 +259,8 @@ OR chain with one register per column. A grid port delays its read requests by
 (0 nearest), so that every read returns to the combiner at one fixed latency
 and two returns never meet in one cycle. Writes are not delayed. Window ``w``
 uses the SRAM at column distance ``w / 4`` and row ``w mod 4`` (rows A to D from
-the south), and windows 12 and 13 take rows A and D of the farthest column.
+the south), and the last two windows (8 and 9) take rows A and D of the
+farthest column.
 
 Peak unit
 ---------
@@ -327,14 +346,14 @@ tile clock. Reset and ``scan_en`` force every gate open.
 Memories
 ========
 
-The block uses 16 single-port SRAMs from the kit, listed in the table below.
+The block uses 12 single-port SRAMs from the kit, listed in the table below.
 BIST pins are tied off, ``A_DLY`` is tied to 1 and byte masks are all ones.
 
 ============  ===================================  ===============  =====  ====================
 Instance      Macro                                Size (um)        Count  Contents
 ============  ===================================  ===============  =====  ====================
 snapshot      ``RM_IHPSG13_1P_256x64_c2_bm_bist``  784.48 x 118.78  2      one millisecond each
-grid          ``RM_IHPSG13_1P_512x64_c2_bm_bist``  784.48 x 191.34  14     one window
+grid          ``RM_IHPSG13_1P_512x64_c2_bm_bist``  784.48 x 191.34  10     one window
 ============  ===================================  ===============  =====  ====================
 
 The grid word layout is given in the table below. Word ``c`` holds cell ``c``.
