@@ -107,21 +107,85 @@ module acq_window_table
 
   seq_state_t  seq;
   logic [3:0]  seq_window;
+  logic [W-1:0] read_select;
   logic [3:0]  seq_step;
   logic [15:0] m_next;
   logic        install_start;
   logic        seq_last_window;
+  logic        window_clear;
+  logic        window_advance;
   logic        fetch_valid;
 
   assign install_start = frame_running && (frame_slot == 5'(HOUSEKEEP_SLOT)) && (frame_cycle == 12'(INSTALL_CYCLE - 1));
   assign seq_last_window = (seq_window == 4'(W - 1));
+
+  always_comb begin
+    window_clear = 1'b0;
+    window_advance = 1'b0;
+    case (seq)
+      SEQ_IDLE: begin
+        window_clear = install_start;
+      end
+      SEQ_INSTALL: begin
+        window_clear = seq_last_window;
+        window_advance = !seq_last_window;
+      end
+      SEQ_SELECT: begin
+        window_advance = !win_active[seq_window] && !seq_last_window;
+      end
+      SEQ_STORE: begin
+        window_advance = !seq_last_window;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // read_select is seq_window in one-hot form. It drives only the wide read
+  // multiplexers, so their load stays off the sequencer's own paths.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      seq_window <= '0;
+      read_select <= W'(1);
+    end else if (window_clear) begin
+      seq_window <= '0;
+      read_select <= W'(1);
+    end else if (window_advance) begin
+      seq_window <= seq_window + 4'd1;
+      read_select <= {read_select[W-2:0], 1'b0};
+    end
+  end
+
+  // Read multiplexers
+  logic [15:0] read_pend_ref_ms;
+  logic [15:0] read_ref_ms;
+  logic [25:0] read_rate;
+  logic [4:0]  read_edge;
+  logic [10:0] read_ref_index;
+  logic [26:0] read_ref_frac;
+
+  always_comb begin
+    read_pend_ref_ms = '0;
+    read_ref_ms = '0;
+    read_rate = '0;
+    read_edge = '0;
+    read_ref_index = '0;
+    read_ref_frac = '0;
+    for (int w = 0; w < W; w++) begin
+      read_pend_ref_ms = read_pend_ref_ms | (pend_ref_ms[w] & {16{read_select[w]}});
+      read_ref_ms = read_ref_ms | (act_ref_ms[w] & {16{read_select[w]}});
+      read_rate = read_rate | (win_code_rate[w][25:0] & {26{read_select[w]}});
+      read_edge = read_edge | (act_edge[w] & {5{read_select[w]}});
+      read_ref_index = read_ref_index | (act_ref_index[w] & {11{read_select[w]}});
+      read_ref_frac = read_ref_frac | (act_ref_frac[w] & {27{read_select[w]}});
+    end
+  end
 
   // Descriptors are held from the first installation fetch to the last
   // installation write, so each one sees the entry as installation left it.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       seq <= SEQ_IDLE;
-      seq_window <= '0;
       seq_step <= '0;
       m_next <= '0;
       desc_ready <= 1'b0;
@@ -130,21 +194,18 @@ module acq_window_table
         assert (seq == SEQ_IDLE);
       end
       assert (!(void_frame_next && (seq != SEQ_IDLE)));
+      assert (read_select == (W'(1) << seq_window));
       desc_ready <= !(install_start || (seq == SEQ_INSTALL) || fetch_valid);
       case (seq)
         SEQ_IDLE: begin
           if (install_start) begin
             seq <= SEQ_INSTALL;
-            seq_window <= '0;
             m_next <= frame_ms + 16'd1;
           end
         end
         SEQ_INSTALL: begin
           if (seq_last_window) begin
             seq <= SEQ_SELECT;
-            seq_window <= '0;
-          end else begin
-            seq_window <= seq_window + 4'd1;
           end
         end
         SEQ_SELECT: begin
@@ -152,8 +213,6 @@ module acq_window_table
             seq <= SEQ_LOAD;
           end else if (seq_last_window) begin
             seq <= SEQ_IDLE;
-          end else begin
-            seq_window <= seq_window + 4'd1;
           end
         end
         SEQ_LOAD: begin
@@ -183,7 +242,6 @@ module acq_window_table
             seq <= SEQ_IDLE;
           end else begin
             seq <= SEQ_SELECT;
-            seq_window <= seq_window + 4'd1;
           end
         end
         default: begin
@@ -222,7 +280,7 @@ module acq_window_table
       fetch_valid <= (seq == SEQ_INSTALL);
       if (seq == SEQ_INSTALL) begin
         fetch_window <= seq_window;
-        fetch_ref_ms <= pend_ref_ms[seq_window];
+        fetch_ref_ms <= read_pend_ref_ms;
         fetch_pending <= pend_valid[seq_window];
         fetch_stays <= win_active[seq_window] && !win_last[seq_window];
       end
@@ -283,11 +341,11 @@ module acq_window_table
     end else begin
       case (seq)
         SEQ_SELECT: begin
-          select_ref_ms <= act_ref_ms[seq_window];
-          select_rate <= win_code_rate[seq_window][25:0];
-          select_edge <= act_edge[seq_window];
-          select_ref_index <= act_ref_index[seq_window];
-          select_ref_frac <= act_ref_frac[seq_window];
+          select_ref_ms <= read_ref_ms;
+          select_rate <= read_rate;
+          select_edge <= read_edge;
+          select_ref_index <= read_ref_index;
+          select_ref_frac <= read_ref_frac;
         end
         SEQ_LOAD: begin
           mul_distance <= m_next - select_ref_ms;
