@@ -9,13 +9,25 @@ from dataclasses import dataclass, field, replace
 import numpy as np
 
 # =============================================================================
+# Sizing
+# =============================================================================
+
+# LANES_PER_TILE follows rtl/acq_pkg.sv, and tests/test_model.py fails when they differ
+TILES            = 4
+LANES_PER_TILE   = 3
+LANES            = TILES * LANES_PER_TILE
+PASSES           = 28
+GROUPS           = 2
+DOPPLER_BINS     = 16
+WINDOW_PASSES    = GROUPS * DOPPLER_BINS
+WINDOWS          = LANES * PASSES // WINDOW_PASSES
+
+# =============================================================================
 # Constants
 # =============================================================================
 
-WINDOWS          = 14
 CELLS            = 512
 CODE_BINS        = 32
-DOPPLER_BINS     = 16
 SAMPLES_PER_MS   = 4092
 SLOT_CYCLES      = 4092
 FRAME_CYCLES     = 29 * SLOT_CYCLES
@@ -266,6 +278,15 @@ def replica_signs(g2_init, phase, rate, code_bins):
     bins = np.asarray(code_bins, dtype=np.int64)
     half_chip = (base[None, :] - bins[:, None]) % HALF_CHIPS
     return 1 - 2 * ca_chips(g2_init)[half_chip >> 1]
+
+
+def assignment(lane, slot):
+    """(window, group, Doppler bin) of a lane's pass in a slot, None when idle."""
+    index = PASSES * lane + slot
+    window = index // WINDOW_PASSES
+    if window >= WINDOWS:
+        return None
+    return window, (index // DOPPLER_BINS) % GROUPS, index % DOPPLER_BINS
 
 
 def lane_pass(codes, descriptor, ms, group, doppler_bin):

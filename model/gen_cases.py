@@ -246,44 +246,39 @@ def case_workload():
     case.satellites = sky
     empty = Satellite(5, 300.0, 100.0, 0.0)
 
-    # three batches of 14 two-millisecond dwells, each pending before its install
+    # three batches of two-millisecond dwells in every window, each pending
+    # before its installation. Window 9 of the first batch has the wrong code,
+    # and the signal of window 2 in the second lies beyond code bin 31.
     first = [
         case.window(0, 0x10, sky[0], 0, 12.0, 7.0),
         case.window(1, 0x11, sky[1], 0, 5.5, 3.4),
         case.window(2, 0x12, sky[2], 0, 26.0, 12.0),
         case.window(3, 0x13, sky[3], 0, 18.25, 9.6),
         case.window(4, 0x14, sky[4], 0, 9.0, 1.0),
-        case.window(5, 0x15, sky[5], 0, 14.0, 14.2),
+        case.window(5, 0x15, sky[5], 0, 14.0, 14.2, edge=2),
         case.window(6, 0x16, sky[0], -9, 30.0, 5.0),
         case.window(7, 0x17, sky[2], 65530 - 65536, 2.0, 8.0),
         case.window(8, 0x18, sky[4], 0, 21.0, 10.5, edge=2),
-        case.window(9, 0x19, empty, 0, 12.0, 7.0),
-        case.window(10, 0x1A, sky[1], 0, 12.0, 7.0, prn=9),
-        case.window(11, 0x1B, sky[3], 0, 40.0, 7.0),
-        case.window(12, 0x1C, sky[5], 0, 16.0, 6.0, edge=2),
-        case.window(13, 0x1D, sky[3], 0, 11.0, 2.0),
+        case.window(9, 0x19, sky[1], 0, 12.0, 7.0, prn=9),
     ]
     case.send(40, *first)
 
     second = [
         case.window(0, 0x20, sky[5], 3, 8.0, 4.0),
         case.window(1, 0x21, sky[4], 3, 24.0, 11.0),
-        case.window(2, 0x22, sky[3], 3, 3.0, 6.0),
+        case.window(2, 0x22, sky[3], 3, 40.0, 7.0),
         case.window(3, 0x23, sky[2], 3, 15.5, 8.5),
         case.window(4, 0x24, sky[1], 3, 29.0, 13.0),
         case.window(5, 0x25, sky[0], 3, 10.0, 2.0),
         case.window(6, 0x26, sky[4], 1, 20.0, 9.0, edge=3),
         case.window(7, 0x27, empty, 3, 12.0, 7.0),
         case.window(8, 0x28, sky[0], 3, 6.0, 15.0),
-        case.window(9, 0x29, sky[2], 3, 22.0, 0.0),
-        case.window(10, 0x2A, sky[5], 3, 1.0, 7.0),
-        case.window(11, 0x2B, sky[1], 3, 17.0, 5.0, edge=1),
-        case.window(12, 0x2C, sky[3], 3, 12.7, 10.3),
-        case.window(13, 0x2D, sky[4], 3, 27.0, 3.0),
+        case.window(9, 0x29, sky[1], 3, 17.0, 5.0, edge=1),
     ]
     case.send(frame_install(0) + 300, *second)
 
-    third = [case.window(w, 0x30 + w, sky[w % 6], 5, 4.0 + w, 2.0 + w / 2) for w in range(14)]
+    third = [case.window(w, 0x30 + w, sky[w % 6], 5, 4.0 + w, 2.0 + w / 2)
+             for w in range(acq.WINDOWS)]
     case.send(frame_install(2) + 300, *third)
     return case
 
@@ -297,10 +292,13 @@ def case_idle():
     case.satellites = [strong]
     case.quiet = [(MS, 3 * MS)]
 
+    # lane 1 serves windows 0 and 1, so in millisecond 3 it runs window 0 in
+    # slots 0 to 3 and stays idle for window 1, whose dwell has ended. Window
+    # 9 shares lane 11 with the passes that no window uses.
     case.send(30,
               case.window(6, 0x60, strong, 1, 10.0, 0.0),
-              case.window(9, 0x90, strong, 1, 20.5, 2.3),
-              case.window(13, 0xD0, strong, 0, 5.25, 8.0, dwell=3, edge=3, step=512))
+              case.window(1, 0x11, strong, 1, 20.5, 2.3),
+              case.window(9, 0x90, strong, 0, 5.25, 8.0, dwell=3, edge=3, step=512))
     case.send(frame_install(0) + 300, case.window(0, 0x01, strong, 2, 16.0, 4.0))
     return case
 
@@ -343,7 +341,7 @@ def case_reload():
     case.send(install[1] - 45, case.window(5, 0x15, sky[4], 2, 16.0, 14.0))
     case.send(install[1] + 30, case.window(9, 0x19, sky[5], 3, 11.0, 8.0))
     probe(case, install[1] + 300, 0xE2)
-    case.send(install[2] - 45, case.window(10, 0x1A, sky[0], 3, 20.0, 10.0))
+    case.send(install[2] - 45, case.window(0, 0x20, sky[0], 3, 20.0, 10.0))
     probe(case, install[2] + 300, 0xE3)
     return case
 
@@ -364,15 +362,15 @@ def case_redwell():
     case.send(20,
               case.window(2, 0x21, sky[0], 0, 13.0, 6.0),
               case.window(5, 0x51, sky[1], 0, 8.5, 10.0, dwell=3, edge=3),
-              case.window(11, 0xB1, empty, 0, 12.0, 7.0),
-              case.window(12, 0xC1, sky[2], 0, 22.0, 4.0))
+              case.window(8, 0x81, empty, 0, 12.0, 7.0),
+              case.window(9, 0x91, sky[2], 0, 22.0, 4.0))
 
     # second dwells of other satellites in the same windows
     case.send(frame_install(0) + 300,
               case.window(2, 0x22, sky[3], 3, 27.0, 12.0),
               case.window(5, 0x52, sky[4], 4, 3.0, 3.0),
-              case.window(11, 0xB2, sky[2], 3, 6.0, 9.0),
-              case.window(12, 0xC2, empty, 3, 12.0, 7.0))
+              case.window(8, 0x82, sky[2], 3, 6.0, 9.0),
+              case.window(9, 0x92, empty, 3, 12.0, 7.0))
     return case
 
 
@@ -417,8 +415,8 @@ def case_fabric_reset():
     case.send(20,
               case.window(0, 0x01, sky[0], 0, 10.0, 8.0),
               case.window(5, 0x05, sky[1], 0, 21.0, 3.0),
-              case.window(10, 0x0A, sky[2], 0, 15.0, 11.0, dwell=3))
-    case.send(400, case.window(12, 0x0C, sky[3], 5, 7.0, 6.0))
+              case.window(9, 0x09, sky[2], 0, 15.0, 11.0, dwell=3))
+    case.send(400, case.window(8, 0x08, sky[3], 5, 7.0, 6.0))
     probe(case, 1200, 0xE1)
 
     # both results of frame 2 wait in the result buffer when the fabric
@@ -503,7 +501,7 @@ def case_malformed():
         variant(0x8A, 3, 1 << 27),
         variant(0x8B, 3, 1 << 31),
         variant(0x8C, 4, (1 << 26) | 1 << 27),
-        variant(0x8D, 0, (b0 & 0xF0FFFFFF) | (14 << 24)),
+        variant(0x8D, 0, (b0 & 0xF0FFFFFF) | (acq.WINDOWS << 24)),
         variant(0x8E, 0, (b0 & 0xF0FFFFFF) | (15 << 24)),
         variant(0x8F, 0, b0 & 0xFFFF00FF),
         variant(0x90, 0, (b0 & 0xFFFF00FF) | (1 << 8)),
@@ -533,8 +531,9 @@ def case_malformed():
 
     # field values at the edge of the checks are accepted
     case.send(strobe,
-              replace(base, window=13, tag=0xC1, dwell=2, edge=19, code_index=2045,
-                      carrier_start=-(1 << 23), carrier_step=(1 << 23) - 1))
+              replace(base, window=acq.WINDOWS - 1, tag=0xC1, dwell=2, edge=19,
+                      code_index=2045, carrier_start=-(1 << 23),
+                      carrier_step=(1 << 23) - 1))
     strobe += 12
     case.send(strobe, replace(base, window=0, tag=0xC2, dwell=255, edge=0))
     strobe += 12

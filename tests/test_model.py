@@ -2,13 +2,15 @@
 # test_model.py : known-answer tests of the reference model
 # =============================================================================
 
+import re
 import sys
 from pathlib import Path
 
 import numpy as np
 import pytest
 
-sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
 
 import acq_model as acq
 from acq_model import Descriptor, Event
@@ -52,6 +54,41 @@ def fields(status):
 
 def signed(word):
     return acq.to_signed32(word)
+
+
+# =============================================================================
+# Sizing
+# =============================================================================
+
+def package_value(name):
+    text = (ROOT / "rtl" / "acq_pkg.sv").read_text()
+    found = re.findall(rf"^\s*localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", text, re.MULTILINE)
+    assert len(found) == 1, f"rtl/acq_pkg.sv holds {len(found)} lines setting {name}"
+    return int(found[0])
+
+
+@pytest.mark.parametrize("name, value", [
+    ("TILES", acq.TILES),
+    ("LANES_PER_TILE", acq.LANES_PER_TILE),
+])
+def test_sizing_matches_rtl_package(name, value):
+    assert package_value(name) == value
+
+
+def test_pass_map_covers_every_window_once():
+    passes = [acq.assignment(lane, slot)
+              for lane in range(acq.LANES) for slot in range(acq.PASSES)]
+    busy = [entry for entry in passes if entry is not None]
+    assert sorted(busy) == [(window, group, doppler_bin)
+                            for window in range(acq.WINDOWS)
+                            for group in range(acq.GROUPS)
+                            for doppler_bin in range(acq.DOPPLER_BINS)]
+    assert acq.WINDOWS == 10
+    assert passes.index(None) == acq.WINDOWS * acq.WINDOW_PASSES
+    assert acq.assignment(1, 3) == (0, 1, 15)
+    assert acq.assignment(1, 4) == (1, 0, 0)
+    assert acq.assignment(11, 11) == (9, 1, 15)
+    assert acq.assignment(11, 12) is None
 
 
 # =============================================================================
@@ -273,7 +310,8 @@ MALFORMED = [
     ("reserved_beat2", with_beat(2, BASE[2] | 1 << 31)),
     ("reserved_beat3", with_beat(3, 1 << 27)),
     ("reserved_beat4", with_beat(4, (1 << 26) | 1 << 30)),
-    ("window", with_beat(0, (BASE[0] & 0xF0FFFFFF) | 14 << 24)),
+    ("window", with_beat(0, (BASE[0] & 0xF0FFFFFF) | 10 << 24)),
+    ("window", with_beat(0, (BASE[0] & 0xF0FFFFFF) | 15 << 24)),
     ("dwell", with_beat(0, (BASE[0] & 0xFFFF00FF) | 1 << 8)),
     ("edge", with_beat(0, (BASE[0] & 0xFFFFFFE0) | 20)),
     ("edge", with_beat(0, (BASE[0] & 0xFFFFFFE0) | 30)),
@@ -292,7 +330,7 @@ def test_malformed_descriptor(check, words):
 
 @pytest.mark.parametrize("words", [
     BASE,
-    with_beat(0, (BASE[0] & 0xF0FFFFE0) | 13 << 24 | 19),
+    with_beat(0, (BASE[0] & 0xF0FFFFE0) | 9 << 24 | 19),
     with_beat(0, (BASE[0] & 0xFFFF00E0) | 2 << 8 | 31),
     with_beat(2, 2045),
     with_beat(5, 0xFF800000),
@@ -309,13 +347,13 @@ def test_well_formed_descriptor(words):
 def test_statuses_for_discarded_descriptors():
     events = send(30, descriptor(window=3, tag=0x41).words())
     events += send(60, descriptor(window=3, tag=0x42).words())
-    events += send(90, with_beat(0, (BASE[0] & 0xF000FFFF) | 0x0E770000))
+    events += send(90, with_beat(0, (BASE[0] & 0xF000FFFF) | 0x0A770000))
     events += send(120, BASE[:2])
     statuses = [fields(s) for s in acq.simulate(scenario(events, 400)).statuses]
     assert [s["flags"] for s in statuses] == [acq.CORE_RESET, acq.DESC_REJECTED,
                                               acq.DESC_MALFORMED, acq.DESC_MALFORMED]
     assert (statuses[1]["reason"], statuses[1]["window"], statuses[1]["tag"]) == (1, 3, 0x42)
-    assert (statuses[2]["reason"], statuses[2]["window"], statuses[2]["tag"]) == (2, 14, 0x77)
+    assert (statuses[2]["reason"], statuses[2]["window"], statuses[2]["tag"]) == (2, 10, 0x77)
     assert statuses[3]["tag"] == 0x40
     assert all(s["pending"] == 1 << 3 for s in statuses[1:])
     assert all(s["discarded"] == 1 for s in statuses[1:])
