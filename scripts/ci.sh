@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : landing checks, from a clean checkout
+# ============================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+# ---------------------------------------------------------------- model
+step model-tests      python3 -m pytest -q tests/test_model.py
+step vectors-current  python3 model/gen_cases.py --check
+
+# ---------------------------------------------------------------- sign-off: function
+step signoff-top-function   signoff run signoff/acq_top.toml  --only lock,design,bench --out build/ci/acq_top.function
+step signoff-tile-function  signoff run signoff/acq_tile.toml --only lock,design,bench --out build/ci/acq_tile.function
+
+# ---------------------------------------------------------------- flow through placement
+step tile-place       make tile-place
+step tile-floorplan-check  make check-tile-floorplan
+step floorplan-check-fails  make test-check-floorplan
+step tile-early       signoff run signoff/acq_tile.toml --early build/acq_tile/4_place.odb --out build/ci/acq_tile.early
+step top-synth        make top-synth
+step top-early        signoff run signoff/acq_top.toml --early build/acq_top/1_synth.v --out build/ci/acq_top.early
+
+# ---------------------------------------------------------------- verdict
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
