@@ -8,6 +8,15 @@ synth = "build/acq_tile/1_synth.v"
 odb   = "build/acq_tile/6_final.odb"
 gds   = "build/acq_tile/6_final.gds"
 
+# ---------------------------------------------------------------- macros
+# The tile holds no SRAM; the top's two are listed so that the top's bench,
+# which tests the tile where it stands, finds their models.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
