@@ -83,7 +83,8 @@ do-tile-pdn:
 tile-place: tile-pdn
 	$(STAGE) --stamp $(TILE_DIR)/4_place.stamp \
 	  $(addprefix --input ,$(TILE_DIR)/3_pdn.odb flow/acq_tile/place.tcl \
-	    flow/common/scan_chains.tcl flow/common/ties.tcl flow/common/report_timing.tcl \
+	    flow/common/scan_chains.tcl flow/common/ties.tcl flow/common/edge_registers.tcl \
+	    flow/common/report_timing.tcl \
 	    $(TILE_COMMON)) \
 	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
 	  --output $(TILE_DIR)/4_place.odb \
@@ -113,7 +114,7 @@ check-tile-floorplan:
 	  --settings $(TILE_LAYOUT) $(TILE_DIR)/4_place.odb
 
 tile-image: tile-place
-	QT_QPA_PLATFORM=offscreen $(TILE_ORFS) IMAGE_STAGE=4_place IMAGE_RESOLUTION=0.5 \
+	QT_QPA_PLATFORM=offscreen $(TILE_ORFS) IMAGE_STAGE=4_place IMAGE_RESOLUTION=1.0 \
 	  IMAGE_FILE=$(CURDIR)/runs/acq_tile_place.png \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/image.tcl RUN_LOG_NAME_STEM=image run
 

@@ -5,9 +5,10 @@
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# PLACED_CELL_AREA_UM2 is the standard-cell area of the last placed run (scan
-# flops and port buffers included, no clock tree), which sets the outline.
-export PLACED_CELL_AREA_UM2 ?= 470000
+# PLACED_CELL_AREA_UM2 is the standard-cell area of the first placed run (scan
+# flops, shared ties and repair buffers included, no clock tree), which sets
+# the outline.
+export PLACED_CELL_AREA_UM2 ?= 485858
 export CORE_UTILIZATION      = 0.58
 export UTILIZATION_BAND      = 0.56 0.60
 export CORE_ASPECT_RATIO     = 2.0
@@ -52,5 +53,6 @@ export PDN_TCL = $(ACQ_ROOT)/flow/acq_tile/pdn.tcl
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-export PLACE_DENSITY = 0.66
-export TIE_SHARE_UM  = 30
+export PLACE_DENSITY       = 0.62
+export EDGE_REGISTER_PORTS = bc_in_* bc_out_* dump_in_* dump_out_*
+export TIE_SHARE_UM        = 30

@@ -5,33 +5,49 @@
 source $::env(ACQ_ROOT)/flow/common/open.tcl
 source $::env(ACQ_ROOT)/flow/common/scan_chains.tcl
 source $::env(ACQ_ROOT)/flow/common/ties.tcl
+source $::env(ACQ_ROOT)/flow/common/edge_registers.tcl
 open_stage $::env(STAGE_DIR)/3_pdn.odb
 set block [ord::get_db_block]
 
 # ==============================================================================
 # Clock gates
 # ==============================================================================
-# The RTL instantiates each gate by name behind acq_clock_gate. They are kept
-# as drawn, so repair neither resizes nor removes them ahead of the clock tree.
-set gates {}
+# The RTL instantiates each gate by name behind acq_clock_gate, with its test
+# enable on scan_en so that shift reaches every register. The gate master is on
+# the do-not-use list, so repair leaves it as drawn.
+set enable_net [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]
+set gates 0
 foreach inst [$block getInsts] {
-    if {[is_clock_gate_master [$inst getMaster]]} {
-        lappend gates $inst
+    if {![is_clock_gate_master [$inst getMaster]]} {
+        continue
     }
+    set test_pin [$inst findITerm SCE]
+    if {$test_pin eq "NULL" || [$test_pin getNet] ne $enable_net} {
+        error "clock gate [$inst getName] has no test enable on $::env(SCAN_ENABLE_PORT)"
+    }
+    set sinks [llength [get_pins -quiet -of_objects \
+        [get_nets -of_objects [get_pins [$inst getName]/GCLK]] -filter "direction == input"]]
+    puts "clock gate [$inst getName]: [[$inst getMaster] getName], $sinks sinks"
+    incr gates
 }
-foreach inst $gates {
-    set gated [llength [get_cells -quiet -of_objects \
-        [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [$inst getName]/GCLK]] -filter "direction == input"]]]
-    puts "clock gate [$inst getName]: [[$inst getMaster] getName], $gated sinks"
-    set_dont_touch [get_cells [$inst getName]]
-}
-puts "clock gates: [llength $gates]"
-save_stage $::env(STAGE_DIR)/4_1_gates.odb
+puts "clock gates: $gates"
+
+# ==============================================================================
+# Edge registers
+# ==============================================================================
+# Each port register is set against its pin and held there through global
+# placement, so that its clock-to-output fits the 1 ns budget and its logic is
+# drawn towards it. It is free again for legalisation.
+set edge_registers [place_edge_registers $::env(EDGE_REGISTER_PORTS)]
+save_stage $::env(STAGE_DIR)/4_1_edge.odb
 
 # ==============================================================================
 # Global placement
 # ==============================================================================
 global_placement -density $::env(PLACE_DENSITY) -routability_driven
+foreach inst $edge_registers {
+    $inst setPlacementStatus PLACED
+}
 
 # Registers without a reset hold RESET_B high through a tie cell each, which
 # on this tile is several thousand cells. Nearby loads share one, up to the
