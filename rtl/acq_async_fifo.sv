@@ -11,7 +11,7 @@ module acq_async_fifo #(
   // write side
   input  logic               wr_clk,
   input  logic               wr_rst_n,
-  output logic               wr_peer_rst_n,
+  output logic               wr_peer_up,
   input  logic               wr_en,
   input  logic [WIDTH-1:0]   wr_data,
   output logic               wr_full,
@@ -20,7 +20,7 @@ module acq_async_fifo #(
   // read side
   input  logic               rd_clk,
   input  logic               rd_rst_n,
-  output logic               rd_peer_rst_n,
+  output logic               rd_peer_up,
   input  logic               rd_en,
   output logic [WIDTH-1:0]   rd_data,
   output logic               rd_empty
@@ -35,6 +35,8 @@ module acq_async_fifo #(
 
   // Each side also takes the other side's reset, so that a reset in either
   // domain empties both sides and the pointers never disagree.
+  logic wr_peer_rst_n;
+  logic rd_peer_rst_n;
   logic wr_side_rst_n;
   logic rd_side_rst_n;
 
@@ -54,6 +56,21 @@ module acq_async_fifo #(
 
   assign wr_side_rst_n = wr_rst_n & wr_peer_rst_n;
   assign rd_side_rst_n = rd_rst_n & rd_peer_rst_n;
+
+  // other side's reset as a level, for the logic on the own reset alone
+  acq_sync u_wr_peer_up (
+    .clk   (wr_clk),
+    .rst_n (wr_rst_n),
+    .d     (wr_peer_rst_n),
+    .q     (wr_peer_up)
+  );
+
+  acq_sync u_rd_peer_up (
+    .clk   (rd_clk),
+    .rst_n (rd_rst_n),
+    .d     (rd_peer_rst_n),
+    .q     (rd_peer_up)
+  );
 
   // ==========================================================================
   // Storage
@@ -165,14 +182,17 @@ module acq_async_fifo #(
     end
   end
 
-  // empty flag and read address on the read domain's own reset
+  // The read address keeps its own count and is cleared only through
+  // rd_peer_up, so that a write-side reset never reaches it between edges.
+  // An empty flag that still holds its old value at the first edge of such
+  // a reset then selects the entry that was next, not a stale one.
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_empty <= 1'b1;
       rd_addr  <= '0;
     end else begin
-      rd_empty <= ~rd_up | (rd_gray_next == wr_gray_sync);
-      rd_addr  <= rd_bin_next[ADDR_BITS-1:0];
+      rd_empty <= ~rd_up | ~rd_peer_up | (rd_gray_next == wr_gray_sync);
+      rd_addr  <= rd_peer_up ? rd_addr + ADDR_BITS'(rd_take) : '0;
     end
   end
 

@@ -48,8 +48,8 @@ module acq_pkt_rx
   logic        fifo_rd_en;
   logic [32:0] fifo_rd_data;
   logic        fifo_empty;
-  logic        core_rst_fabric_n;
-  logic        fabric_rst_core_n;
+  logic        core_up;
+  logic        fabric_up;
 
   acq_async_fifo #(
     .WIDTH     (33),
@@ -58,7 +58,7 @@ module acq_pkt_rx
     .scan_en       (scan_en),
     .wr_clk        (clk_fabric),
     .wr_rst_n      (fabric_rst_n),
-    .wr_peer_rst_n (core_rst_fabric_n),
+    .wr_peer_up    (core_up),
     .wr_en         (fifo_wr_en),
     .wr_data       (fifo_wr_data),
     /* verilator lint_off PINCONNECTEMPTY */
@@ -67,7 +67,7 @@ module acq_pkt_rx
     .wr_free       (fifo_free),
     .rd_clk        (clk_core),
     .rd_rst_n      (core_rst_n),
-    .rd_peer_rst_n (fabric_rst_core_n),
+    .rd_peer_up    (fabric_up),
     .rd_en         (fifo_rd_en),
     .rd_data       (fifo_rd_data),
     .rd_empty      (fifo_empty)
@@ -76,16 +76,6 @@ module acq_pkt_rx
   // ==========================================================================
   // Fabric side
   // ==========================================================================
-
-  // core reset as a level on clk_fabric
-  logic core_up;
-
-  acq_sync u_core_up (
-    .clk   (clk_fabric),
-    .rst_n (fabric_rst_n),
-    .d     (core_rst_fabric_n),
-    .q     (core_up)
-  );
 
   logic        accept;
   logic        host_open;
@@ -108,7 +98,8 @@ module acq_pkt_rx
   // entries then cover every beat that can be under way.
   // host_open follows the host's packet framing over every accepted beat.
   // cut marks a packet that a core reset interrupted; its remaining beats
-  // are accepted and dropped, up to and including its tlast.
+  // are accepted and dropped, up to and including its tlast. The core reset
+  // has emptied the FIFO, so room is there for them.
   always_ff @(posedge clk_fabric or negedge fabric_rst_n) begin
     if (!fabric_rst_n) begin
       room          <= 1'b0;
@@ -118,7 +109,7 @@ module acq_pkt_rx
       in_valid      <= 1'b0;
     end else begin
       room          <= fifo_free >= 5'd4;
-      s_axis_tready <= core_up & (room | (cut & host_open_next));
+      s_axis_tready <= core_up & room;
       host_open     <= host_open_next;
       cut           <= core_up ? (cut & host_open_next) : host_open_next;
       in_valid      <= accept & ~cut & core_up;
@@ -136,16 +127,6 @@ module acq_pkt_rx
   // ==========================================================================
   // Core side
   // ==========================================================================
-
-  // fabric reset as a level on clk_core
-  logic fabric_up;
-
-  acq_sync u_fabric_up (
-    .clk   (clk_core),
-    .rst_n (core_rst_n),
-    .d     (fabric_rst_core_n),
-    .q     (fabric_up)
-  );
 
   // ---------------------------------------------------------------- beat checks
   logic [31:0] word;
@@ -199,8 +180,8 @@ module acq_pkt_rx
   logic confirmed;
 
   // The parser stops while a finished descriptor waits to be confirmed or
-  // taken, and while the fabric side is in reset.
-  assign take       = ~fifo_empty & fabric_up & ~complete & ~confirmed & (~desc_valid | desc_ready);
+  // taken. The FIFO shows empty while the fabric side is in reset.
+  assign take       = ~fifo_empty & ~complete & ~confirmed & (~desc_valid | desc_ready);
   assign fifo_rd_en = take;
 
   // A fabric reset clears the read side of the FIFO without warning, so the

@@ -68,8 +68,8 @@ module acq_pkt_tx (
   logic        fifo_rd_en;
   logic [32:0] fifo_rd_data;
   logic        fifo_empty;
-  logic        fabric_rst_core_n;
-  logic        core_rst_fabric_n;
+  logic        fabric_up;
+  logic        core_up;
 
   acq_async_fifo #(
     .WIDTH     (33),
@@ -78,14 +78,14 @@ module acq_pkt_tx (
     .scan_en       (scan_en),
     .wr_clk        (clk_core),
     .wr_rst_n      (core_rst_n),
-    .wr_peer_rst_n (fabric_rst_core_n),
+    .wr_peer_up    (fabric_up),
     .wr_en         (fifo_wr_en),
     .wr_data       (fifo_wr_data),
     .wr_full       (fifo_full),
     .wr_free       (fifo_free),
     .rd_clk        (clk_fabric),
     .rd_rst_n      (fabric_rst_n),
-    .rd_peer_rst_n (core_rst_fabric_n),
+    .rd_peer_up    (core_up),
     .rd_en         (fifo_rd_en),
     .rd_data       (fifo_rd_data),
     .rd_empty      (fifo_empty)
@@ -96,16 +96,8 @@ module acq_pkt_tx (
   // ==========================================================================
 
   // fabric reset as a level on clk_core
-  logic fabric_up;
   logic fabric_up_prev;
   logic fabric_fall;
-
-  acq_sync u_fabric_up (
-    .clk   (clk_core),
-    .rst_n (core_rst_n),
-    .d     (fabric_rst_core_n),
-    .q     (fabric_up)
-  );
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -367,16 +359,6 @@ module acq_pkt_tx (
   // Fabric side
   // ==========================================================================
 
-  // core reset as a level on clk_fabric
-  logic core_up;
-
-  acq_sync u_core_up (
-    .clk   (clk_fabric),
-    .rst_n (fabric_rst_n),
-    .d     (core_rst_fabric_n),
-    .q     (core_up)
-  );
-
   logic load_free;
   logic abort_load;
   logic fifo_load;
@@ -387,7 +369,7 @@ module acq_pkt_tx (
   always_comb begin
     load_free        = ~m_axis_tvalid | m_axis_tready;
     abort_load       = load_free & abort_pending;
-    fifo_load        = load_free & ~abort_pending & ~fifo_empty & core_up;
+    fifo_load        = load_free & ~abort_pending & ~fifo_empty;
     fifo_rd_en       = fifo_load;
     packet_open_next = abort_load ? 1'b0 : (fifo_load ? ~fifo_rd_data[32] : packet_open);
   end
