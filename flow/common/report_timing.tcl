@@ -27,6 +27,13 @@ puts "Ten worst hold endpoints"
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 3
 puts "Worst setup path"
 report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew} -digits 3
+puts "setup violations [sta::endpoint_violation_count max]"
+puts "hold violations [sta::endpoint_violation_count min]"
+puts "max slew violations [sta::max_slew_violation_count]"
+puts "max capacitance violations [sta::max_capacitance_violation_count]"
+# sta::max_fanout_violation_count crashes here (exit 139), so fanout
+# violators are only listed, by report_check_types below.
+puts "max fanout violators, if any, are listed below"
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 puts ""
 report_design_area
