@@ -149,9 +149,23 @@ module acq_pkt_tx (
 
   logic [FLAGS-1:0] flags_live;
   logic [FLAGS-1:0] flag_set;
+  logic [15:0]      dropped_live;
+  logic [15:0]      discarded_live;
+  logic [3:0]       reason_live;
+  logic [3:0]       window_live;
+  logic [7:0]       tag_live;
+
+  logic [FLAGS-1:0] report_flags;
+  logic [15:0]      report_dropped;
+  logic [15:0]      report_discarded;
+  logic [3:0]       report_reason;
+  logic [3:0]       report_window;
+  logic [7:0]       report_tag;
+  logic [15:0]      report_pending;
 
   // status_busy is 1 from a core reset until the first status packet is
-  // written, so that this packet comes first whatever the peak unit holds.
+  // written, and again whenever CORE_RESET goes back to pending, so that
+  // this packet comes first whatever the peak unit holds.
   assign start = (state == ST_IDLE)
                & (flags_live != '0)
                & (flags_live[FLAG_CORE_RESET] | ~results_busy)
@@ -194,7 +208,7 @@ module acq_pkt_tx (
         ST_CLAIM: begin
           if (res_beat_valid | ~fabric_up) begin
             state       <= ST_IDLE;
-            status_busy <= 1'b0;
+            status_busy <= flags_live[FLAG_CORE_RESET];
           end else if (snapshot) begin
             state <= ST_WRITE;
             step  <= 2'd0;
@@ -205,7 +219,7 @@ module acq_pkt_tx (
         ST_WRITE: begin
           if (restore) begin
             state       <= ST_IDLE;
-            status_busy <= 1'b0;
+            status_busy <= report_flags[FLAG_CORE_RESET];
           end else if (step == 2'(STATUS_BEATS - 1)) begin
             state       <= ST_CONFIRM;
             step        <= 2'd0;
@@ -215,7 +229,10 @@ module acq_pkt_tx (
           end
         end
         ST_CONFIRM: begin
-          if (restore | (step == 2'(CONFIRM_CYCLES - 1))) begin
+          if (restore) begin
+            state       <= ST_IDLE;
+            status_busy <= report_flags[FLAG_CORE_RESET];
+          end else if (step == 2'(CONFIRM_CYCLES - 1)) begin
             state <= ST_IDLE;
           end else begin
             step <= step + 2'd1;
@@ -229,19 +246,6 @@ module acq_pkt_tx (
   end
 
   // ---------------------------------------------------------------- flags and counts
-  logic [15:0] dropped_live;
-  logic [15:0] discarded_live;
-  logic [3:0]  reason_live;
-  logic [3:0]  window_live;
-  logic [7:0]  tag_live;
-
-  logic [FLAGS-1:0] report_flags;
-  logic [15:0]      report_dropped;
-  logic [15:0]      report_discarded;
-  logic [3:0]       report_reason;
-  logic [3:0]       report_window;
-  logic [7:0]       report_tag;
-  logic [15:0]      report_pending;
 
   logic [16:0] dropped_sum;
   logic [16:0] discarded_sum;
