@@ -123,8 +123,10 @@ module acq_tile_spine
   logic       merge_seen;
   logic       merge_collision;
 
+  // The east input register takes the pins with no gate in front, so the
+  // crossing stays flop to flop; the reset qualifies the west register.
   always_ff @(posedge clk) begin
-    east_word.valid      <= dump_in_valid & ~tile_rst;
+    east_word.valid      <= dump_in_valid;
     east_word.window     <= dump_in_window;
     east_word.cell_index <= dump_in_cell;
     east_word.sum_i      <= dump_in_i;

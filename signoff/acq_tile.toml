@@ -26,6 +26,33 @@ sdc  = ["constraints/acq_tile.sdc"]
 name = "shift"
 sdc  = ["constraints/acq_tile.sdc"]
 
+# ---------------------------------------------------------------- ports
+# Neighbour crossings, derived in constraints/acq_tile.sdc: 1.00 ns of
+# clock-to-output in the sending tile and 0.05 ns of channel; the receiving
+# tile's input hold margin is 0.21 ns at slow and 0.12 ns at fast.
+[[timing.port]]
+name     = ["bc_in_*", "dump_in_*", "scan_in*"]
+modes    = ["func", "shift"]
+input_ns = [-0.12, 1.05]
+driver   = "sg13g2_buf_4"
+
+[[timing.port]]
+name      = ["bc_out_*", "dump_out_*", "scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 7.177]
+load_ff   = 20
+
+[[timing.port]]
+name      = ["bc_out_*", "dump_out_*", "scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 38.75]
+load_ff   = 20
+
+[[timing.port]]
+name   = ["clk_core", "scan_en"]
+modes  = ["func", "shift"]
+driver = "sg13g2_buf_4"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }
