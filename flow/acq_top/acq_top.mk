@@ -106,7 +106,7 @@ do-top-pdn:
 top-place: top-pdn
 	$(STAGE) --stamp $(TOP_DIR)/4_place.stamp \
 	  $(addprefix --input ,$(TOP_DIR)/3_pdn.odb flow/acq_top/place.tcl flow/acq_top/scan.tcl \
-	    flow/acq_top/ties.tcl flow/common/scan_chains.tcl flow/acq_top/cells.tcl flow/acq_top/timing.tcl $(TOP_COMMON)) \
+	    flow/acq_top/ties.tcl flow/common/scan_chains.tcl flow/acq_top/cells.tcl $(TOP_COMMON)) \
 	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
 	  --output $(TOP_DIR)/4_place.odb \
 	  -- $(MAKE) --no-print-directory do-top-place
@@ -115,12 +115,16 @@ do-top-place:
 	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/acq_top/place.tcl RUN_LOG_NAME_STEM=4_place run
 	$(MAKE) --no-print-directory top-timing-place
 
-# Timing at the slow corner alone, as sign-off reads it
+# Timing of the func mode at the slow corner alone, as sign-off reads it,
+# before and after the setup repair of placement
 .PHONY: top-timing-place
 top-timing-place:
-	$(TOP_ORFS) CORNERS=slow REPORT_STAGE=4_place \
-	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/timing.tcl RUN_LOG_NAME_STEM=4_place_timing_slow run > /dev/null
-	grep -A4 "^clock " $(TOP_REPORTS)/4_place_timing_slow.rpt
+	for stage in 4_5_detailed 4_place; do \
+	  SIGNOFF_MODE=func $(TOP_ORFS) CORNERS=slow REPORT_STAGE=$$stage \
+	    RUN_SCRIPT=$(CURDIR)/flow/acq_top/timing.tcl RUN_LOG_NAME_STEM=$${stage}_timing_slow run \
+	    > /dev/null || exit 1; \
+	done
+	grep -H -A3 "^clock " $(TOP_REPORTS)/4_*_timing_slow.rpt
 
 # Picture
 .PHONY: top-image

@@ -29,13 +29,36 @@ proc snap_down {value grid} {
     return [expr {$grid * floor($value / $grid + 1e-9)}]
 }
 
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# Grid SRAMs by place: the grid port g_column[j].g_row[r] serves window
+# 4 j + r, and the farthest column's rows A and D hold the last two windows.
+set grid_places {}
+foreach inst [instances_of $::env(SRAM_GRID)] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {g_column\[(\d+)\]\.g_row\[(\d+)\]} $name -> column row]} {
+        error "macros: [$inst getName] names no grid column and row"
+    }
+    lappend grid_places [list $inst $column $row]
+}
+set columns [expr {[tcl::mathfunc::max {*}[lmap place $grid_places {lindex $place 1}]] + 1}]
+
 # ==============================================================================
 # Outline
 # ==============================================================================
 # Width, west to east:
 #   core margin                                    CORE_MARGIN_X_UM
-#   SRAM field: four columns of 784.48 um macros
-#     with 60 um gaps                              4 x 784.48 + 3 x 60 = 3317.92
+#   SRAM field: the grid ports' columns of 784.48 um
+#     macros with 60 um gaps                       3 x 784.48 + 2 x 60 = 2473.44
+#     at three lanes a tile, 3317.92 at four
 #   logic column                                   LOGIC_COLUMN_UM
 #   tiles 0 to 3 at their abstract's width,
 #     with three channels between them             4 x tile + 3 x TILE_CHANNEL_UM
@@ -46,13 +69,16 @@ proc snap_down {value grid} {
 # both directions to keep it, and the added width widens the logic column.
 # The SRAM field takes the service strip, four rows of 191.34 um and three
 # equal bands (channel S, centre band, channel N) from the rest.
+# With a 654.24 x 1,304.10 um tile and three SRAM columns the contents sum to
+# 5,439.36 um, whose 4.5:1 height of 1,208.75 um is short of the 1,357.02 um
+# that the tile row needs (11.34 + 30.24 + 1,304.10 + 11.34, on the row grid),
+# so the die is 6,107.04 x 1,357.02 um with a logic column of 917.76 um.
 set site_width   0.48
 set row_height   3.78
 set margin_x     $::env(CORE_MARGIN_X_UM)
 set margin_y     $::env(CORE_MARGIN_Y_UM)
 set ratio        $::env(DIE_ASPECT_RATIO)
 set gap          $::env(SRAM_COLUMN_GAP_UM)
-set columns      $::env(SRAM_COLUMNS)
 set logic_width  $::env(LOGIC_COLUMN_UM)
 set tile_channel $::env(TILE_CHANNEL_UM)
 set east_channel $::env(EAST_CHANNEL_UM)
@@ -120,16 +146,6 @@ proc place_block {inst x y orient} {
         [expr {double([$box xMax]) / $::dbu}] [expr {double([$box yMax]) / $::dbu}]]
 }
 
-proc instances_of {master_name} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master_name} {
-            lappend found $inst
-        }
-    }
-    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
-}
-
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_y1 [expr {$margin_y + $core_height}]
@@ -149,16 +165,9 @@ proc column_x {column} {
     return [expr {$::field_x1 - ($column + 1) * $::sram_width - $column * $::gap}]
 }
 
-# Grid SRAMs: the grid port g_column[j].g_row[r] serves window 4 j + r below
-# column 3, where rows A and D hold windows 12 and 13.
-set grid_count 0
-foreach inst [instances_of $::env(SRAM_GRID)] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {![regexp {g_column\[(\d+)\]\.g_row\[(\d+)\]} $name -> column row]} {
-        error "macros: [$inst getName] names no grid column and row"
-    }
+foreach place $grid_places {
+    lassign $place inst column row
     place_block $inst [column_x $column] [lindex $row_y $row] [lindex $row_orient $row]
-    incr grid_count
 }
 
 # Snapshot SRAMs in the farthest column's rows B and C, pins to the centre band
@@ -182,7 +191,7 @@ foreach inst [instances_of $::env(TILE_MASTER)] {
     place_block $inst [expr {$tile_x0 + $index * ($tile_width + $tile_channel)}] $tile_y R0
     lappend tiles $inst
 }
-puts "macros: $grid_count grid SRAMs, [llength $snapshots] snapshot SRAMs, [llength $tiles] tiles"
+puts "macros: [llength $grid_places] grid SRAMs in $columns columns, [llength $snapshots] snapshot SRAMs, [llength $tiles] tiles"
 
 # ==============================================================================
 # Rows and blockages

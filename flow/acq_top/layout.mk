@@ -9,7 +9,6 @@
 export DIE_ASPECT_RATIO   = 4.5
 export CORE_MARGIN_X_UM   = 10.08
 export CORE_MARGIN_Y_UM   = 11.34
-export SRAM_COLUMNS       = 4
 export SRAM_COLUMN_GAP_UM = 60.0
 export LOGIC_COLUMN_UM    = 250.08
 export TILE_CHANNEL_UM    = 19.68

@@ -1,0 +1,104 @@
+# ==============================================================================
+# place.tcl : acq_top placement, scan chains and repair
+# ==============================================================================
+
+source $::env(ACQ_ROOT)/flow/common/open.tcl
+source $::env(ACQ_ROOT)/flow/common/scan_chains.tcl
+source $::env(ACQ_ROOT)/flow/acq_top/scan.tcl
+source $::env(ACQ_ROOT)/flow/acq_top/cells.tcl
+source $::env(ACQ_ROOT)/flow/acq_top/ties.tcl
+
+# Placement is timed in the func mode, as sign-off times setup. In the flow's
+# own mode scan_en stays free and its recovery paths into every reset pin
+# would drive the repair.
+set ::env(SIGNOFF_MODE) func
+open_stage $::env(STAGE_DIR)/3_pdn.odb
+set block [ord::get_db_block]
+
+# Clock gates
+# The RTL instantiates each gate by name behind acq_clock_gate. The kit's
+# gates are on the do-not-use list, so repair can neither swap nor remove
+# them; their count is checked after repair all the same.
+proc clock_gates {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_clock_gate_master [$inst getMaster]]} {
+            lappend found "[$inst getName] [[$inst getMaster] getName]"
+        }
+    }
+    return [lsort $found]
+}
+set gates [clock_gates]
+puts "clock gates: [llength $gates]"
+
+# ==============================================================================
+# Global placement
+# ==============================================================================
+global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven
+save_stage $::env(STAGE_DIR)/4_2_global.odb
+
+# ==============================================================================
+# Tie cells
+# ==============================================================================
+# Tied SRAM pins (byte masks, A_DLY, BIST) and the reset pins of flops without
+# a reset take thousands of loads, so nearby pins share one tie.
+foreach cell_and_port [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
+    lassign $cell_and_port tie_cell tie_port
+    set tie_lib [get_name [get_property [lindex [get_lib_cell $tie_cell] 0] library]]
+    repair_tie_fanout $tie_lib/$tie_cell/$tie_port
+    share_ties_by_pin $tie_cell $::env(TIE_MAX_LOADS) $::env(TIE_BIN_UM)
+}
+
+# ==============================================================================
+# Scan chains
+# ==============================================================================
+set chains [dict create clk_core $::env(SCAN_CORE_CHAINS) clk_fabric $::env(SCAN_FABRIC_CHAINS)]
+stitch_top_chains $::env(SCAN_ENABLE_PORT) $chains scan_in scan_out
+foreach chain [concat {*}[dict values $chains]] {
+    puts "scan: chain $chain traced through [trace_top_chain $chain scan_in scan_out] flops"
+}
+set tile_names [lsort [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq $::env(TILE_MASTER) ? [$inst getName] : [continue]}
+}]]
+for {set chain 0} {$chain < [lindex $::env(SCAN_CORE_CHAINS) 0]} {incr chain} {
+    check_tile_chain $chain scan_in scan_out [lindex $tile_names 0] [lindex $tile_names end]
+}
+puts "scan: tile chains 0 to [expr {$chain - 1}] run from [lindex $tile_names 0] to [lindex $tile_names end]"
+save_stage $::env(STAGE_DIR)/4_3_scan.odb
+
+# ==============================================================================
+# Port buffers and electrical repair
+# ==============================================================================
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
+save_stage $::env(STAGE_DIR)/4_4_repair.odb
+
+# ==============================================================================
+# Detailed placement
+# ==============================================================================
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+save_stage $::env(STAGE_DIR)/4_5_detailed.odb
+
+# ==============================================================================
+# Setup repair
+# ==============================================================================
+# Clocks are still ideal, so hold waits for the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+if {[clock_gates] ne $gates} {
+    error "clock gates: repair changed the gates from the RTL"
+}
+
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_cell_report $::env(STAGE_DIR)/reports/4_place_cells.rpt
+report_design_area
+save_stage $::env(STAGE_DIR)/4_place.odb
