@@ -127,8 +127,11 @@ top-timing-place:
 	grep -H -A3 "^clock " $(TOP_REPORTS)/4_*_timing_slow.rpt
 
 # Picture
+# The viewer leaves out cells under a pixel, so the die is drawn at 1.5 um a
+# pixel and scaled down to 1,600 pixels wide.
 .PHONY: top-image
 top-image: top-place
-	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) IMAGE_STAGE=4_place IMAGE_RESOLUTION=4 \
-	  IMAGE_FILE=$(CURDIR)/runs/acq_top_place.png \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/image.tcl RUN_LOG_NAME_STEM=image run
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) IMAGE_STAGE=4_place IMAGE_RESOLUTION=1.5 \
+	  IMAGE_FILE=$(TOP_ABS)/reports/4_place.png \
+	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/image.tcl RUN_LOG_NAME_STEM=image run
+	convert $(TOP_REPORTS)/4_place.png -resize 1600x runs/acq_top_place.png
