@@ -1,6 +1,6 @@
-=============================================
+==============================================
 Trailhead-ACQ acquisition engine specification
-=============================================
+==============================================
 
 .. sectnum::
 
@@ -32,17 +32,17 @@ Sizing
 The sizing parameter is ``LANES_PER_TILE`` in package ``acq_pkg``. The values
 that follow from it are listed in the table below.
 
-==========================  =======================  =========
-Quantity                    Rule                     Value
-==========================  =======================  =========
-Lanes per tile              ``LANES_PER_TILE``       3
-Lanes                       4 tiles x lanes per tile 12
-Windows ``W``               floor(lanes x 28 / 32)   10
-Grid SRAMs                  one per window           10
-Snapshot SRAMs              ping-pong                2
-Lane passes per millisecond lanes x 28               336
-Lane passes per window      2 code groups x 16 bins  32
-==========================  =======================  =========
+============================  ==========================  =====
+Quantity                      Rule                        Value
+============================  ==========================  =====
+Lanes per tile                ``LANES_PER_TILE``          3
+Lanes                         4 tiles x lanes per tile    12
+Windows ``W``                 floor(lanes x 28 / 32)      10
+Grid SRAMs                    one per window              10
+Snapshot SRAMs                ping-pong                   2
+Lane passes per millisecond   lanes x 28                  336
+Lane passes per window        2 code groups x 16 bins     32
+============================  ==========================  =====
 
 Every window receives its 32 lane passes in every millisecond, which is the
 real-time condition. Lane passes whose assignment falls on window 10 or above
@@ -377,32 +377,82 @@ Levels, floorplan and budgets
 Levels
 ------
 
-The design has two levels, listed in the table below.
+The design has two levels, listed in the table below with the plan's cell
+estimate and the first synthesis.
 
-============  ===========================  ==============  =====================================
-Level         Cells (estimate)             Routing         Supply
-============  ===========================  ==============  =====================================
-``acq_tile``  18,500 each, four copies     Metal1-Metal4   Metal1 rails, TopMetal1 straps as pins
-``acq_top``   14,000 own, 88,000 placed    Metal1-Metal5   TopMetal1 and TopMetal2, Metal5 straps
-                                                           over the SRAMs
-============  ===========================  ==============  =====================================
+============  ====================  =================  ==============  =====================================
+Level         Cells (plan)          Cells (synthesis)  Routing         Supply
+============  ====================  =================  ==============  =====================================
+``acq_tile``  18,500 each           24,594 each        Metal1-Metal4   Metal1 rails, TopMetal1 straps as pins
+``acq_top``   14,000 own            45,686 own         Metal1-Metal5   TopMetal1 and TopMetal2, Metal5 straps
+                                                                       over the SRAMs
+============  ====================  =================  ==============  =====================================
 
-Floorplan
----------
+Tile outline
+------------
+
+Utilization is the standard-cell area over the core area on the placed
+database, with scan flops and before the clock tree. The tile outline is set
+from the first placed area at the specification's 58%:
+
+* placed cell area 485,858 um2, so a core of 485,858 / 0.58 = 837,700 um2;
+* aspect ratio 2.0 on the row and site grid, a core of 647.52 x 1,296.54 um;
+* 3.36 um of margin on each side, a die of 654.24 x 1,304.10 um.
+
+The placed tile then measures 57.8%. Every east pin lies at the height of its
+west partner, so the four copies abut in orientation R0 across channels of
+19.68 um.
+
+Die outline
+-----------
 
 The die is a 4.5:1 strip between the tracking channels to the north and the
 navigation processor's memories to the south. From west to east it holds the
-SRAM field, the top's logic column and tiles 0 to 3 in a row, all in
-orientation R0 with channels of at most 20 um. A service strip of top rows,
-about 30 um high, runs along the south side of the tile row and carries the
-``clk_core`` trunk, ``scan_en`` and the scan returns from tile 3, because the
-tile abstract blocks Metal5.
+SRAM field, the top's logic column and tiles 0 to 3 in a row. A service strip
+of top rows, 30.24 um high, runs along the south side of the tile row and
+carries the ``clk_core`` trunk, ``scan_en`` and the scan returns from tile 3,
+because the tile abstract blocks Metal5.
 
-The SRAM field is four columns of four macros. Rows A (MX) and B (R0) face
-channel S, rows C (MX) and D (R0) face channel N, and a centre band lies
-between rows B and C. The snapshot macros take the farthest column's rows B
-and C, turned to face the centre band, with the capture unit between them.
-The grid ports sit in channels S and N at their macros' pins.
+The width is summed from the contents, as given in the table below.
+
+===================================================  ===============
+Part                                                 Width (um)
+===================================================  ===============
+Core margins                                         2 x 10.08
+SRAM field, 3 columns of 784.48 with 60 um gaps      2,473.44
+Logic column                                         250.08
+Tiles                                                4 x 654.24
+Channels between tiles                               3 x 19.68
+Channel east of tile 3 for the scan returns          19.68
+Sum                                                  5,439.36
+===================================================  ===============
+
+At 4.5:1 that width gives a height of 1,208.75 um, but the tile row needs
+11.34 + 30.24 + 1,304.10 + 11.34 = 1,357.02 um. The die therefore grows to
+6,107.04 x 1,357.02 um, and the added width goes to the logic column, which
+becomes 917.76 um wide. The top's own logic is about three times the plan's
+estimate, and that column holds it at about 36% of the free core area.
+
+SRAM field
+----------
+
+The SRAM field has one column per four windows plus a farthest column for the
+last two windows and the snapshots, three columns with 10 windows. Counted
+from the south, row A (MX), channel S, row B (R0), the centre band, row C (MX),
+channel N and row D (R0), so rows A and B face channel S and rows C and D face
+channel N. Channels S and N are 177.66 um high and the centre band 183.42 um.
+The snapshot macros take rows B and C of the farthest (westmost) column,
+turned to face the centre band, with the capture unit between them. The grid
+ports sit in channels S and N at their macros' pins.
+
+Pins
+----
+
+``clk_core``, ``rst_core_n`` and ``smp_*`` are on the west edge in the centre
+band. The packet links, ``clk_fabric``, ``rst_fabric_n`` and the scan ports are
+on the south edge at the west end. The tile's ``clk_core`` and ``scan_en`` are
+on its south edge, the broadcast inputs, dump outputs and scan inputs on its
+west edge, and their partners on its east edge.
 
 Budgets
 -------
@@ -427,18 +477,50 @@ Clock               insertion at most 5.1 ns, skew at most 0.7 ns over all sinks
 Hold buffers stay under 10% of each level's cell area. Static IR drop is 3% per
 rail in total, shared as 1.5% in the tile and 1.5% in the top.
 
+Tile port budgets
+-----------------
+
+Every tile port but ``clk_core`` and ``scan_en`` is a flop at one tile's edge,
+reached from a flop at the neighbour's edge in one cycle. Port delays count
+from the mean clock arrival at the tile's registers. The budget of a crossing
+is derived in the table below for the slow corner with 5% late derate.
+
+================================================  ==========
+Part                                              Budget (ns)
+================================================  ==========
+Edge register latency above the mean              0.30
+Clock to output with ``sg13g2_buf_4`` and 20 fF   0.45
+Clock slew at the register and wire to the pin    0.25
+Clock-to-output budget                            1.00
+Channel of 20 um                                  0.05
+================================================  ==========
+
+Input delays are therefore 1.05 ns (maximum), and output delays
+8.427 - 0.25 - 1.00 = 7.177 ns in mode ``func`` and 38.75 ns in mode
+``shift``. The minimum output delay is 0, because an output changes no earlier
+than the mean arrival. The minimum input delay takes no credit for the
+neighbour's clock-to-output and sits a full hold margin before the mean
+arrival: -0.21 ns at the slow corner and -0.12 ns at the fast corner. The
+margin covers the 30 ps window of the four tiles' clock pins, both tiles' trees
+under derate and the top's trunk below its last common point.
+
 Scan
 ====
 
 Scan chains 0 to 7 enter tile 0 at its west edge, run through the four tiles
 by abutment and return from tile 3 through the service strip. Chains 8 to 10
 hold the top's own ``clk_core`` flops and chain 11 its ``clk_fabric`` flops.
+Reset and synchronizer flops stay off the chains. The chains of the placed
+design are listed in the table below.
 
-Records
-=======
+=======  ==============  ================================  ==============
+Chain    Clock           Flops                             Length
+=======  ==============  ================================  ==============
+0 to 7   ``clk_core``    586 or 587 in each of four tiles  2,344 to 2,348
+8        ``clk_core``    top                               3,666
+9        ``clk_core``    top                               3,667
+10       ``clk_core``    top                               3,667
+11       ``clk_fabric``  top                               637
+=======  ==============  ================================  ==============
 
-First synthesis
----------------
-
-The first synthesis sets ``LANES_PER_TILE``. Its cell counts are recorded in the
-run records.
+The longest chain shifts in 3,667 cycles of the 25 MHz test clock.

@@ -1,0 +1,82 @@
+===================
+Trailhead-ACQ runs
+===================
+
+.. sectnum::
+
+Run table
+=========
+
+Each run that decided something is listed in the table below, with its record.
+Slack is at the slow corner with 5% derate and the specification's
+uncertainty, on placement parasitics with ideal clocks unless the stage says
+otherwise. Hold is the worst hold slack over the slow and fast corners. A dash
+means the stage does not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 10 10 10 9 8 12 13
+
+   * - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - ``acq_tile``, four lanes
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 538,279
+     - first_synthesis
+   * - ``acq_tile``, three lanes
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 408,850
+     - first_synthesis
+   * - ``acq_tile``
+     - placement, before setup repair
+     - -2.482
+     - -1,650.2
+     - --
+     - --
+     - --
+     - --
+     - tile_placement
+   * - ``acq_tile``
+     - placement
+     - -0.060
+     - -0.060
+     - -0.193 (fast, before clock tree)
+     - --
+     - --
+     - 485,201
+     - tile_placement
+   * - ``acq_top``
+     - placement, before setup repair
+     - -0.428
+     - -0.929
+     - --
+     - --
+     - --
+     - --
+     - top_placement
+   * - ``acq_top``
+     - placement
+     - -0.229
+     - -0.229
+     - not repaired before the clock tree
+     - --
+     - --
+     - 1,097,507
+     - top_placement
