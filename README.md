@@ -9,23 +9,52 @@ dwell differentially in a grid SRAM per window and reports the best and second
 cell of each window over AXI4-Stream. The design, its interface and its review
 are in `doc/` (reStructuredText).
 
-![placed acq_tile](runs/images/acq_tile_place.png)
+![placed acq_top: SRAM field, logic column and four tiles](runs/acq_top_place.png)
 
 ## Status
 
-The design is not signed off. This is the trial-netlist stage: full-size RTL,
-specification, bit-exact model, self-checking testbench, constraints for both
-modes, and both levels placed. Clock trees, routing, GDS and the full sign-off
-run come next.
+The design is not signed off. It stands at the trial-netlist stage: full-size
+RTL, specification, bit-exact reference model, self-checking testbench,
+constraints for both modes, and both levels placed at the specification's
+clock. Clock trees, routing, GDS and the whole sign-off run come next. Open
+items are listed in `signoff/pending`.
 
 The table below compares the specification's targets with what has been
-measured. Each figure names the run that produced it.
+measured. Placement figures come from commit d82410b (top) and 06f180b (tile)
+with ideal clocks, the bench figures from commit 73a4fb2.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Windows in real time (`bench_windows_realtime`) | at least 14 | pending | |
-| `clk_core` placed WNS, slow corner, acq_tile | within 0.42 ns of 8.427 ns | pending | |
-| Tile utilization | 58% | pending | |
+| Windows in real time (`bench_windows_realtime`) | at least 14 | 10, every window of the 3-lane build (pending) | bench `workload` |
+| `clk_core` 8.427 ns, slow corner, acq_tile | met at sign-off | WNS -0.060 ns placed, ideal clocks | `runs/tile_placement.rst` |
+| `clk_core` 8.427 ns, slow corner, acq_top | met at sign-off | WNS -0.229 ns placed, ideal clocks | `runs/top_placement.rst` |
+| `clk_fabric` 13.333 ns, slow corner | met at sign-off | WNS +1.342 ns placed | `runs/top_placement.rst` |
+| Tile utilization | 58% | 57.8% placed, before the clock tree | `runs/tile_placement.rst` |
+| Channels between tiles | at most 20 um | 19.68 um | `runs/top_placement.rst` |
+| Die aspect ratio | 4.5:1 | 6,107.04 x 1,357.02 um, 4.500:1 | `runs/top_placement.rst` |
+| Lanes per tile | 3 or 4, nearest 18,500 cells | 3 (24,594 cells; 32,357 at four) | `runs/first_synthesis.rst` |
+| Insertion delay, skew | at most 5.1 ns, 0.7 ns | not yet built | |
+| Hold buffers | under 10% of cell area | not yet built | |
+| Static IR drop | 3% per rail | not yet analysed | |
+| Lane to combiner | at most 9 cycles | 3 + 2 k by construction, 9 from tile 3; no project script yet | |
+
+The four-lane plan asked for 14 windows. The first synthesis put the
+three-lane tile nearer the planned 18,500 cells, which the requirements
+accept, and that build has 10 windows, so the locked goal of 14 stands open.
+
+## Layout of the repository
+
+| Path | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | self-checking testbench |
+| `model/` | bit-exact reference model and vector generator |
+| `tests/` | model tests and generated bench vectors (`tests/cases/`) |
+| `constraints/` | SDC of both levels, both modes |
+| `flow/` | ORFS settings and the project's own Tcl stages |
+| `signoff/` | sign-off configurations, locked limits and pending items |
+| `doc/` | specification, interface, design review |
+| `runs/` | run table, run records and layout pictures |
 
 ## Tools
 
