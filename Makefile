@@ -92,6 +92,9 @@ tile-place: tile-pdn
 
 do-tile-place:
 	$(TILE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/acq_tile/place.tcl RUN_LOG_NAME_STEM=4_place run
+	@# a constraint that names nothing only warns in OpenSTA, so its warning stops the flow here
+	@! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(TILE_ABS)/orfs/logs/ihp-sg13g2/acq_tile/base/4_place.log \
+	  || { echo "tile-place: a constraint matches nothing"; exit 1; }
 	$(MAKE) --no-print-directory tile-timing-place
 
 # Timing at one corner a session, as sign-off reads it, before and after the

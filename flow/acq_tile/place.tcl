@@ -93,6 +93,12 @@ check_placement -verbose
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Constraint checks: every endpoint constrained, no clock missing or doubled,
+# no loop. check_setup returns 0 when it lists a problem.
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
+    error "constraints: check_setup lists unconstrained endpoints, clocks or loops"
+}
 puts "scan: traced chains of [join [trace_scan_chains $chain_count scan_in scan_out] {, }] flops"
 
 report_design_area
