@@ -15,7 +15,7 @@ TOOLS := $(shell openroad -version 2>/dev/null | head -1) $(shell yosys -V 2>/de
 
 .PHONY: help
 help:
-	@echo "tile-synth tile-floorplan tile-pdn tile-place tile-image check-tile-floorplan"
+	@echo "tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-image check-tile-floorplan"
 	@echo "top-synth top-floorplan top-pdn top-place"
 	@echo "test-check-floorplan"
 
@@ -27,9 +27,13 @@ TILE_ABS     := $(abspath $(TILE_DIR))
 TILE_CONFIG  := flow/acq_tile/config.mk
 TILE_LAYOUT  := flow/acq_tile/layout.mk
 TILE_SDC     := constraints/acq_tile.sdc
-TILE_RTL     := $(sort $(wildcard $(RTL_DIR)/*.sv))
+TILE_RTL     := $(addprefix $(RTL_DIR)/,$(notdir $(shell $(PYTHON) -c "import json; \
+                  print(' '.join(json.load(open('designs/acq_tile.json'))['files']))")))
 TILE_RESULTS := $(TILE_ABS)/orfs/results/ihp-sg13g2/acq_tile/base
-TILE_COMMON  := flow/common/open.tcl $(TILE_CONFIG) $(TILE_LAYOUT) $(TILE_SDC)
+TILE_CLOSURE := flow/acq_tile/closure.mk
+TILE_COMMON  := flow/common/open.tcl flow/common/clock_tree.tcl $(TILE_CONFIG) $(TILE_LAYOUT) $(TILE_SDC)
+TILE_LATE    := $(TILE_COMMON) $(TILE_CLOSURE)
+TILE_THREADS := 8
 
 TILE_ORFS := STAGE_DIR=$(TILE_ABS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(CURDIR)/$(TILE_CONFIG) WORK_HOME=$(TILE_ABS)/orfs \
@@ -109,6 +113,37 @@ tile-timing-place:
 	  done; \
 	done
 	grep -H "worst slack\|^tns" $(TILE_DIR)/reports/4_*_timing_*.rpt
+
+# Clock tree, timing repair and detailed placement
+.PHONY: tile-cts do-tile-cts
+tile-cts: tile-place
+	$(STAGE) --stamp $(TILE_DIR)/5_cts.stamp \
+	  $(addprefix --input ,$(TILE_DIR)/4_place.odb flow/acq_tile/cts.tcl \
+	    flow/common/scan_chains.tcl flow/common/report_timing.tcl $(TILE_LATE)) \
+	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
+	  --output $(TILE_DIR)/5_cts.odb \
+	  -- $(MAKE) --no-print-directory do-tile-cts
+
+do-tile-cts:
+	$(TILE_ORFS) NUM_CORES=$(TILE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/acq_tile/cts.tcl \
+	  RUN_LOG_NAME_STEM=5_cts run
+	$(MAKE) --no-print-directory tile-timing TIMING_STAGES=5_cts
+
+# Timing of a list of stages at one corner a session
+TIMING_STAGES     ?= 5_cts
+TIMING_PARASITICS ?= placement
+
+.PHONY: tile-timing
+tile-timing:
+	for stage in $(TIMING_STAGES); do \
+	  for corner in slow fast; do \
+	    SIGNOFF_ROLE=$$corner $(TILE_ORFS) CORNERS=$$corner REPORT_STAGE=$$stage \
+	      REPORT_PARASITICS=$(TIMING_PARASITICS) \
+	      RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=$${stage}_timing_$$corner run \
+	      > /dev/null || exit 1; \
+	    grep -H "worst slack\|^tns\|insertion\|^skew" $(TILE_DIR)/reports/$${stage}_timing_$$corner.rpt; \
+	  done; \
+	done
 
 # Checks and picture
 .PHONY: check-tile-floorplan tile-image

@@ -13,7 +13,12 @@ export NUM_CORES    = 4
 # ------------------------------------------------------------------------------
 # Sources and constraints
 # ------------------------------------------------------------------------------
-export VERILOG_FILES      = $(sort $(wildcard $(RTL_DIR)/*.sv))
+# The tile's own sources, as the design file lists them, so that edits to the
+# top's RTL leave the tile's synthesis alone.
+export TILE_RTL_NAMES     := $(notdir $(shell python3 -c "import json, sys; \
+                               print(' '.join(json.load(open(sys.argv[1]))['files']))" \
+                               $(ACQ_ROOT)/designs/acq_tile.json))
+export VERILOG_FILES      = $(addprefix $(RTL_DIR)/,$(TILE_RTL_NAMES))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE           = $(ACQ_ROOT)/constraints/acq_tile.sdc
 export ACQ_SDC_FILE       = $(ACQ_ROOT)/constraints/acq_tile.sdc
@@ -42,3 +47,4 @@ export SYNTH_REPEATABLE_BUILD  = 1
 # Layout stages
 # ------------------------------------------------------------------------------
 include $(ACQ_ROOT)/flow/acq_tile/layout.mk
+include $(ACQ_ROOT)/flow/acq_tile/closure.mk

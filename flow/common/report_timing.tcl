@@ -6,7 +6,27 @@ source $::env(ACQ_ROOT)/flow/common/open.tcl
 set stage  $::env(REPORT_STAGE)
 set corner $::env(CORNERS)
 open_stage $::env(STAGE_DIR)/$stage.odb
-estimate_parasitics -placement
+
+# Parasitics
+# A routed stage is extracted with the platform's rules, and the constraints
+# are read again so that the mean clock arrival counts its wires.
+set parasitics placement
+if {[info exists ::env(REPORT_PARASITICS)] && $::env(REPORT_PARASITICS) ne ""} {
+    set parasitics $::env(REPORT_PARASITICS)
+}
+if {$parasitics eq "extracted"} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set parasitics_note "parasitics extracted from the routed wires"
+} elseif {$parasitics eq "placement"} {
+    estimate_parasitics -placement
+    set parasitics_note "parasitics estimated from placement"
+} else {
+    error "report_timing: unknown REPORT_PARASITICS '$parasitics'"
+}
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$tree_built} {
+    read_sdc $::env(ACQ_SDC_FILE)
+}
 
 set report_dir $::env(STAGE_DIR)/reports
 file mkdir $report_dir
@@ -14,8 +34,13 @@ set report_file $report_dir/${stage}_timing_$corner.rpt
 
 sta::redirect_file_begin $report_file
 puts "$stage, corner $corner, mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "flow"}]"
-puts "clocks ideal, parasitics estimated from placement"
+puts "clocks [expr {$tree_built ? "propagated" : "ideal"}], $parasitics_note"
 puts ""
+if {$tree_built} {
+    report_clock_tree clk_core
+    report_clock_cells
+    puts ""
+}
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
