@@ -190,6 +190,7 @@ module acq_top
   acq_window_table u_window_table (
     .clk_core           (clk_core),
     .core_rst_n         (core_rst_n),
+    .scan_en            (scan_en),
     .frame_running      (frame_running),
     .frame_slot         (frame_slot),
     .frame_cycle        (frame_cycle),

@@ -7,6 +7,7 @@ module acq_window_table
 (
   input  logic                     clk_core,
   input  logic                     core_rst_n,
+  input  logic                     scan_en,
 
   // frame
   input  logic                     frame_running,
@@ -71,16 +72,8 @@ module acq_window_table
   // --------------------------------------------------------------------------
 
   logic [W-1:0]       pend_valid;
-  logic [W-1:0][7:0]  pend_tag;
   logic [W-1:0][7:0]  pend_dwell;
-  logic [W-1:0][4:0]  pend_edge;
   logic [W-1:0][15:0] pend_ref_ms;
-  logic [W-1:0][9:0]  pend_g2_init;
-  logic [W-1:0][10:0] pend_code_index;
-  logic [W-1:0][26:0] pend_code_frac;
-  logic [W-1:0][26:0] pend_code_rate;
-  logic [W-1:0][23:0] pend_carrier_start;
-  logic [W-1:0][23:0] pend_carrier_step;
 
   logic [W-1:0][7:0]  act_remaining;
   logic [W-1:0][4:0]  act_edge;
@@ -187,7 +180,6 @@ module acq_window_table
     if (!core_rst_n) begin
       seq <= SEQ_IDLE;
       seq_step <= '0;
-      m_next <= '0;
       desc_ready <= 1'b0;
     end else begin
       if (frame_running && (frame_slot == 5'(HOUSEKEEP_SLOT)) && (frame_cycle == 12'(COMPUTE_DEADLINE))) begin
@@ -200,7 +192,6 @@ module acq_window_table
         SEQ_IDLE: begin
           if (install_start) begin
             seq <= SEQ_INSTALL;
-            m_next <= frame_ms + 16'd1;
           end
         end
         SEQ_INSTALL: begin
@@ -251,11 +242,34 @@ module acq_window_table
     end
   end
 
+  // Wide registers run on gated clocks instead of hold multiplexers, because
+  // the kit has no enable flip-flop. Reset opens every gate, as scan_en does.
+
+  // m_next from the start of installation to the last store
+  logic clk_m_next;
+
+  acq_clock_gate u_gate_m_next (
+    .clk       (clk_core),
+    .enable    (((seq == SEQ_IDLE) && install_start) || !core_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (clk_m_next)
+  );
+
+  always_ff @(posedge clk_m_next or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      m_next <= '0;
+    end else begin
+      m_next <= frame_ms + 16'd1;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Installation pipeline
   // --------------------------------------------------------------------------
 
-  // One window enters per cycle: fetch its entries, decide, then write.
+  // One window enters per cycle: fetch its entries, decide, then write. The
+  // fetch and apply registers load on every cycle, because they are read
+  // only in the cycle that fetch_valid and apply_valid mark.
   logic [3:0]  fetch_window;
   logic [15:0] fetch_ref_ms;
   logic        fetch_pending;
@@ -278,18 +292,14 @@ module acq_window_table
       apply_stays <= 1'b0;
     end else begin
       fetch_valid <= (seq == SEQ_INSTALL);
-      if (seq == SEQ_INSTALL) begin
-        fetch_window <= seq_window;
-        fetch_ref_ms <= read_pend_ref_ms;
-        fetch_pending <= pend_valid[seq_window];
-        fetch_stays <= win_active[seq_window] && !win_last[seq_window];
-      end
+      fetch_window <= seq_window;
+      fetch_ref_ms <= read_pend_ref_ms;
+      fetch_pending <= pend_valid[seq_window];
+      fetch_stays <= win_active[seq_window] && !win_last[seq_window];
       apply_valid <= fetch_valid;
-      if (fetch_valid) begin
-        apply_window <= fetch_window;
-        apply_stays <= fetch_stays;
-        apply_installs <= !fetch_stays && fetch_pending && (16'(m_next - fetch_ref_ms) < 16'h8000);
-      end
+      apply_window <= fetch_window;
+      apply_stays <= fetch_stays;
+      apply_installs <= !fetch_stays && fetch_pending && (16'(m_next - fetch_ref_ms) < 16'h8000);
     end
   end
 
@@ -306,7 +316,6 @@ module acq_window_table
   logic [10:0] select_ref_index;
   logic [26:0] select_ref_frac;
   logic [15:0] mul_distance;
-  logic [26:0] mul_rate;
   logic [26:0] mul_product;
   logic [4:0]  edge_remainder;
   logic [5:0]  edge_partial;
@@ -317,66 +326,80 @@ module acq_window_table
   logic [11:0] index_sum;
   logic [10:0] index_wrapped;
   logic        edge_hit;
+  logic        clk_select;
+  logic        clk_multiply;
 
-  assign mul_partial = {mul_product[25:0], 1'b0} + (mul_distance[15] ? mul_rate : 27'd0);
+  assign mul_partial = {mul_product[25:0], 1'b0} + (mul_distance[15] ? {select_rate, 1'b0} : 27'd0);
   assign edge_partial = {edge_remainder, mul_distance[15]};
   assign index_wrapped = (index_sum >= 12'(HALF_CHIPS)) ? 11'(index_sum - 12'(HALF_CHIPS)) : index_sum[10:0];
   assign edge_hit = (select_edge < 5'(EDGE_PERIOD)) && (edge_remainder == select_edge);
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  // operands of one window
+  acq_clock_gate u_gate_select (
+    .clk       (clk_core),
+    .enable    ((seq == SEQ_SELECT) || !core_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (clk_select)
+  );
+
+  always_ff @(posedge clk_select or negedge core_rst_n) begin
     if (!core_rst_n) begin
       select_ref_ms <= '0;
       select_rate <= '0;
       select_edge <= '0;
       select_ref_index <= '0;
       select_ref_frac <= '0;
+    end else begin
+      select_ref_ms <= read_ref_ms;
+      select_rate <= read_rate;
+      select_edge <= read_edge;
+      select_ref_index <= read_ref_index;
+      select_ref_frac <= read_ref_frac;
+    end
+  end
+
+  // multiply and remainder steps
+  acq_clock_gate u_gate_multiply (
+    .clk       (clk_core),
+    .enable    ((seq == SEQ_LOAD) || (seq == SEQ_MULTIPLY) || !core_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (clk_multiply)
+  );
+
+  always_ff @(posedge clk_multiply or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       mul_distance <= '0;
-      mul_rate <= '0;
       mul_product <= '0;
       edge_remainder <= '0;
+    end else if (seq == SEQ_LOAD) begin
+      mul_distance <= m_next - select_ref_ms;
+      mul_product <= '0;
+      edge_remainder <= '0;
+    end else begin
+      mul_product <= mul_partial;
+      mul_distance <= {mul_distance[14:0], 1'b0};
+      if (edge_partial >= 6'(EDGE_PERIOD)) begin
+        edge_remainder <= 5'(edge_partial - 6'(EDGE_PERIOD));
+      end else begin
+        edge_remainder <= edge_partial[4:0];
+      end
+    end
+  end
+
+  // The scaling and sum stages load on every cycle. Their operands stay
+  // fixed from the last multiply step to the store, so each stage holds its
+  // final value one cycle after the stage before it, in time for SEQ_STORE.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       scale_low <= '0;
       scale_high <= '0;
       frac_sum <= '0;
       index_sum <= '0;
     end else begin
-      case (seq)
-        SEQ_SELECT: begin
-          select_ref_ms <= read_ref_ms;
-          select_rate <= read_rate;
-          select_edge <= read_edge;
-          select_ref_index <= read_ref_index;
-          select_ref_frac <= read_ref_frac;
-        end
-        SEQ_LOAD: begin
-          mul_distance <= m_next - select_ref_ms;
-          mul_rate <= {select_rate, 1'b0};
-          mul_product <= '0;
-          edge_remainder <= '0;
-        end
-        SEQ_MULTIPLY: begin
-          mul_product <= mul_partial;
-          mul_distance <= {mul_distance[14:0], 1'b0};
-          if (edge_partial >= 6'(EDGE_PERIOD)) begin
-            edge_remainder <= 5'(edge_partial - 6'(EDGE_PERIOD));
-          end else begin
-            edge_remainder <= edge_partial[4:0];
-          end
-        end
-        SEQ_SCALE_LOW: begin
-          scale_low <= {1'b0, mul_product[7:0], 11'd0} - {1'b0, mul_product[17:0], 1'b0};
-        end
-        SEQ_SCALE_HIGH: begin
-          scale_high <= mul_product[26:8] - {10'd0, mul_product[26:18]} - {18'd0, scale_low[19]};
-        end
-        SEQ_ADD_FRAC: begin
-          frac_sum <= {1'b0, select_ref_frac} + {1'b0, scale_high[7:0], scale_low[18:0]};
-        end
-        SEQ_ADD_INDEX: begin
-          index_sum <= {1'b0, select_ref_index} + {1'b0, scale_high[18:8]} + {11'd0, frac_sum[27]};
-        end
-        default: begin
-        end
-      endcase
+      scale_low <= {1'b0, mul_product[7:0], 11'd0} - {1'b0, mul_product[17:0], 1'b0};
+      scale_high <= mul_product[26:8] - {10'd0, mul_product[26:18]} - {18'd0, scale_low[19]};
+      frac_sum <= {1'b0, select_ref_frac} + {1'b0, scale_high[7:0], scale_low[18:0]};
+      index_sum <= {1'b0, select_ref_index} + {1'b0, scale_high[18:8]} + {11'd0, frac_sum[27]};
     end
   end
 
@@ -399,6 +422,8 @@ module acq_window_table
   assign desc_full = |(pend_valid & desc_select);
   assign desc_write = desc_accept && !desc_malformed && !desc_full;
 
+  // The reason, window and tag load on every cycle, because the
+  // transmitter reads them only with discard_valid.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       discard_valid <= 1'b0;
@@ -409,60 +434,196 @@ module acq_window_table
       assert (!desc_accept || desc_malformed || (desc_select != '0));
       assert (!(desc_accept && (fetch_valid || apply_valid)));
       discard_valid <= desc_accept && (desc_malformed || desc_full);
-      if (desc_accept && (desc_malformed || desc_full)) begin
-        discard_reason <= desc_malformed ? 4'(REASON_MALFORMED) : 4'(REASON_FULL);
-        discard_window <= desc_window;
-        discard_tag <= desc_tag;
-      end
+      discard_reason <= desc_malformed ? 4'(REASON_MALFORMED) : 4'(REASON_FULL);
+      discard_window <= desc_window;
+      discard_tag <= desc_tag;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Pending entries
+  // Window entries
   // --------------------------------------------------------------------------
 
   logic [W-1:0] pend_write;
+  logic [W-1:0] install_write;
+  logic [W-1:0] count_write;
+  logic [W-1:0] phase_write;
 
   assign pend_write = desc_write ? desc_select : '0;
+
+  always_comb begin
+    for (int w = 0; w < W; w++) begin
+      install_write[w] = apply_valid && (apply_window == 4'(w)) && apply_installs;
+      count_write[w] = apply_valid && (apply_window == 4'(w)) && (apply_installs || apply_stays);
+      phase_write[w] = (seq == SEQ_STORE) && (seq_window == 4'(w));
+    end
+  end
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pend_valid <= '0;
-      pend_tag <= '0;
-      pend_dwell <= '0;
-      pend_edge <= '0;
-      pend_ref_ms <= '0;
-      pend_g2_init <= '0;
-      pend_code_index <= '0;
-      pend_code_frac <= '0;
-      pend_code_rate <= '0;
-      pend_carrier_start <= '0;
-      pend_carrier_step <= '0;
     end else begin
       assert ((pend_write & (pend_write - 1'b1)) == '0);
       for (int w = 0; w < W; w++) begin
-        if (apply_valid && (apply_window == 4'(w)) && apply_installs) begin
+        if (install_write[w]) begin
           pend_valid[w] <= 1'b0;
         end
         if (pend_write[w]) begin
           pend_valid[w] <= 1'b1;
-          pend_tag[w] <= desc_tag;
-          pend_dwell[w] <= desc_dwell;
-          pend_edge[w] <= desc_edge;
-          pend_ref_ms[w] <= desc_ref_ms;
-          pend_g2_init[w] <= desc_g2_init;
-          pend_code_index[w] <= desc_code_index;
-          pend_code_frac[w] <= desc_code_frac;
-          pend_code_rate[w] <= desc_code_rate;
-          pend_carrier_start[w] <= desc_carrier_start;
-          pend_carrier_step[w] <= desc_carrier_step;
         end
       end
     end
   end
 
+  // gated entries of each window
+  for (genvar w = 0; w < W; w++) begin : g_window
+    logic        clk_pend;
+    logic        clk_install;
+    logic        clk_count;
+    logic        clk_phase;
+    logic [7:0]  entry_pend_tag;
+    logic [7:0]  entry_pend_dwell;
+    logic [4:0]  entry_pend_edge;
+    logic [15:0] entry_pend_ref_ms;
+    logic [9:0]  entry_pend_g2_init;
+    logic [10:0] entry_pend_code_index;
+    logic [26:0] entry_pend_code_frac;
+    logic [26:0] entry_pend_code_rate;
+    logic [23:0] entry_pend_carrier_start;
+    logic [23:0] entry_pend_carrier_step;
+    logic [7:0]  entry_tag;
+    logic [7:0]  entry_remaining;
+    logic [4:0]  entry_edge;
+    logic [15:0] entry_ref_ms;
+    logic [10:0] entry_ref_index;
+    logic [26:0] entry_ref_frac;
+    logic [9:0]  entry_g2_init;
+    logic [26:0] entry_code_rate;
+    logic [23:0] entry_carrier_start;
+    logic [23:0] entry_carrier_step;
+    logic [10:0] entry_code_index;
+    logic [26:0] entry_code_frac;
+
+    // pending descriptor
+    acq_clock_gate u_gate_pend (
+      .clk       (clk_core),
+      .enable    (pend_write[w] || !core_rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (clk_pend)
+    );
+
+    always_ff @(posedge clk_pend or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        entry_pend_tag <= '0;
+        entry_pend_dwell <= '0;
+        entry_pend_edge <= '0;
+        entry_pend_ref_ms <= '0;
+        entry_pend_g2_init <= '0;
+        entry_pend_code_index <= '0;
+        entry_pend_code_frac <= '0;
+        entry_pend_code_rate <= '0;
+        entry_pend_carrier_start <= '0;
+        entry_pend_carrier_step <= '0;
+      end else begin
+        entry_pend_tag <= desc_tag;
+        entry_pend_dwell <= desc_dwell;
+        entry_pend_edge <= desc_edge;
+        entry_pend_ref_ms <= desc_ref_ms;
+        entry_pend_g2_init <= desc_g2_init;
+        entry_pend_code_index <= desc_code_index;
+        entry_pend_code_frac <= desc_code_frac;
+        entry_pend_code_rate <= desc_code_rate;
+        entry_pend_carrier_start <= desc_carrier_start;
+        entry_pend_carrier_step <= desc_carrier_step;
+      end
+    end
+
+    // active descriptor, written at installation
+    acq_clock_gate u_gate_install (
+      .clk       (clk_core),
+      .enable    (install_write[w] || !core_rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (clk_install)
+    );
+
+    always_ff @(posedge clk_install or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        entry_tag <= '0;
+        entry_edge <= '0;
+        entry_ref_ms <= '0;
+        entry_ref_index <= '0;
+        entry_ref_frac <= '0;
+        entry_g2_init <= '0;
+        entry_code_rate <= '0;
+        entry_carrier_start <= '0;
+        entry_carrier_step <= '0;
+      end else begin
+        entry_tag <= entry_pend_tag;
+        entry_edge <= entry_pend_edge;
+        entry_ref_ms <= entry_pend_ref_ms;
+        entry_ref_index <= entry_pend_code_index;
+        entry_ref_frac <= entry_pend_code_frac;
+        entry_g2_init <= entry_pend_g2_init;
+        entry_code_rate <= entry_pend_code_rate;
+        entry_carrier_start <= entry_pend_carrier_start;
+        entry_carrier_step <= entry_pend_carrier_step;
+      end
+    end
+
+    // milliseconds left in the dwell
+    acq_clock_gate u_gate_count (
+      .clk       (clk_core),
+      .enable    (count_write[w] || !core_rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (clk_count)
+    );
+
+    always_ff @(posedge clk_count or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        entry_remaining <= '0;
+      end else if (apply_installs) begin
+        entry_remaining <= entry_pend_dwell;
+      end else begin
+        entry_remaining <= entry_remaining - 8'd1;
+      end
+    end
+
+    // code phase of the next millisecond
+    acq_clock_gate u_gate_phase (
+      .clk       (clk_core),
+      .enable    (phase_write[w] || !core_rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (clk_phase)
+    );
+
+    always_ff @(posedge clk_phase or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        entry_code_index <= '0;
+        entry_code_frac <= '0;
+      end else begin
+        entry_code_index <= index_wrapped;
+        entry_code_frac <= frac_sum[26:0];
+      end
+    end
+
+    assign pend_dwell[w] = entry_pend_dwell;
+    assign pend_ref_ms[w] = entry_pend_ref_ms;
+    assign act_remaining[w] = entry_remaining;
+    assign act_edge[w] = entry_edge;
+    assign act_ref_ms[w] = entry_ref_ms;
+    assign act_ref_index[w] = entry_ref_index;
+    assign act_ref_frac[w] = entry_ref_frac;
+    assign win_tag[w] = entry_tag;
+    assign win_g2_init[w] = entry_g2_init;
+    assign win_code_rate[w] = entry_code_rate;
+    assign win_carrier_start[w] = entry_carrier_start;
+    assign win_carrier_step[w] = entry_carrier_step;
+    assign win_code_index[w] = entry_code_index;
+    assign win_code_frac[w] = entry_code_frac;
+  end
+
   // --------------------------------------------------------------------------
-  // Active entries and frame flags
+  // Frame flags
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -471,18 +632,6 @@ module acq_window_table
       win_first <= '0;
       win_edge <= '0;
       win_last <= '0;
-      win_tag <= '0;
-      act_remaining <= '0;
-      act_edge <= '0;
-      act_ref_ms <= '0;
-      act_ref_index <= '0;
-      act_ref_frac <= '0;
-      win_g2_init <= '0;
-      win_code_rate <= '0;
-      win_carrier_start <= '0;
-      win_carrier_step <= '0;
-      win_code_index <= '0;
-      win_code_frac <= '0;
     end else begin
       for (int w = 0; w < W; w++) begin
 
@@ -492,20 +641,9 @@ module acq_window_table
             win_active[w] <= 1'b1;
             win_first[w] <= 1'b1;
             win_last[w] <= (pend_dwell[w] == 8'd1);
-            win_tag[w] <= pend_tag[w];
-            act_remaining[w] <= pend_dwell[w];
-            act_edge[w] <= pend_edge[w];
-            act_ref_ms[w] <= pend_ref_ms[w];
-            act_ref_index[w] <= pend_code_index[w];
-            act_ref_frac[w] <= pend_code_frac[w];
-            win_g2_init[w] <= pend_g2_init[w];
-            win_code_rate[w] <= pend_code_rate[w];
-            win_carrier_start[w] <= pend_carrier_start[w];
-            win_carrier_step[w] <= pend_carrier_step[w];
           end else if (apply_stays) begin
             win_first[w] <= 1'b0;
             win_last[w] <= (act_remaining[w] == 8'd2);
-            act_remaining[w] <= act_remaining[w] - 8'd1;
           end else begin
             win_active[w] <= 1'b0;
             win_first[w] <= 1'b0;
@@ -514,10 +652,8 @@ module acq_window_table
           win_edge[w] <= 1'b0;
         end
 
-        // code phase and bit edge of the next millisecond
-        if ((seq == SEQ_STORE) && (seq_window == 4'(w))) begin
-          win_code_index[w] <= index_wrapped;
-          win_code_frac[w] <= frac_sum[26:0];
+        // bit edge of the next millisecond
+        if (phase_write[w]) begin
           win_edge[w] <= edge_hit;
         end
       end
