@@ -79,15 +79,37 @@ module acq_async_fifo #(
   logic [WIDTH-1:0]     mem [DEPTH];
   logic                 wr_accept;
   logic [PTR_BITS-1:0]  wr_bin;
-  logic [ADDR_BITS-1:0] rd_addr;
+  logic [DEPTH-1:0]     rd_select;
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_accept) begin
-      mem[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+  // Each entry runs on its own gated clock, opened only for the write of
+  // that entry. A reset leaves the gates closed: the reader can still take
+  // the next entry at the first edge of a write-side reset, so the entries
+  // must keep their contents through it.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic             clk_entry;
+    logic [WIDTH-1:0] word;
+
+    acq_clock_gate u_gate (
+      .clk       (wr_clk),
+      .enable    (wr_accept && (wr_bin[ADDR_BITS-1:0] == ADDR_BITS'(entry))),
+      .scan_en   (scan_en),
+      .gated_clk (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      word <= wr_data;
     end
+
+    assign mem[entry] = word;
   end
 
-  assign rd_data = mem[rd_addr];
+  // read multiplexer as an AND-OR tree on the one-hot read select
+  always_comb begin
+    rd_data = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      rd_data = rd_data | (mem[entry] & {WIDTH{rd_select[entry]}});
+    end
+  end
 
   // ==========================================================================
   // Write side
@@ -182,17 +204,22 @@ module acq_async_fifo #(
     end
   end
 
-  // The read address keeps its own count and is cleared only through
-  // rd_peer_up, so that a write-side reset never reaches it between edges.
-  // An empty flag that still holds its old value at the first edge of such
-  // a reset then selects the entry that was next, not a stale one.
+  // The read select is the read address in one-hot form. It keeps its own
+  // count and returns to entry 0 only through rd_peer_up, so that a
+  // write-side reset never reaches it between edges. An empty flag that
+  // still holds its old value at the first edge of such a reset then
+  // selects the entry that was next, not a stale one.
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      rd_empty <= 1'b1;
-      rd_addr  <= '0;
+      rd_empty  <= 1'b1;
+      rd_select <= DEPTH'(1);
     end else begin
       rd_empty <= ~rd_up | ~rd_peer_up | (rd_gray_next == wr_gray_sync);
-      rd_addr  <= rd_peer_up ? rd_addr + ADDR_BITS'(rd_take) : '0;
+      if (!rd_peer_up) begin
+        rd_select <= DEPTH'(1);
+      end else if (rd_take) begin
+        rd_select <= {rd_select[DEPTH-2:0], rd_select[DEPTH-1]};
+      end
     end
   end
 
