@@ -15,7 +15,7 @@ TOOLS := $(shell openroad -version 2>/dev/null | head -1) $(shell yosys -V 2>/de
 
 .PHONY: help
 help:
-	@echo "tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-image check-tile-floorplan"
+	@echo "tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-image check-tile-floorplan"
 	@echo "top-synth top-floorplan top-pdn top-place"
 	@echo "test-check-floorplan"
 
@@ -128,6 +128,19 @@ do-tile-cts:
 	$(TILE_ORFS) NUM_CORES=$(TILE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/acq_tile/cts.tcl \
 	  RUN_LOG_NAME_STEM=5_cts run
 	$(MAKE) --no-print-directory tile-timing TIMING_STAGES=5_cts
+
+# Global route, antenna diodes and fill
+.PHONY: tile-grt do-tile-grt
+tile-grt: tile-cts
+	$(STAGE) --stamp $(TILE_DIR)/5_1_grt.stamp \
+	  $(addprefix --input ,$(TILE_DIR)/5_cts.odb flow/acq_tile/grt.tcl $(TILE_LATE)) \
+	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
+	  --output $(TILE_DIR)/5_1_grt.odb \
+	  -- $(MAKE) --no-print-directory do-tile-grt
+
+do-tile-grt:
+	$(TILE_ORFS) NUM_CORES=$(TILE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/acq_tile/grt.tcl \
+	  RUN_LOG_NAME_STEM=5_1_grt run
 
 # Timing of a list of stages at one corner a session
 TIMING_STAGES     ?= 5_cts

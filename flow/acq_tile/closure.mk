@@ -19,5 +19,18 @@ export CTS_ROOT_BUF         = sg13g2_buf_16
 # Timing repair after the tree
 # ------------------------------------------------------------------------------
 export REPAIR_MAX_SLEW_NS = 0.75
-export CTS_SETUP_MARGIN   = 0.05
+export CTS_SETUP_MARGIN   = 0.5
 export CTS_HOLD_MARGIN    = 0.03
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# Metal2 carries the pin access and is derated hardest; with no Metal5 the
+# upper two layers keep most of their tracks.
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.15 Metal4 0.15
+export DROUTE_END_ITERATION  = 64
+export ANTENNA_RATIO_MARGIN  = 20
+export ANTENNA_ROUTE_ROUNDS  = 3
+
+# Plain fill only, because the decap cells break Metal1 spacing (M1.b).
+export TILE_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
