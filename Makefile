@@ -17,7 +17,7 @@ TOOLS := $(shell openroad -version 2>/dev/null | head -1) $(shell yosys -V 2>/de
 help:
 	@echo "tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-image check-tile-floorplan"
 	@echo "top-synth top-floorplan top-pdn top-place"
-	@echo "test-check-floorplan"
+	@echo "check-top-floorplan test-check-floorplan test-check-top-floorplan"
 
 # ==============================================================================
 # acq_tile
@@ -190,3 +190,23 @@ test-check-floorplan:
 	  || { cat $(TILE_DIR)/reports/check_floorplan_top_layer.log; echo "the Metal5 settings failed for another reason"; exit 1; }
 	@grep "^FAIL" $(TILE_DIR)/reports/check_floorplan_top_layer.log
 	@echo "test-check-floorplan: 2 passed, 0 failed"
+
+TOP_CHANNEL_LOG := $(TOP_REPORTS)/check_top_floorplan_channel.log
+
+.PHONY: test-check-top-floorplan
+test-check-top-floorplan:
+	@mkdir -p $(TOP_REPORTS)
+	$(TOP_CHECK) --settings $(TOP_CONFIG) $(TOP_DIR)/$(TOP_CHECK_STAGE).odb \
+	  > $(TOP_REPORTS)/check_top_floorplan_good.log 2>&1 \
+	  || { cat $(TOP_REPORTS)/check_top_floorplan_good.log; echo "check_top_floorplan failed on the flow's own settings"; exit 1; }
+	! $(TOP_CHECK) --settings tests/cases/check_top_floorplan_channel.mk \
+	  $(TOP_DIR)/$(TOP_CHECK_STAGE).odb > $(TOP_CHANNEL_LOG) 2>&1 \
+	  || { echo "check_top_floorplan passed settings with 30 um tile channels"; exit 1; }
+	grep -q "^FAIL tile_channels: .* settings 30.00 um" $(TOP_CHANNEL_LOG) \
+	  && [ "$$(grep -c "^FAIL" $(TOP_CHANNEL_LOG))" -eq 1 ] \
+	  || { cat $(TOP_CHANNEL_LOG); echo "the 30 um channels failed for another reason"; exit 1; }
+	@grep "^FAIL" $(TOP_CHANNEL_LOG)
+	openroad -python -exit scripts/test_check_top_floorplan.py --stage $(TOP_CHECK_STAGE) \
+	  --settings $(TOP_CONFIG) $(TOP_DIR)/$(TOP_CHECK_STAGE).odb 2>&1 \
+	  | tee $(TOP_REPORTS)/check_top_floorplan_altered.log | grep "^PASS\|^FAIL\|^SKIP\|^test_"
+	@echo "test-check-top-floorplan: 3 passed, 0 failed"

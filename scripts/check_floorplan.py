@@ -36,8 +36,10 @@ class Report:
 # Settings
 # ==============================================================================
 # A make file of plain assignments. Included files are read in place, and a
-# value that needs make to expand it is refused.
+# value that needs make to expand it is refused. An include path may name a
+# plain variable read earlier, such as $(ACQ_ROOT).
 ASSIGNMENT = re.compile(r"^(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*(\?=|:=|\+=|=)\s*(.*)$")
+REFERENCE  = re.compile(r"\$\(([A-Za-z_][A-Za-z0-9_]*)\)")
 
 
 def read_settings(path, settings):
@@ -48,7 +50,9 @@ def read_settings(path, settings):
         if not line:
             continue
         if line.startswith("include "):
-            read_settings(line.split(None, 1)[1].strip(), settings)
+            included = REFERENCE.sub(lambda match: setting(settings, match.group(1)),
+                                     line.split(None, 1)[1].strip())
+            read_settings(included, settings)
             continue
         match = ASSIGNMENT.match(line)
         if not match:

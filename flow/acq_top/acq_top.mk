@@ -126,6 +126,16 @@ top-timing-place:
 	done
 	grep -H -A3 "^clock " $(TOP_REPORTS)/4_*_timing_slow.rpt
 
+# Check
+# TOP_CHECK_STAGE=2_floorplan checks the outline, macros, pins and flops
+# before the power grid and placement, and lists the checks it leaves out.
+TOP_CHECK_STAGE ?= 4_place
+TOP_CHECK       := openroad -python -exit scripts/check_top_floorplan.py --stage $(TOP_CHECK_STAGE)
+
+.PHONY: check-top-floorplan
+check-top-floorplan:
+	$(TOP_CHECK) --settings $(TOP_CONFIG) $(TOP_DIR)/$(TOP_CHECK_STAGE).odb
+
 # Picture
 # The viewer leaves out cells under a pixel, so the die is drawn at 1.5 um a
 # pixel and scaled down to 1,600 pixels wide.

@@ -68,6 +68,8 @@ from `$PDK_ROOT`. `.ci/run` installs pytest.
 CI runs `bash .ci/run`, which installs its packages and calls
 `bash scripts/ci.sh`. That script runs the model tests, checks that the
 committed vectors are current, runs `signoff run --only lock,design,bench` (and
-mutants) on both levels, takes `acq_tile` through placement, runs
-`signoff run --early` on each level and checks the placed floorplan. It ends
-with a line `N passed, N failed`.
+mutants) on both levels, takes `acq_tile` through placement and `acq_top`
+through its power grid, checks both floorplans, runs `signoff run --early` on
+each level and ends with a line `N passed, N failed`. The top's scan chains and
+placement are checked by `make check-top-floorplan` after `make top-place`,
+which CI leaves out for its run time.
