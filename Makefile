@@ -15,7 +15,8 @@ TOOLS := $(shell openroad -version 2>/dev/null | head -1) $(shell yosys -V 2>/de
 
 .PHONY: help
 help:
-	@echo "tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-grt tile-image check-tile-floorplan"
+	@echo "tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route tile-final tile-image"
+	@echo "tile-route-image check-tile-floorplan"
 	@echo "top-synth top-floorplan top-pdn top-place"
 	@echo "check-top-floorplan test-check-floorplan test-check-top-floorplan"
 
@@ -142,6 +143,53 @@ do-tile-grt:
 	$(TILE_ORFS) NUM_CORES=$(TILE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/acq_tile/grt.tcl \
 	  RUN_LOG_NAME_STEM=5_1_grt run
 
+# Detailed route and antenna repair
+.PHONY: tile-route do-tile-route
+tile-route: tile-grt
+	$(STAGE) --stamp $(TILE_DIR)/6_route.stamp \
+	  $(addprefix --input ,$(TILE_DIR)/5_1_grt.odb flow/acq_tile/route.tcl $(TILE_LATE)) \
+	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
+	  --output $(TILE_DIR)/6_route.odb \
+	  -- $(MAKE) --no-print-directory do-tile-route
+
+do-tile-route:
+	$(TILE_ORFS) NUM_CORES=$(TILE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/acq_tile/route.tcl \
+	  RUN_LOG_NAME_STEM=6_route run
+
+# Final database, DEF, netlist and GDS
+# KLayout finds the LEFs named in the .lyt relative to the DEF's folder, so
+# the .lyt is made for that folder: from elsewhere the GDS loses its vias.
+TILE_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+TILE_LYT      := $(TILE_ABS)/6_final.lyt
+TILE_FINAL    := $(addprefix $(TILE_DIR)/6_final.,odb def v gds)
+
+.PHONY: tile-final do-tile-final
+tile-final: tile-route
+	$(STAGE) --stamp $(TILE_DIR)/6_final.stamp \
+	  $(addprefix --input ,$(TILE_DIR)/6_route.odb flow/acq_tile/final.tcl \
+	    flow/common/report_timing.tcl $(TILE_LATE)) \
+	  --value "tools=$(TOOLS) $(shell klayout -v 2>/dev/null)" --value "overrides=$(MAKEOVERRIDES)" \
+	  $(addprefix --output ,$(TILE_FINAL)) \
+	  -- $(MAKE) --no-print-directory do-tile-final
+
+do-tile-final:
+	$(TILE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/acq_tile/final.tcl RUN_LOG_NAME_STEM=6_final run
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(TILE_PLATFORM)/sg13g2.lyt --output $(TILE_LYT) \
+	  --lef-files $(TILE_PLATFORM)/lef/sg13g2_tech.lef $(TILE_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  --reference-dir $(TILE_ABS) \
+	  --map-files $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+	klayout -zz -rd design_name=acq_tile \
+	  -rd in_def=$(TILE_ABS)/6_final.def \
+	  -rd in_files="$(TILE_PLATFORM)/gds/sg13g2_stdcell.gds" \
+	  -rd seal_file="" \
+	  -rd out_file=$(TILE_ABS)/6_final.gds \
+	  -rd tech_file=$(TILE_LYT) \
+	  -rd layer_map=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE_DIR)/reports/6_final_stream.log
+	! grep -q "ERROR\|WARN.*via" $(TILE_DIR)/reports/6_final_stream.log
+	$(MAKE) --no-print-directory tile-timing TIMING_STAGES=6_final TIMING_PARASITICS=extracted
+
 # Timing of a list of stages at one corner a session
 TIMING_STAGES     ?= 5_cts
 TIMING_PARASITICS ?= placement
@@ -158,6 +206,31 @@ tile-timing:
 	  done; \
 	done
 
+# Views against the RTL's ports, after make tile-views
+TILE_VIEW_DIR   := $(TILE_DIR)/views
+TILE_CELL_LIB   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+TILE_VIEW_CHECK := $(PYTHON) flow/acq_tile/check_views.py --top acq_tile --cell-lib $(TILE_CELL_LIB)
+
+.PHONY: check-tile-views test-check-tile-views
+check-tile-views:
+	$(TILE_VIEW_CHECK) --lef $(TILE_VIEW_DIR)/acq_tile.lef \
+	  $(addprefix --lib $(TILE_VIEW_DIR)/acq_tile_,$(addsuffix .lib,slow typ fast)) $(TILE_RTL)
+
+# The check must fail on an abstract with a renamed pin and a turned direction
+test-check-tile-views:
+	@mkdir -p $(TILE_DIR)/reports
+	sed -e 's/PIN dump_in_i\[3\]/PIN dump_in_j[3]/; s/END dump_in_i\[3\]/END dump_in_j[3]/' \
+	  -e '/PIN scan_out\[0\]/,/END scan_out\[0\]/s/DIRECTION OUTPUT/DIRECTION INPUT/' \
+	  $(TILE_VIEW_DIR)/acq_tile.lef > $(TILE_DIR)/reports/check_views_bad.lef
+	! $(TILE_VIEW_CHECK) --lef $(TILE_DIR)/reports/check_views_bad.lef $(TILE_RTL) \
+	  > $(TILE_DIR)/reports/check_views_bad.log 2>&1 \
+	  || { cat $(TILE_DIR)/reports/check_views_bad.log; echo "check_views passed a broken abstract"; exit 1; }
+	grep -q "no pin for port dump_in_i\[3\]" $(TILE_DIR)/reports/check_views_bad.log
+	grep -q "pin dump_in_j\[3\] is no port" $(TILE_DIR)/reports/check_views_bad.log
+	grep -q "scan_out\[0\] is input, the RTL has output" $(TILE_DIR)/reports/check_views_bad.log
+	@cat $(TILE_DIR)/reports/check_views_bad.log
+	@echo "test-check-tile-views: 3 planted faults found"
+
 # Checks and picture
 .PHONY: check-tile-floorplan tile-image
 check-tile-floorplan:
@@ -165,9 +238,17 @@ check-tile-floorplan:
 	  --settings $(TILE_LAYOUT) $(TILE_DIR)/4_place.odb
 
 tile-image: tile-place
-	QT_QPA_PLATFORM=offscreen $(TILE_ORFS) IMAGE_STAGE=4_place IMAGE_RESOLUTION=1.0 \
+	QT_QPA_PLATFORM=offscreen $(TILE_ORFS) IMAGE_STAGE=4_place IMAGE_RESOLUTION=1.0 IMAGE_TARGET=tile-image \
 	  IMAGE_FILE=$(CURDIR)/runs/acq_tile_place.png \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/image.tcl RUN_LOG_NAME_STEM=image run
+
+# Routed tile without its supply nets, which would hide the signal wiring
+.PHONY: tile-route-image
+tile-route-image: tile-final
+	QT_QPA_PLATFORM=offscreen $(TILE_ORFS) IMAGE_STAGE=6_final IMAGE_RESOLUTION=1.0 \
+	  IMAGE_TARGET=tile-route-image IMAGE_DISPLAY_OPTIONS="Nets/Power false Nets/Ground false" \
+	  IMAGE_FILE=$(CURDIR)/runs/acq_tile_route.png \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/image.tcl RUN_LOG_NAME_STEM=route_image run
 
 # ==============================================================================
 # acq_top
