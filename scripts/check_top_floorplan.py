@@ -571,9 +571,13 @@ def check_scan(report, settings, floor):
     registers = [inst for inst in block.getInsts() if is_register(inst.getMaster())]
     plain = {inst.getName() for inst in registers if not is_scan(inst.getMaster())}
     blocks = setting(settings, "SCAN_EXCLUDE_BLOCKS").split()
-    named = {inst.getName() for inst in registers
-             if any(re.search(rf"(^|[./]){re.escape(name)}([./]|$)", inst.getName().replace("\\", ""))
-                    for name in blocks)}
+    members = {}
+    for name in blocks:
+        pattern = re.compile(rf"(^|[./]){re.escape(name)}([./]|$)")
+        members[name] = {inst.getName() for inst in registers
+                         if pattern.search(inst.getName().replace("\\", ""))}
+    named = set().union(*members.values())
+    unmatched = [name for name in blocks if not members[name]]
 
     # Reset synchronizers take a port on their reset pin, and the first stage
     # of a synchronizer captures a flop of the other clock
@@ -590,7 +594,8 @@ def check_scan(report, settings, floor):
     report.result("plain_flops", plain == named and found <= named,
                   f"{len(plain)} plain flops, {len(named)} in {len(blocks)} reset and synchronizer "
                   f"blocks, {len(found)} found by their reset port or clock crossing, others: "
-                  f"{' '.join(sorted((plain ^ named) | (found - named))[:4]) or 'none'}")
+                  f"{' '.join(sorted((plain ^ named) | (found - named))[:4]) or 'none'}, "
+                  f"listed blocks without a flop: {' '.join(unmatched) or 'none'}")
 
     core_chains = chain_list(settings, "SCAN_CORE_CHAINS")
     fabric_chains = chain_list(settings, "SCAN_FABRIC_CHAINS")
