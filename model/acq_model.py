@@ -289,6 +289,19 @@ def assignment(lane, slot):
     return window, (index // DOPPLER_BINS) % GROUPS, index % DOPPLER_BINS
 
 
+def ranking_order(window):
+    """Cells of a window in the order in which the combiner delivers them."""
+    order = []
+    for slot in range(PASSES):
+        for lane in range(LANES):
+            entry = assignment(lane, slot)
+            if entry is not None and entry[0] == window:
+                _, group, doppler_bin = entry
+                base = CODE_BINS * doppler_bin + 16 * group
+                order.extend(range(base, base + 16))
+    return order
+
+
 def lane_pass(codes, descriptor, ms, group, doppler_bin):
     """Sums of the 16 taps of one lane pass, computed tap by tap."""
     x_i, x_q = decode_samples(codes)
@@ -325,12 +338,15 @@ def scale_sum(s):
     return saturate(round_shift(np.asarray(s, dtype=np.int64), 4), 12)
 
 
-def combine(u_i, u_q, p_i, p_q, r_i, r_q, bit_edge):
-    """One later millisecond of a dwell. Returns new (p, r) and the tie count."""
+def scaled_product(u_i, u_q, p_i, p_q):
     v_i = u_i * p_i + u_q * p_q
     v_q = u_q * p_i - u_i * p_q
-    z_i = saturate(round_shift(v_i, 8), 16)
-    z_q = saturate(round_shift(v_q, 8), 16)
+    return saturate(round_shift(v_i, 8), 16), saturate(round_shift(v_q, 8), 16)
+
+
+def combine(u_i, u_q, p_i, p_q, r_i, r_q, bit_edge):
+    """One later millisecond of a dwell. Returns new (p, r) and the tie count."""
+    z_i, z_q = scaled_product(u_i, u_q, p_i, p_q)
     ties = 0
     if bit_edge:
         dot = z_i * r_i + z_q * r_q
@@ -565,6 +581,36 @@ class Beat:
     write: float
     load: float
     xfer: float
+    report: object = None
+
+
+@dataclass(frozen=True)
+class EdgeCell:
+    """Scaled product and running sum that met the sign choice of a bit edge."""
+    ms: int
+    index: int
+    cell: int
+    z_i: int
+    z_q: int
+    r_i: int
+    r_q: int
+
+    @property
+    def terms(self):
+        return self.z_i * self.r_i, self.z_q * self.r_q
+
+
+@dataclass(frozen=True)
+class Report:
+    """Origin of a result packet: the dwell and the bit edges of its two cells."""
+    window: int
+    tag: int
+    epoch: int
+    first_ms: int
+    last_ms: int
+    best: int
+    second: int
+    edges: tuple
 
 
 @dataclass
@@ -575,6 +621,7 @@ class Dwell:
     p_q: np.ndarray = None
     r_i: np.ndarray = None
     r_q: np.ndarray = None
+    edges: list = field(default_factory=list)
 
     @property
     def last_ms(self):
@@ -598,6 +645,7 @@ class Outcome:
     aborted: int
     log: list
     ties: int
+    reports: list
 
 
 _SUM_CACHE = {}
@@ -735,12 +783,13 @@ class Simulation:
             return time
         return waiting[need - 1]
 
-    def write_packet(self, time, words):
+    def write_packet(self, time, words, report=None):
         if not self.link_up(time):
             raise ScenarioError(f"{self.scenario.name}: packet written at {time:.0f} "
                                 f"while the link is down")
         for index, word in enumerate(words):
             self.append_beat(time + index, word, index == len(words) - 1)
+        self.beats[-len(words)].report = report
 
     def link_up(self, time):
         if time < self.link_from:
@@ -944,13 +993,22 @@ class Simulation:
                 dwell.r_q = np.zeros(CELLS, dtype=np.int64)
             else:
                 edge = descriptor.bit_edge(frame.ms)
+                if edge:
+                    z_i, z_q = scaled_product(u_i, u_q, dwell.p_i, dwell.p_q)
+                    dwell.edges.append((frame.ms, index, z_i, z_q, dwell.r_i, dwell.r_q))
                 dwell.p_i, dwell.p_q, dwell.r_i, dwell.r_q, ties = combine(
                     u_i, u_q, dwell.p_i, dwell.p_q, dwell.r_i, dwell.r_q, edge)
                 self.ties += ties
             if index == descriptor.dwell - 1:
                 best, second = rank(dwell.r_i, dwell.r_q)
+                edges = tuple(EdgeCell(ms, step, cell, int(z_i[cell]), int(z_q[cell]),
+                                       int(r_i[cell]), int(r_q[cell]))
+                              for ms, step, z_i, z_q, r_i, r_q in dwell.edges
+                              for cell in (best, second))
+                report = Report(w, descriptor.tag, self.epoch_id, dwell.start, frame.ms,
+                                best, second, edges)
                 frame.finished.append((w, descriptor.tag, frame.ms, best, second,
-                                       dwell.r_i.copy(), dwell.r_q.copy()))
+                                       dwell.r_i.copy(), dwell.r_q.copy(), report))
 
     def on_slot27_end(self, time, frame):
         self.buffers[frame.buffer] = None
@@ -962,14 +1020,14 @@ class Simulation:
         deadline = frame.start + SLOT28_START + REPORT_DEADLINE
         cursor = time
         dropped = 0
-        for w, tag, last_ms, best, second, r_i, r_q in frame.finished:
+        for w, tag, last_ms, best, second, r_i, r_q, report in frame.finished:
             sequence = self.sequence
             self.sequence = (self.sequence + 1) % MS_MODULUS
             if dropped == 0:
                 fit = self.fit_time(cursor, RESULT_BEATS)
                 if fit <= deadline:
                     words = result_words(w, tag, last_ms, sequence, best, second, r_i, r_q)
-                    self.write_packet(fit, words)
+                    self.write_packet(fit, words, report)
                     self.note(fit, f"result window {w} sequence {sequence} best {best}")
                     cursor = fit + RESULT_BEATS
                     continue
@@ -1096,7 +1154,7 @@ class Simulation:
                         raise ScenarioError(f"{self.scenario.name}: m_axis beat at "
                                             f"{time:.0f} next to a reset at {fall:.0f}")
 
-        results, statuses, aborted = [], [], 0
+        results, statuses, aborted, reports = [], [], 0, []
         packet = []
         for beat in self.beats:
             if beat.xfer >= end:
@@ -1108,6 +1166,7 @@ class Simulation:
                     aborted += 1
                 elif words[0] >> 28 == 2 and len(words) == RESULT_BEATS:
                     results.append(words)
+                    reports.append(packet[0].report)
                 elif words[0] >> 28 == 3 and len(words) == STATUS_BEATS:
                     statuses.append(words)
                 else:
@@ -1115,7 +1174,7 @@ class Simulation:
                 packet = []
         if packet:
             raise ScenarioError(f"{self.scenario.name}: packet in flight at the end")
-        return Outcome(results, statuses, aborted, self.log, self.ties)
+        return Outcome(results, statuses, aborted, self.log, self.ties, reports)
 
 
 def simulate(scenario, timing=Timing()):

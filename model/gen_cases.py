@@ -82,6 +82,7 @@ class Satellite:
     carrier_turns: float = 0.0
     spans: tuple = ((0, None),)
     flips: tuple = ()
+    steps: tuple = ()
 
     @property
     def carrier(self):
@@ -105,6 +106,8 @@ class Satellite:
         half_chip = ((start + index * self.rate) >> 27) % acq.HALF_CHIPS
         chip = 1 - 2 * acq.ca_chips(self.g2_init)[half_chip >> 1]
         turn = (int(round(self.carrier_turns * (1 << 24))) + index * self.carrier) % (1 << 24)
+        for first, turns in self.steps:
+            turn[first:] = (turn[first:] + int(round(turns * (1 << 24)))) % (1 << 24)
         cos = COS_TABLE[turn >> 12]
         sin = COS_TABLE[((turn >> 12) - 1024) % 4096]
         for flip in self.flips:
@@ -180,6 +183,19 @@ class Case:
                           code_rate=satellite.rate, carrier_start=start,
                           carrier_step=step)
 
+    def satellite_in(self, descriptor, ms_ref, prn, code_bin, doppler_bin, amplitude,
+                     turns=0.0, spans=((0, None),), epoch=0):
+        """Satellite that appears at the given bin position of a descriptor's window."""
+        index = self.ms_index(epoch, ms_ref)
+        period = acq.HALF_CHIPS << 27
+        carrier = descriptor.carrier_start + int(round(doppler_bin * descriptor.carrier_step))
+        satellite = Satellite(prn, carrier * SAMPLE_RATE / (1 << 24), 0.0, amplitude, turns,
+                              spans=spans)
+        phase = (descriptor.code_index << 27) + descriptor.code_frac
+        start = (phase - int(round(code_bin * (1 << 27))) - index * satellite.rate) % period
+        satellite.code_chips = start / (1 << 28)
+        return satellite
+
     # ---------------------------------------------------------------- samples
 
     def samples(self):
@@ -219,6 +235,25 @@ def frame_report(ms):
     return MS * (ms + 2) - 120
 
 
+# a 500 Hz Doppler step keeps the Doppler neighbours of a peak that lies
+# half-way between two code bins below the second of those code bins
+PAIR_STEP = 2 * DOPPLER_STEP
+
+
+def lane_bins(window, lane, tap, code=0.5, which=0):
+    """Code and Doppler bin of `tap` in a pass that `lane` runs for `window`."""
+    passes = [acq.assignment(lane, slot) for slot in range(acq.PASSES)]
+    passes = [entry for entry in passes if entry is not None and entry[0] == window]
+    _, group, doppler_bin = passes[which]
+    return 16 * group + tap + code, float(doppler_bin)
+
+
+def first_bins(window):
+    """Code and Doppler bin of the first cell that the peak unit ranks."""
+    cell = acq.ranking_order(window)[0]
+    return float(cell % acq.CODE_BINS), float(cell // acq.CODE_BINS)
+
+
 def bad_descriptor(base, beat, value):
     words = base.words()
     words[beat] = value
@@ -232,7 +267,7 @@ def bad_descriptor(base, beat, value):
 def sky_a():
     return [
         Satellite(3, 1800.0, 211.30, 0.22, 0.10),
-        Satellite(8, -2450.0, 640.75, 0.18, 0.62),
+        Satellite(8, -2450.0, 640.62, 0.18, 0.62),
         Satellite(14, 720.0, 37.10, 0.25, 0.33),
         Satellite(22, -3310.0, 902.55, 0.15, 0.91),
         Satellite(27, 4020.0, 455.90, 0.20, 0.47),
@@ -243,38 +278,64 @@ def sky_a():
 def case_workload():
     case = Case("workload", LENGTH_WORKLOAD, seed=11, windows_realtime=acq.WINDOWS)
     sky = sky_a()
-    case.satellites = sky
-    empty = Satellite(5, 300.0, 100.0, 0.0)
+    for satellite, amplitude in zip(sky, (0.38, 0.36, 0.40, 0.35, 0.38, 0.37)):
+        satellite.amplitude = amplitude
+    case.satellites = list(sky)
 
     # three batches of two-millisecond dwells in every window, each pending
-    # before its installation. Window 9 of the first batch has the wrong code,
-    # and the signal of window 2 in the second lies beyond code bin 31.
+    # before its installation. In the first batch each peak lies half-way
+    # between two code bins, so that the best and second cell sit at two
+    # taps of one lane.
     first = [
-        case.window(0, 0x10, sky[0], 0, 12.0, 7.0),
-        case.window(1, 0x11, sky[1], 0, 5.5, 3.4),
-        case.window(2, 0x12, sky[2], 0, 26.0, 12.0),
-        case.window(3, 0x13, sky[3], 0, 18.25, 9.6),
-        case.window(4, 0x14, sky[4], 0, 9.0, 1.0),
-        case.window(5, 0x15, sky[5], 0, 14.0, 14.2, edge=2),
-        case.window(6, 0x16, sky[0], -9, 30.0, 5.0),
-        case.window(7, 0x17, sky[2], 65530 - 65536, 2.0, 8.0),
-        case.window(8, 0x18, sky[4], 0, 21.0, 10.5, edge=2),
-        case.window(9, 0x19, sky[1], 0, 12.0, 7.0, prn=9),
+        case.window(0, 0x10, sky[0], 0, *lane_bins(0, 0, 1), step=PAIR_STEP),
+        case.window(1, 0x11, sky[1], 0, *lane_bins(1, 1, 0), step=PAIR_STEP),
+        case.window(2, 0x12, sky[2], 0, *lane_bins(2, 2, 1), step=PAIR_STEP),
+        case.window(3, 0x13, sky[3], 0, *lane_bins(3, 4, 1), step=PAIR_STEP),
+        case.window(4, 0x14, sky[4], 0, *lane_bins(4, 4, 12), step=PAIR_STEP),
+        case.window(5, 0x15, sky[5], 0, *lane_bins(5, 5, 10), edge=2, step=PAIR_STEP),
+        case.window(6, 0x16, sky[0], -9, *lane_bins(6, 7, 1), step=PAIR_STEP),
+        case.window(7, 0x17, sky[2], 65530 - 65536, *lane_bins(7, 8, 1), step=PAIR_STEP),
+        case.window(8, 0x18, sky[4], 0, *lane_bins(8, 9, 8), edge=2, step=PAIR_STEP),
+        case.window(9, 0x19, sky[1], 0, *lane_bins(9, 11, 1), step=PAIR_STEP),
     ]
     case.send(40, *first)
 
-    second = [
-        case.window(0, 0x20, sky[5], 3, 8.0, 4.0),
-        case.window(1, 0x21, sky[4], 3, 24.0, 11.0),
-        case.window(2, 0x22, sky[3], 3, 40.0, 7.0),
-        case.window(3, 0x23, sky[2], 3, 15.5, 8.5),
-        case.window(4, 0x24, sky[1], 3, 29.0, 13.0),
-        case.window(5, 0x25, sky[0], 3, 10.0, 2.0),
-        case.window(6, 0x26, sky[4], 1, 20.0, 9.0, edge=3),
-        case.window(7, 0x27, empty, 3, 12.0, 7.0),
-        case.window(8, 0x28, sky[0], 3, 6.0, 15.0),
-        case.window(9, 0x29, sky[1], 3, 17.0, 5.0, edge=1),
+    # every window follows with a dwell whose best cell is the first cell
+    # that the peak unit ranks and whose metrics stay below the second cell
+    # of the first batch, so that an entry left valid from the first batch
+    # would be reported. Two faint satellites of each window's code are
+    # present in milliseconds 3 and 4 only. The windows are placed on absent
+    # satellites, on strong signals beyond Doppler bin 15 and code bin 31, and
+    # on a strong signal with a wrong code.
+    references = [
+        (Satellite(5, 300.0, 100.35, 0.0), 20.0, 3.0, {}),
+        (sky[4], 10.0, -8.0, {}),
+        (sky[3], 40.0, 7.0, {}),
+        (Satellite(10, 1370.0, 520.6, 0.0), 12.0, 7.0, {}),
+        (Satellite(16, -2870.0, 148.35, 0.0), 12.0, 7.0, {}),
+        (Satellite(30, 3260.0, 989.9, 0.0), 12.0, 7.0, {}),
+        (Satellite(18, 640.0, 402.15, 0.0), 12.0, 7.0, {"edge": 3}),
+        (Satellite(21, -480.0, 733.4, 0.0), 12.0, 7.0, {}),
+        (Satellite(23, 2210.0, 66.85, 0.0), 12.0, 7.0, {}),
+        (sky[1], 17.0, 5.0, {"edge": 1, "prn": 9}),
     ]
+    seconds = [(0, 11), (1, 14), (2, 15), (4, 11), (5, 9), (6, 5), (7, 13), (8, 11),
+               (10, 5), (11, 9)]
+    faint = ((3 * MS, 5 * MS),)
+    second = []
+    for window, (reference, code_bin, doppler_bin, extra) in enumerate(references):
+        ms_ref = 1 if window == 6 else 3
+        prn = extra.get("prn", reference.prn)
+        descriptor = case.window(window, 0x20 + window, reference, ms_ref, code_bin,
+                                 doppler_bin, step=3 * DOPPLER_STEP, **extra)
+        lane, tap = seconds[window]
+        case.satellites += [
+            case.satellite_in(descriptor, ms_ref, prn, *first_bins(window), 0.20,
+                              0.1 * window, faint),
+            case.satellite_in(descriptor, ms_ref, prn, *lane_bins(window, lane, tap, 0.0),
+                              0.12, 0.05 + 0.1 * window, faint),
+        ]
+        second.append(descriptor)
     case.send(frame_install(0) + 300, *second)
 
     third = [case.window(w, 0x30 + w, sky[w % 6], 5, 4.0 + w, 2.0 + w / 2)
@@ -324,21 +385,33 @@ def probe(case, strobe, tag):
 def case_reload():
     case = Case("reload", LENGTH_RELOAD, seed=37)
     sky = sky_b()
+
+    # data-bit flip and carrier phase step at the bit edge of window 8
+    sky[3].flips = (3 * MS,)
+    sky[3].steps = ((3 * MS, -110 / 360),)
     case.satellites = sky
     install = [frame_install(ms) for ms in range(3)]
 
-    case.send(30, case.window(0, 0x01, sky[0], 0, 12.0, 6.0))
-    case.send(60, case.window(6, 0x06, sky[1], 2, 7.0, 9.0))
+    case.send(30, case.window(0, 0x01, sky[0], 0, *lane_bins(0, 0, 5, which=6),
+                              step=PAIR_STEP))
+    case.send(60, case.window(6, 0x06, sky[1], 2, *lane_bins(6, 7, 5, which=5),
+                              step=PAIR_STEP))
     case.send(90, case.window(7, 0x07, sky[2], 3, 19.0, 3.0))
-    case.send(120, case.window(8, 0x08, sky[3], 0, 25.0, 11.0, dwell=3))
-    case.send(install[0] - 45, case.window(1, 0x11, sky[4], 0, 3.0, 7.0))
-    case.send(install[0] + 25, case.window(2, 0x12, sky[5], 1, 28.0, 2.0))
+    case.send(120, case.window(8, 0x08, sky[3], 0, *lane_bins(8, 9, 12, which=11),
+                               dwell=3, edge=3, step=PAIR_STEP))
+    case.send(install[0] - 45, case.window(1, 0x11, sky[4], 0, *lane_bins(1, 1, 6, which=7),
+                                           step=PAIR_STEP))
+    case.send(install[0] + 25, case.window(2, 0x12, sky[5], 1, *lane_bins(2, 2, 7, which=2),
+                                           step=PAIR_STEP))
     probe(case, install[0] + 300, 0xE1)
     case.send(install[0] + 700, case.window(8, 0x18, sky[1], 3, 14.0, 5.0))
     case.send(install[0] + 1000, case.window(7, 0x17, sky[0], 3, 4.0, 4.0))
-    case.send(install[0] + 1400, case.window(3, 0x13, sky[2], 1, 9.0, 12.0))
-    case.send(install[0] + 2900, case.window(4, 0x14, sky[3], 2, 22.0, 1.0))
-    case.send(install[1] - 45, case.window(5, 0x15, sky[4], 2, 16.0, 14.0))
+    case.send(install[0] + 1400, case.window(3, 0x13, sky[2], 1, *lane_bins(3, 4, 5, which=12),
+                                             step=PAIR_STEP))
+    case.send(install[0] + 2900, case.window(4, 0x14, sky[3], 2, *lane_bins(4, 5, 3, which=1),
+                                             step=PAIR_STEP))
+    case.send(install[1] - 45, case.window(5, 0x15, sky[4], 2, *lane_bins(5, 5, 14, which=6),
+                                           step=PAIR_STEP))
     case.send(install[1] + 30, case.window(9, 0x19, sky[5], 3, 11.0, 8.0))
     probe(case, install[1] + 300, 0xE2)
     case.send(install[2] - 45, case.window(0, 0x20, sky[0], 3, 20.0, 10.0))
@@ -349,27 +422,49 @@ def case_reload():
 def case_redwell():
     case = Case("redwell", LENGTH_REDWELL, seed=41)
     sky = [
-        Satellite(2, 1110.0, 700.40, 0.24, 0.30),
-        Satellite(13, -2740.0, 95.15, 0.21, 0.66, flips=(3 * MS,)),
+        Satellite(2, 1110.0, 700.40, 0.28, 0.30),
+        Satellite(13, -2667.0, 95.15, 0.21, 0.66, flips=(3 * MS,),
+                  steps=((3 * MS, 120 / 360),)),
         Satellite(20, 3380.0, 410.80, 0.45, 0.12),
-        Satellite(26, -560.0, 950.55, 0.22, 0.90),
-        Satellite(196, 1870.0, 260.25, 0.20, 0.44),
+        Satellite(26, -560.0, 950.55, 0.28, 0.90),
+        Satellite(196, 1870.0, 260.25, 0.28, 0.44),
     ]
-    case.satellites = sky
+    edges = [
+        Satellite(4, 2125.0, 330.70, 0.30, 0.21, steps=((3 * MS, -100 / 360),)),
+        Satellite(12, 2556.0, 611.45, 0.50, 0.77, flips=(4 * MS,),
+                  steps=((4 * MS, 150 / 360),)),
+        Satellite(29, -1194.0, 842.10, 0.35, 0.05, steps=((4 * MS, 122 / 360),)),
+    ]
+    case.satellites = sky + edges
     empty = Satellite(6, 0.0, 0.0, 0.0)
 
     # first dwells right after the reset status packet
     case.send(20,
-              case.window(2, 0x21, sky[0], 0, 13.0, 6.0),
-              case.window(5, 0x51, sky[1], 0, 8.5, 10.0, dwell=3, edge=3),
+              case.window(1, 0x11, sky[3], 0, *lane_bins(1, 1, 2, which=5), step=PAIR_STEP),
+              case.window(2, 0x21, sky[0], 0, *lane_bins(2, 2, 3, which=6), step=PAIR_STEP),
+              case.window(4, 0x41, sky[4], 0, *lane_bins(4, 4, 14, which=3), step=PAIR_STEP),
+              case.window(5, 0x51, sky[1], 0, *lane_bins(5, 5, 12, which=2), dwell=3, edge=3,
+                          step=PAIR_STEP),
+              case.window(7, 0x71, sky[0], 0, *lane_bins(7, 8, 3, which=9), step=PAIR_STEP),
               case.window(8, 0x81, empty, 0, 12.0, 7.0),
-              case.window(9, 0x91, sky[2], 0, 22.0, 4.0))
+              case.window(9, 0x91, sky[2], 0, *lane_bins(9, 11, 3, which=4), step=PAIR_STEP))
+
+    # four-millisecond dwells whose bit edge meets a carrier phase step
+    case.send(20,
+              case.window(0, 0x01, edges[0], 0, *lane_bins(0, 0, 3, which=3), dwell=4, edge=3),
+              case.window(3, 0x31, edges[1], 0, *lane_bins(3, 4, 3, which=11), dwell=4,
+                          edge=4),
+              case.window(6, 0x61, edges[2], 0, *lane_bins(6, 7, 3, which=7), dwell=4,
+                          edge=4))
 
     # second dwells of other satellites in the same windows
     case.send(frame_install(0) + 300,
-              case.window(2, 0x22, sky[3], 3, 27.0, 12.0),
+              case.window(1, 0x12, sky[4], 3, *lane_bins(1, 1, 4, which=12), step=PAIR_STEP),
+              case.window(2, 0x22, sky[3], 3, *lane_bins(2, 2, 5, which=12), step=PAIR_STEP),
+              case.window(4, 0x42, sky[0], 3, *lane_bins(4, 4, 9, which=9), step=PAIR_STEP),
               case.window(5, 0x52, sky[4], 4, 3.0, 3.0),
-              case.window(8, 0x82, sky[2], 3, 6.0, 9.0),
+              case.window(7, 0x72, sky[3], 3, *lane_bins(7, 8, 5, which=14), step=PAIR_STEP),
+              case.window(8, 0x82, sky[2], 3, *lane_bins(8, 9, 10, which=8), step=PAIR_STEP),
               case.window(9, 0x92, empty, 3, 12.0, 7.0))
     return case
 
@@ -397,8 +492,13 @@ def case_core_reset():
     case.beats(reset_a + 10, cut[3:])
     case.send(reset_a + 12,
               case.window(3, 0x31, sky[3], 0, 18.0, 9.0, dwell=3, epoch=1))
-    case.send(epoch_start + 200,
-              case.window(8, 0x81, sky[4], 0, 9.0, 12.0, epoch=1))
+    case.send(epoch_start + 200, *[
+        case.window(window, 0x10 * window + 1, satellite, 0,
+                    *lane_bins(window, lane, tap, which=which), epoch=1, step=PAIR_STEP)
+        for window, satellite, lane, tap, which in (
+            (8, sky[4], 9, 14, 10), (0, sky[0], 0, 7, 12), (1, sky[1], 2, 11, 1),
+            (2, sky[2], 2, 13, 10), (4, sky[3], 5, 7, 7), (5, sky[5], 6, 3, 3),
+            (6, sky[0], 7, 11, 17), (7, sky[1], 8, 12, 6), (9, sky[2], 11, 7, 1))])
     probe(case, epoch_start + 2000, 0xE1)
     probe(case, epoch_start + frame_install(0) + 300, 0xE2)
 
@@ -410,12 +510,32 @@ def case_core_reset():
 def case_fabric_reset():
     case = Case("fabric_reset", LENGTH_FABRIC_RESET, seed=59)
     sky = sky_b()
-    case.satellites = sky
+    sky[2].steps = ((3 * MS, 100 / 360),)
+    edges = [
+        Satellite(7, 3310.0, 288.35, 0.90, 0.40, spans=((MS, 4 * MS),),
+                  steps=((3 * MS, 100 / 360),)),
+        Satellite(15, -3640.0, 716.80, 0.30, 0.15, steps=((3 * MS, 95 / 360),)),
+        Satellite(25, 1720.0, 54.45, 0.35, 0.85, flips=(3 * MS,),
+                  steps=((3 * MS, -99 / 360),)),
+    ]
+    case.satellites = sky + edges
 
+    # three-millisecond dwells whose bit edge meets a carrier phase step,
+    # and dwells in milliseconds 2 and 3 that report after the reset
     case.send(20,
               case.window(0, 0x01, sky[0], 0, 10.0, 8.0),
               case.window(5, 0x05, sky[1], 0, 21.0, 3.0),
-              case.window(9, 0x09, sky[2], 0, 15.0, 11.0, dwell=3))
+              case.window(9, 0x09, sky[2], 0, *lane_bins(9, 11, 5, which=8), dwell=3, edge=3,
+                          step=PAIR_STEP),
+              case.window(1, 0x11, edges[0], 0, *lane_bins(1, 1, 8, which=9), dwell=3,
+                          edge=3, step=PAIR_STEP),
+              case.window(3, 0x31, edges[1], 0, *lane_bins(3, 4, 7, which=2), dwell=3,
+                          edge=3, step=PAIR_STEP),
+              case.window(6, 0x61, edges[2], 0, *lane_bins(6, 7, 7, which=13), dwell=3,
+                          edge=3, step=PAIR_STEP),
+              case.window(2, 0x21, sky[0], 2, *lane_bins(2, 2, 9, which=14), step=PAIR_STEP),
+              case.window(4, 0x41, sky[4], 2, *lane_bins(4, 5, 5, which=15), step=PAIR_STEP),
+              case.window(7, 0x71, sky[5], 2, *lane_bins(7, 8, 7, which=20), step=PAIR_STEP))
     case.send(400, case.window(8, 0x08, sky[3], 5, 7.0, 6.0))
     probe(case, 1200, 0xE1)
 
@@ -433,8 +553,10 @@ def case_stall():
     case = Case("stall", LENGTH_STALL, seed=61)
     sky = sky_a()
     case.satellites = sky
-    case.send(20, *[case.window(w, 0x70 + w, sky[w], 0, 6.0 + 5 * w, 2.0 + 3 * w)
-                    for w in range(4)])
+    case.send(20, case.window(0, 0x70, sky[0], 0, *lane_bins(0, 0, 9, which=2),
+                              step=PAIR_STEP),
+              *[case.window(w, 0x70 + w, sky[w], 0, 6.0 + 5 * w, 2.0 + 3 * w)
+                for w in range(1, 4)])
 
     # one status packet and one result fill 11 of the 17 places, so the
     # second result does not fit and the frame's last three are dropped
@@ -464,10 +586,19 @@ def case_strobe():
     tie = Satellite(28, 0.0, 640.0, 0.5, 0.3, spans=((2 * MS, None),))
     case.satellites.append(tie)
 
-    case.send(20,
-              case.window(4, 0x41, tie, 1, 14.0, 0.0, dwell=3, edge=2),
-              case.window(0, 0x01, sky[1], 0, 9.0, 5.0, dwell=8),
-              case.window(9, 0x09, sky[2], 0, 23.0, 10.0, dwell=6))
+    case.send(20, case.window(4, 0x41, tie, 1, 14.0, 0.0, dwell=3, edge=2))
+
+    # the other windows dwell in milliseconds 1 and 2 with the same code
+    # timing and carriers below 2^21 / 4092, so millisecond 1 leaves every
+    # previous sum at zero and every running sum stays zero. Each result
+    # then reports cells 0 and 1 by the tie rule.
+    case.send(20, *[case.window(window, 0x10 * window + 1, tie, 1, 3.0 * window, 0.0, step=16)
+                    for window in range(acq.WINDOWS) if window != 4])
+
+    # dwells that the void frame cancels
+    case.send(frame_install(0) + 300,
+              case.window(0, 0x02, sky[1], 3, 9.0, 5.0, dwell=8),
+              case.window(9, 0x92, sky[2], 3, 23.0, 10.0, dwell=6))
     return case
 
 

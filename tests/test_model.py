@@ -13,6 +13,7 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 import acq_model as acq
+import gen_cases
 from acq_model import Descriptor, Event
 
 MS = acq.SAMPLES_PER_MS
@@ -89,6 +90,16 @@ def test_pass_map_covers_every_window_once():
     assert acq.assignment(1, 4) == (1, 0, 0)
     assert acq.assignment(11, 11) == (9, 1, 15)
     assert acq.assignment(11, 12) is None
+
+
+def test_ranking_order_follows_slots_lanes_and_taps():
+    for window in range(acq.WINDOWS):
+        assert sorted(acq.ranking_order(window)) == list(range(acq.CELLS))
+
+    # slot 0 of lane 6 is assignment 168 (window 5, group 0, bin 8), and lane 9
+    # follows lane 8 in slot 0 of window 7
+    assert acq.ranking_order(5)[:2] == [256, 257]
+    assert acq.ranking_order(7)[15:17] == [15, 400]
 
 
 # =============================================================================
@@ -412,3 +423,127 @@ def test_dropped_millisecond_and_void_frame():
     assert [s["flags"] for s in statuses] == [acq.CORE_RESET, acq.MS_DROPPED, acq.MS_DROPPED]
     assert (statuses[1]["dropped"], statuses[1]["active"]) == (1, 1 << 2)
     assert (statuses[2]["dropped"], statuses[2]["active"]) == (0, 0)
+
+
+# =============================================================================
+# Coverage of the committed vectors
+# =============================================================================
+
+def read_hex(path):
+    return [int(line, 16) for line in path.read_text().split()]
+
+
+def packets(path):
+    found, packet = [], []
+    for value in read_hex(path):
+        packet.append(value & 0xFFFFFFFF)
+        if value >> 32:
+            found.append(packet)
+            packet = []
+    assert not packet, f"{path} ends inside a packet"
+    return found
+
+
+@pytest.fixture(scope="module")
+def runs():
+    """Every committed run replayed through the model at nominal timing."""
+    replayed = {}
+    for name in gen_cases.CASES:
+        folder = gen_cases.CASES_DIR / name
+        samples = np.array(read_hex(folder / "samples.hex"), dtype=np.uint8)
+        events = [Event(value >> 56, (value >> 32) & 0xFFFFFF, value & 0xFFFFFFFF)
+                  for value in read_hex(folder / "events.hex")]
+        assert events[-1].kind == acq.KIND_END
+        outcome = acq.simulate(acq.Scenario(name, samples, events, events[-1].strobe))
+        assert outcome.results == packets(folder / "expected_results.hex"), name
+        replayed[name] = outcome
+    return replayed
+
+
+def reported(runs):
+    for name, outcome in runs.items():
+        for words, report in zip(outcome.results, outcome.reports):
+            yield name, words, report
+
+
+PASS_LANE = {acq.assignment(lane, slot): lane
+             for lane in range(acq.LANES) for slot in range(acq.PASSES)}
+
+
+def lane_and_tap(window, cell):
+    code_bin = cell % acq.CODE_BINS
+    return PASS_LANE[(window, code_bin // 16, cell // acq.CODE_BINS)], code_bin % 16
+
+
+def metric(words, beat):
+    return abs(acq.to_signed32(words[beat])) + abs(acq.to_signed32(words[beat + 1]))
+
+
+def test_every_lane_reports_a_best_cell(runs):
+    taps = {lane: set() for lane in range(acq.LANES)}
+    for _, words, report in reported(runs):
+        lane, tap = lane_and_tap(report.window, words[1] & 0x1FF)
+        taps[lane].add(tap)
+    assert [lane for lane in taps if not taps[lane]] == []
+
+    # one best cell per lane at a tap of its own
+    owner = {}
+
+    def place(lane, seen):
+        for tap in sorted(taps[lane]):
+            if tap not in seen:
+                seen.add(tap)
+                if tap not in owner or place(owner[tap], seen):
+                    owner[tap] = lane
+                    return True
+        return False
+
+    assert all(place(lane, set()) for lane in taps)
+
+
+def test_reported_cells_cover_most_lane_taps(runs):
+    pairs = {lane_and_tap(report.window, cell) for _, _, report in reported(runs)
+             for cell in (report.best, report.second)}
+    assert len(pairs) >= 120
+    for lane in (2, 4):
+        assert {tap for each, tap in pairs if each == lane} == set(range(16))
+    assert {tap for each, tap in pairs if each == 9} >= set(range(8, 16))
+
+
+def test_all_zero_dwells_report_cells_0_and_1(runs):
+    windows = {report.window for _, words, report in reported(runs)
+               if (report.best, report.second) == (0, 1)
+               and metric(words, 2) == 0 and metric(words, 5) == 0}
+    assert len(windows) >= 9
+
+
+def test_every_window_follows_a_strong_dwell_with_a_weaker_one(runs):
+    covered = set()
+    for outcome in runs.values():
+        previous = {}
+        for words, report in zip(outcome.results, outcome.reports):
+            before = previous.get(report.window)
+            if (before is not None and before[0].epoch == report.epoch
+                    and (before[0].last_ms + 1) % acq.MS_MODULUS == report.first_ms
+                    and metric(words, 2) < metric(before[1], 5)
+                    and report.best == acq.ranking_order(report.window)[0]):
+                covered.add(report.window)
+            previous[report.window] = (report, words)
+    assert sorted(covered) == list(range(acq.WINDOWS))
+
+
+def test_bit_edges_meet_running_sums_of_opposite_terms(runs):
+    cells = [(report.window, edge) for _, _, report in reported(runs)
+             for edge in report.edges
+             if edge.index >= 2 and edge.terms[0] * edge.terms[1] < 0]
+    kinds = {(sum(edge.terms) < 0, abs(edge.terms[0]) > abs(edge.terms[1]))
+             for _, edge in cells}
+    sizes = [abs(edge.r_i) + abs(edge.r_q) for _, edge in cells]
+    margins = [abs(sum(edge.terms)) / (abs(edge.terms[0]) + abs(edge.terms[1]))
+               for _, edge in cells]
+    assert len(cells) >= 16
+    assert len({window for window, _ in cells}) >= 6
+    assert len({edge.cell // acq.CODE_BINS for _, edge in cells}) >= 5
+    assert kinds == {(False, False), (False, True), (True, False), (True, True)}
+    assert min(sizes) < 128 and max(sizes) >= 1024
+    assert min(margins) < 0.1
