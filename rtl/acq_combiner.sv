@@ -58,10 +58,10 @@ module acq_combiner
   //   R+13    partial products of v_I, operands for the Q part
   //   R+14    z_I, partial products of v_Q
   //   R+15    z_Q, partial products of z_I r_I, r_I +- z_I
-  //   R+16    partial products of z_Q r_Q, r_Q +- z_Q, z_I r_I
-  //   R+17    z_I r_I + z_Q r_Q
-  //   R+18    new running sum
-  //   R+19    write request in grid_req, peak output
+  //   R+16    partial products of z_Q r_Q, r_Q +- z_Q, byte sums of z_I r_I
+  //   R+17    byte sums of z_I r_I + z_Q r_Q, r_I +- z_I beside r_Q +- z_Q
+  //   R+18    sign of z_I r_I + z_Q r_Q
+  //   R+19    write request and new running sum in grid_req, peak output
   //   R+22+j  SRAM write edge in column j
   // Reads reach column j at edge R+9-j and writes at R+22+j, so in every
   // column they fall on edges of opposite parity. A sum in the input
@@ -309,9 +309,11 @@ module acq_combiner
   end
 
   // ---------------------------------------------------------------- dot product
-  // z r is split into four 20 x 4 products on the nibbles of z. The sums
-  // r + z and r - z are saturated only after the sign choice, because z and
-  // r_op reach them through the buffer trees of the products.
+  // z r is split into four 20 x 4 products on the nibbles of z. Each stage
+  // after them adds at most three terms: the byte sums of z_I r_I, then
+  // those of z_I r_I + z_Q r_Q, then the sign of the whole. The sums r + z
+  // and r - z are saturated only after the sign choice, because z and r_op
+  // reach them through the buffer trees of the products.
   logic signed [19:0] r_q_hold;
   logic signed [19:0] r_op;
 
@@ -336,26 +338,35 @@ module acq_combiner
     run_minus <= 21'(r_op) - 21'(z);
   end
 
-  logic signed [35:0] part_sum;
-  logic signed [36:0] dot;
+  // byte sums, z_I r_I = byte_low + 2^8 byte_high
+  logic signed [27:0] byte_low;
+  logic signed [27:0] byte_high;
 
-  always_comb begin
-    part_sum = 36'd0;
-    for (int k = 0; k < 4; k++) begin
-      part_sum = part_sum + (36'(part[k]) <<< (4 * k));
-    end
+  always_ff @(posedge clk_read) begin
+    byte_low  <= 28'(part[0]) + (28'(part[1]) <<< 4);
+    byte_high <= 28'(part[2]) + (28'(part[3]) <<< 4);
   end
 
-  always_ff @(posedge clk) begin
-    if (read_cycle) begin
-      dot <= 37'(part_sum);
-    end else begin
-      dot <= 37'(part_sum) + dot;
-    end
+  // z_I r_I + z_Q r_Q = half_low + 2^8 half_high
+  logic signed [28:0] half_low;
+  logic signed [28:0] half_high;
+
+  always_ff @(posedge clk_write) begin
+    half_low  <= 29'(byte_low) + 29'(part[0]) + (29'(part[1]) <<< 4);
+    half_high <= 29'(byte_high) + 29'(part[2]) + (29'(part[3]) <<< 4);
+  end
+
+  logic dot_negative;
+
+  always_ff @(posedge clk_read) begin
+    dot_negative <= (37'(half_low) + (37'(half_high) <<< 8)) < 37'sd0;
   end
 
   // ---------------------------------------------------------------- sign choice
-  // A zero dot product keeps the sign of z.
+  // A zero dot product keeps the sign of z. The I sums are copied beside the
+  // Q sums, because the next sum reloads early_plus_i before the sign is known.
+  logic signed [20:0] early_plus_i;
+  logic signed [20:0] early_minus_i;
   logic signed [20:0] plus_i;
   logic signed [20:0] minus_i;
   logic signed [20:0] plus_q;
@@ -365,27 +376,29 @@ module acq_combiner
   logic signed [19:0] new_q;
 
   always_ff @(posedge clk_read) begin
-    plus_i  <= run_plus;
-    minus_i <= run_minus;
+    early_plus_i  <= run_plus;
+    early_minus_i <= run_minus;
   end
 
   always_ff @(posedge clk_write) begin
+    plus_i  <= early_plus_i;
+    minus_i <= early_minus_i;
     plus_q  <= run_plus;
     minus_q <= run_minus;
   end
 
-  assign flip = slot[8].edge_ms && dot[36];
+  assign flip = slot[9].edge_ms && dot_negative;
 
-  always_ff @(posedge clk) begin
-    if (slot[8].first) begin
-      new_i <= 20'sd0;
-      new_q <= 20'sd0;
+  always_comb begin
+    if (slot[9].first) begin
+      new_i = 20'sd0;
+      new_q = 20'sd0;
     end else if (flip) begin
-      new_i <= sat20(minus_i);
-      new_q <= sat20(minus_q);
+      new_i = sat20(minus_i);
+      new_q = sat20(minus_q);
     end else begin
-      new_i <= sat20(plus_i);
-      new_q <= sat20(plus_q);
+      new_i = sat20(plus_i);
+      new_q = sat20(plus_q);
     end
   end
 
