@@ -384,7 +384,7 @@ estimate and the first synthesis.
 Level         Cells (plan)          Cells (synthesis)  Routing         Supply
 ============  ====================  =================  ==============  =====================================
 ``acq_tile``  18,500 each           24,594 each        Metal1-Metal4   Metal1 rails, TopMetal1 straps as pins
-``acq_top``   14,000 own            45,686 own         Metal1-Metal5   TopMetal1 and TopMetal2, Metal5 straps
+``acq_top``   14,000 own            35,617 own         Metal1-Metal5   TopMetal1 and TopMetal2, Metal5 straps
                                                                        over the SRAMs
 ============  ====================  =================  ==============  =====================================
 
@@ -430,8 +430,8 @@ Sum                                                  5,439.36
 At 4.5:1 that width gives a height of 1,208.75 um, but the tile row needs
 11.34 + 30.24 + 1,304.10 + 11.34 = 1,357.02 um. The die therefore grows to
 6,107.04 x 1,357.02 um, and the added width goes to the logic column, which
-becomes 917.76 um wide. The top's own logic is about three times the plan's
-estimate, and that column holds it at about 36% of the free core area.
+becomes 917.76 um wide. The top's own logic is about 2.5 times the plan's
+estimate, and the placed cells fill 33% of the core outside the macros.
 
 SRAM field
 ----------
@@ -517,10 +517,10 @@ design are listed in the table below.
 Chain    Clock           Flops                             Length
 =======  ==============  ================================  ==============
 0 to 7   ``clk_core``    586 or 587 in each of four tiles  2,344 to 2,348
-8        ``clk_core``    top                               3,666
-9        ``clk_core``    top                               3,667
-10       ``clk_core``    top                               3,667
-11       ``clk_fabric``  top                               637
+8        ``clk_core``    top                               3,686
+9        ``clk_core``    top                               3,686
+10       ``clk_core``    top                               3,687
+11       ``clk_fabric``  top                               649
 =======  ==============  ================================  ==============
 
-The longest chain shifts in 3,667 cycles of the 25 MHz test clock.
+The longest chain shifts in 3,687 cycles of the 25 MHz test clock.

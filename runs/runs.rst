@@ -62,7 +62,7 @@ means the stage does not produce the figure.
      - --
      - 485,201
      - tile_placement
-   * - ``acq_top``
+   * - ``acq_top``, first
      - placement, before setup repair
      - -0.428
      - -0.929
@@ -71,7 +71,7 @@ means the stage does not produce the figure.
      - --
      - --
      - top_placement
-   * - ``acq_top``
+   * - ``acq_top``, first
      - placement
      - -0.229
      - -0.229
@@ -79,4 +79,22 @@ means the stage does not produce the figure.
      - --
      - --
      - 1,097,507
+     - top_placement
+   * - ``acq_top``, gated window table and FIFOs
+     - placement
+     - -0.615
+     - -0.827
+     - not repaired before the clock tree
+     - --
+     - --
+     - 996,436
+     - top_placement
+   * - ``acq_top``, three-stage dot product
+     - placement
+     - +0.045
+     - 0.000
+     - not repaired before the clock tree
+     - --
+     - --
+     - 1,001,888
      - top_placement
