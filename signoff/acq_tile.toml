@@ -59,3 +59,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# ---------------------------------------------------------------- synthesis
+# Synthesis widens each lane's 16-word accumulator arrays into two words of
+# 136 bits, so their flops are named acc_i[0][0] to acc_i[1][135] where the
+# RTL has acc_i[0][0] to acc_i[15][16]. Paired by name, 96 of them met other
+# RTL bits and failed, so they are left to the random runs, with the dump
+# registers that they feed.
+[[retimed]]
+registers = ["g_lane*.u_lane.acc_i", "g_lane*.u_lane.acc_q"]
+reason    = "synthesis widens each lane's 16-word accumulator arrays into two 136-bit words, so their flops carry word and bit indices instead of the RTL's tap and bit"
