@@ -13,30 +13,34 @@ are in `doc/` (reStructuredText).
 
 ## Status
 
-The design is not signed off. It stands at the trial-netlist stage: full-size
-RTL, specification, bit-exact reference model, self-checking testbench,
-constraints for both modes, and both levels placed at the specification's
-clock. Clock trees, routing, GDS and the whole sign-off run come next. Open
-items are listed in `signoff/pending`.
+The design is not signed off. It stands at the trial-netlist stage with a
+first pass of the tile's back end: full-size RTL, specification, bit-exact
+reference model, self-checking testbench, constraints for both modes, the top
+placed at the specification's clock, and the tile through clock tree, routing
+and GDS. The top's clock tree, routing and GDS and the whole sign-off runs come
+next. Open items are listed in `signoff/pending`.
 
 The table below compares the specification's targets with what has been
-measured. Placement figures come from commit d82410b (top) and 06f180b (tile)
-with ideal clocks, the bench figures from commit 73a4fb2.
+measured. Top figures come from commit edd0653 (placement, ideal clocks), tile
+figures from commit 0f86798 (extracted after routing) and the bench figures
+from commit 73e3b7e.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Windows in real time (`bench_windows_realtime`) | at least 14 | 10, every window of the 3-lane build (pending) | bench `workload` |
-| `clk_core` 8.427 ns, slow corner, acq_tile | met at sign-off | WNS -0.060 ns placed, ideal clocks | `runs/tile_placement.rst` |
-| `clk_core` 8.427 ns, slow corner, acq_top | met at sign-off | WNS -0.229 ns placed, ideal clocks | `runs/top_placement.rst` |
-| `clk_fabric` 13.333 ns, slow corner | met at sign-off | WNS +1.342 ns placed | `runs/top_placement.rst` |
+| Windows in real time (`bench_windows_realtime`) | at least 14 | 10, every window of the three-lane build (pending) | bench `workload` |
+| `clk_core` 8.427 ns, slow corner, acq_tile | met at sign-off | setup +0.443 ns, hold +0.040 ns (fast), extracted | `runs/tile_route.rst` |
+| `clk_core` 8.427 ns, slow corner, acq_top | met at sign-off | setup +0.045 ns placed, ideal clocks | `runs/top_placement.rst` |
+| `clk_fabric` 13.333 ns, slow corner | met at sign-off | setup +2.003 ns placed | `runs/top_placement.rst` |
 | Tile utilization | 58% | 57.8% placed, before the clock tree | `runs/tile_placement.rst` |
 | Channels between tiles | at most 20 um | 19.68 um | `runs/top_placement.rst` |
 | Die aspect ratio | 4.5:1 | 6,107.04 x 1,357.02 um, 4.500:1 | `runs/top_placement.rst` |
 | Lanes per tile | 3 or 4, nearest 18,500 cells | 3 (24,594 cells; 32,357 at four) | `runs/first_synthesis.rst` |
-| Insertion delay, skew | at most 5.1 ns, 0.7 ns | not yet built | |
-| Hold buffers | under 10% of cell area | not yet built | |
+| Insertion delay, skew (tile) | at most 5.1 ns, 0.7 ns | 1.43 ns, 0.19 ns (slow, extracted); top not built | `runs/tile_route.rst` |
+| Hold buffers (tile) | under 10% of cell area | 0.33%; top not built | `runs/tile_route.rst` |
 | Static IR drop | 3% per rail | not yet analysed | |
 | Lane to combiner | at most 9 cycles | 3 + 2 k by construction, 9 from tile 3; no project script yet | |
+| Bench run time | 12 runs under 40 s | 9 runs, 60 to 85 s of simulation | sign-off `bench` |
+| Mutants (top) | 85% of 30, 70% of 20 | 83% (25 of 30, pending), 95% | sign-off `mutants` |
 
 The four-lane plan asked for 14 windows. The first synthesis put the
 three-lane tile nearer the planned 18,500 cells, which the requirements
