@@ -18,6 +18,9 @@ export CTS_ROOT_BUF         = sg13g2_buf_16
 # ------------------------------------------------------------------------------
 # Timing repair after the tree
 # ------------------------------------------------------------------------------
+# Setup is repaired towards 0.5 ns on placement parasitics, because global
+# route reads the accumulator restart paths about 0.6 ns worse: a repair to
+# 0.05 ns left -0.62 ns there, and one to 0.5 ns left -0.35 ns.
 export REPAIR_MAX_SLEW_NS = 0.75
 export CTS_SETUP_MARGIN   = 0.5
 export CTS_HOLD_MARGIN    = 0.03

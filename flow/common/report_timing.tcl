@@ -7,16 +7,23 @@ set stage  $::env(REPORT_STAGE)
 set corner $::env(CORNERS)
 open_stage $::env(STAGE_DIR)/$stage.odb
 
+set report_dir $::env(STAGE_DIR)/reports
+file mkdir $report_dir
+
 # Parasitics
-# A routed stage is extracted with the platform's rules, and the constraints
-# are read again so that the mean clock arrival counts its wires.
+# A routed stage is extracted with the platform's nominal rules. The timer
+# sees the extraction only through a SPEF, so it is written and read back.
+# The constraints are then read again so that the mean clock arrival counts
+# the wires.
 set parasitics placement
 if {[info exists ::env(REPORT_PARASITICS)] && $::env(REPORT_PARASITICS) ne ""} {
     set parasitics $::env(REPORT_PARASITICS)
 }
 if {$parasitics eq "extracted"} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set parasitics_note "parasitics extracted from the routed wires"
+    write_spef $report_dir/${stage}_$corner.spef
+    read_spef $report_dir/${stage}_$corner.spef
+    set parasitics_note "parasitics extracted from the routed wires (nominal rules)"
 } elseif {$parasitics eq "placement"} {
     estimate_parasitics -placement
     set parasitics_note "parasitics estimated from placement"
@@ -28,8 +35,6 @@ if {$tree_built} {
     read_sdc $::env(ACQ_SDC_FILE)
 }
 
-set report_dir $::env(STAGE_DIR)/reports
-file mkdir $report_dir
 set report_file $report_dir/${stage}_timing_$corner.rpt
 
 sta::redirect_file_begin $report_file
@@ -61,6 +66,7 @@ puts "max capacitance violations [sta::max_capacitance_violation_count]"
 puts "max fanout violators, if any, are listed below"
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 puts ""
+report_parasitic_annotation
 report_design_area
 sta::redirect_file_end
 
