@@ -13,34 +13,34 @@ are in `doc/` (reStructuredText).
 
 ## Status
 
-The design is not signed off. It stands at the trial-netlist stage with a
-first pass of the tile's back end: full-size RTL, specification, bit-exact
-reference model, self-checking testbench, constraints for both modes, the top
-placed at the specification's clock, and the tile through clock tree, routing
-and GDS. The top's clock tree, routing and GDS and the whole sign-off runs come
-next. Open items are listed in `signoff/pending`.
+The design is not signed off. The tile has been through clock tree, routing,
+GDS and a whole sign-off run, which passes every check but gate-level
+simulation (verdict OPEN). The top stands at placement, at the specification's
+clock with ideal clocks: its clock tree, routing, GDS and sign-off come next.
+Open items are listed in `signoff/pending`.
 
 The table below compares the specification's targets with what has been
-measured. Top figures come from commit edd0653 (placement, ideal clocks), tile
-figures from commit 0f86798 (extracted after routing) and the bench figures
-from commit 73e3b7e.
+measured. Tile figures come from its sign-off run on commit 41af9d8, top
+figures from its placement on commit edd0653, and the bench figures from
+commit 73e3b7e.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Windows in real time (`bench_windows_realtime`) | at least 14 | 10, every window of the three-lane build (pending) | bench `workload` |
-| `clk_core` 8.427 ns, slow corner, acq_tile | met at sign-off | setup +0.443 ns, hold +0.040 ns (fast), extracted | `runs/tile_route.rst` |
-| `clk_core` 8.427 ns, slow corner, acq_top | met at sign-off | setup +0.045 ns placed, ideal clocks | `runs/top_placement.rst` |
-| `clk_fabric` 13.333 ns, slow corner | met at sign-off | setup +2.003 ns placed | `runs/top_placement.rst` |
+| `clk_core` 8.427 ns, acq_tile | setup at slow, hold at slow and fast | setup +0.333 ns, hold +0.043 ns (fast), sign-off extraction | tile sign-off |
+| `clk_core` 8.427 ns, acq_top | setup at slow, hold at slow and fast | setup +0.045 ns placed, ideal clocks; hold not yet | `runs/top_placement.rst` |
+| `clk_fabric` 13.333 ns | setup at slow | setup +2.003 ns placed | `runs/top_placement.rst` |
 | Tile utilization | 58% | 57.8% placed, before the clock tree | `runs/tile_placement.rst` |
 | Channels between tiles | at most 20 um | 19.68 um | `runs/top_placement.rst` |
 | Die aspect ratio | 4.5:1 | 6,107.04 x 1,357.02 um, 4.500:1 | `runs/top_placement.rst` |
 | Lanes per tile | 3 or 4, nearest 18,500 cells | 3 (24,594 cells; 32,357 at four) | `runs/first_synthesis.rst` |
-| Insertion delay, skew (tile) | at most 5.1 ns, 0.7 ns | 1.43 ns, 0.19 ns (slow, extracted); top not built | `runs/tile_route.rst` |
-| Hold buffers (tile) | under 10% of cell area | 0.33%; top not built | `runs/tile_route.rst` |
-| Static IR drop | 3% per rail | not yet analysed | |
+| Insertion delay, skew | at most 5.1 ns, 0.7 ns | tile 1.971 ns mean, 0.352 ns (slow); top not built | tile sign-off |
+| Hold buffers | under 10% of cell area | tile 0.33%; top not built | tile clock-tree stage |
+| Static IR drop | 1.5% in each level | tile 0.11%; top not analysed | tile sign-off |
+| Tile gate-level simulation | every run passes | fails from three of four starts (pending) | tile sign-off |
 | Lane to combiner | at most 9 cycles | 3 + 2 k by construction, 9 from tile 3; no project script yet | |
 | Bench run time | 12 runs under 40 s | 9 runs, 60 to 85 s of simulation | sign-off `bench` |
-| Mutants (top) | 85% of 30, 70% of 20 | 83% (25 of 30, pending), 95% | sign-off `mutants` |
+| Mutants | 85% of 30, 70% of 20 | top 83% (25 of 30, pending) and 95%; tile 87% and 95% | sign-off `mutants` |
 
 The four-lane plan asked for 14 windows. The first synthesis put the
 three-lane tile nearer the planned 18,500 cells, which the requirements
