@@ -62,6 +62,33 @@ means the stage does not produce the figure.
      - --
      - 485,201
      - tile_placement
+   * - ``acq_tile``
+     - clock tree, repaired
+     - -0.027 (flow mode)
+     - -0.027
+     - +0.025 (fast)
+     - --
+     - --
+     - 511,425
+     - tile_route
+   * - ``acq_tile``
+     - global route, diodes and fill
+     - -0.345 (global-route parasitics)
+     - -6.7
+     - +0.020
+     - 0
+     - --
+     - 511,474
+     - tile_route
+   * - ``acq_tile``
+     - routed, sign-off extraction
+     - +0.333
+     - 0.000
+     - +0.043 (fast)
+     - 0
+     - 0
+     - 511,490
+     - tile_route
    * - ``acq_top``, first
      - placement, before setup repair
      - -0.428
