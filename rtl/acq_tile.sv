@@ -1,5 +1,5 @@
 // ============================================================================
-// acq_tile.sv : correlator tile of four lanes and the spine
+// acq_tile.sv : correlator tile of lanes and the spine
 // ============================================================================
 
 module acq_tile
