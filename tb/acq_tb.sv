@@ -17,6 +17,8 @@ module acq_tb;
   localparam int CORE_RELEASE      = 20;
   localparam int RESET_DELAY       = 5;
   localparam int WATCHDOG_CYCLES   = 20000;
+  localparam int CORE_LOW_PS       = 4213;
+  localparam int CORE_HIGH_PS      = 4214;
   localparam int FABRIC_LOW_PS     = 6666;
   localparam int FABRIC_HIGH_PS    = 6667;
 
@@ -101,19 +103,20 @@ module acq_tb;
   real     period_ns        = 8.427;
   realtime fabric_edge_time = -1.0;
 
+  // The half periods are constants, because with a computed delay here the
+  // simulator evaluates every clk_core flop in its active region.
   initial begin : core_clock
-    int period_ps;
-    int low_ps;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.427;
-    period_ps = int'(period_ns * 1000.0);
-    low_ps    = period_ps / 2;
-    #(low_ps / 1000.0);
+    if (int'(period_ns * 1000.0) != CORE_LOW_PS + CORE_HIGH_PS)
+      fail($sformatf("+period_ns=%0.3f, the bench drives clk_core at %0.3f ns only", period_ns,
+                     (CORE_LOW_PS + CORE_HIGH_PS) / 1000.0));
+    #(CORE_LOW_PS / 1000.0);
     forever begin
       clk_core = 1'b1;
-      #((period_ps - low_ps) / 1000.0);
+      #(CORE_HIGH_PS / 1000.0);
       clk_core = 1'b0;
-      #(low_ps / 1000.0);
+      #(CORE_LOW_PS / 1000.0);
     end
   end
 
@@ -449,13 +452,6 @@ module acq_tb;
   initial
     load_vectors();
 
-  // the clock and load blocks have both run by 1 ns
-  initial begin : watchdog
-    #1;
-    #((end_edge + WATCHDOG_CYCLES) * period_ns);
-    fail($sformatf("watchdog: no verdict by core cycle %0d", end_edge + WATCHDOG_CYCLES));
-  end
-
   // ---------------------------------------------------------------- core-side sequencer
   event    fabric_power_up;
   event    fabric_reset_request;
@@ -479,6 +475,22 @@ module acq_tb;
   realtime core_rise_time     = -1.0;
   int      reset_marker       = 1;
 
+  // core reset driver, so that the sequencer holds no delay
+  event core_reset_drive;
+  logic core_reset_level = 1'b0;
+  bit   core_reset_late  = 1'b0;
+
+  initial begin : core_reset_driver
+    forever begin
+      @(core_reset_drive);
+      if (core_reset_late)
+        #2;
+      else
+        #1;
+      rst_core_n = core_reset_level;
+    end
+  end
+
   // strobes counted by the engine since its last core reset
   int core_edges_up      = 0;
   int counted_strobes    = 0;
@@ -489,24 +501,34 @@ module acq_tb;
     core_cycle++;
     smp_stb <= 1'b0;
 
+    // watchdog on the bench's own clock
+    if (core_cycle == end_edge + WATCHDOG_CYCLES)
+      fail($sformatf("watchdog: no verdict by core cycle %0d", end_edge + WATCHDOG_CYCLES));
+
     // power-up releases
     if (core_cycle == FABRIC_RELEASE)
       -> fabric_power_up;
     if (core_cycle == CORE_RELEASE) begin
-      rst_core_n    <= #1 1'b1;
-      core_rise_time = $realtime + 1.0;
+      core_reset_level = 1'b1;
+      core_reset_late  = 1'b0;
+      -> core_reset_drive;
+      core_rise_time   = $realtime + 1.0;
     end
 
     // scheduled resets
     if (core_cycle == core_reset_edge) begin
-      rst_core_n       <= #2 1'b0;
+      core_reset_level  = 1'b0;
+      core_reset_late   = 1'b1;
+      -> core_reset_drive;
       core_fall_time    = $realtime + 2.0;
       core_release_edge = core_cycle + core_reset_cycles;
       core_reset_edge   = -1;
       reset_marker++;
     end
     else if (core_cycle == core_release_edge) begin
-      rst_core_n       <= #2 1'b1;
+      core_reset_level  = 1'b1;
+      core_reset_late   = 1'b1;
+      -> core_reset_drive;
       core_rise_time    = $realtime + 2.0;
       core_release_edge = -1;
     end
