@@ -123,12 +123,12 @@ module acq_capture
       fill_buffer <= 1'b0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        assert (!buffer_take[b] || (state[b] == BUFFER_READY));
-        assert (!buffer_release[b] || (state[b] == BUFFER_REPLAYING));
         if (buffer_take[b]) begin
+          assert (state[b] == BUFFER_READY);
           state[b] <= BUFFER_REPLAYING;
         end
         if (buffer_release[b]) begin
+          assert (state[b] == BUFFER_REPLAYING);
           state[b] <= BUFFER_FREE;
         end
       end
@@ -147,8 +147,9 @@ module acq_capture
         filling <= 1'b0;
       end
 
-      assert (!((state[0] == BUFFER_FILLING) && (state[1] == BUFFER_FILLING)));
-      assert (!((state[0] == BUFFER_READY) && (state[1] == BUFFER_READY)));
+      if (state[0] == state[1]) begin
+        assert ((state[0] != BUFFER_FILLING) && (state[0] != BUFFER_READY));
+      end
     end
   end
 

@@ -177,8 +177,10 @@ module acq_combiner
       read_cycle    <= !read_cycle;
       in_valid_last <= in_valid;
       hold_valid    <= in_keep;
-      assert (!(in_valid && in_valid_last));
-      assert (!in_valid || frame_void || (frame_running && in_active));
+      if (in_valid) begin
+        assert (!in_valid_last);
+        assert (frame_void || (frame_running && in_active));
+      end
     end
   end
 
@@ -255,8 +257,12 @@ module acq_combiner
       ret_valid <= 1'b0;
     end else begin
       ret_valid <= grid_south_valid || grid_north_valid;
-      assert (!(grid_south_valid && grid_north_valid));
-      assert (ret_valid == ret_expected);
+      if (grid_south_valid) begin
+        assert (!grid_north_valid);
+      end
+      if (ret_valid || ret_expected) begin
+        assert (ret_valid == ret_expected);
+      end
     end
   end
 

@@ -141,7 +141,9 @@ module acq_grid_port #(
       pin_enable <= own_write || read_now;
       pin_write  <= own_write;
       pin_read   <= read_now;
-      assert (!(own_write && read_now));
+      if (own_write) begin
+        assert (!read_now);
+      end
     end
   end
 
@@ -181,7 +183,9 @@ module acq_grid_port #(
     end else begin
       sram_read     <= pin_read;
       capture_valid <= sram_read;
-      assert (!(ret_in_valid && capture_valid));
+      if (capture_valid) begin
+        assert (!ret_in_valid);
+      end
     end
   end
 

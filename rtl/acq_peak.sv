@@ -148,7 +148,9 @@ module acq_peak
       cand_valid <= peak_valid && (peak_window < 4'(WINDOWS));
       rank_valid <= cand_valid;
       // every sum of the last millisecond arrives before REPORT_START
-      assert (!(peak_valid && housekeeping && (frame_cycle >= 12'(REPORT_START))));
+      if (peak_valid) begin
+        assert (!(housekeeping && (frame_cycle >= 12'(REPORT_START))));
+      end
     end
   end
 

@@ -195,7 +195,9 @@ module acq_pkt_tx (
       status_busy <= 1'b1;
     end else begin
       // a result beat in ST_WRITE means the peak unit started without waiting
-      assert (!((state == ST_WRITE) && res_beat_valid));
+      if (res_beat_valid) begin
+        assert (state != ST_WRITE);
+      end
 
       unique case (state)
         ST_IDLE: begin

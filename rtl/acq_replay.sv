@@ -77,7 +77,9 @@ module acq_replay
       buffer_take <= '0;
       void_frame_next <= 1'b0;
     end else begin
-      assert (buffer_ready != 2'b11);
+      if (buffer_ready[0]) begin
+        assert (!buffer_ready[1]);
+      end
       buffer_take <= '0;
       if (commit) begin
         lead <= 1'b1;
@@ -113,8 +115,8 @@ module acq_replay
       frame_ms <= '0;
       frame_void <= 1'b0;
     end else begin
-      assert (!lead_done || !frame_running || frame_end);
       if (lead_done) begin
+        assert (!frame_running || frame_end);
         frame_running <= 1'b1;
         frame_slot <= '0;
         frame_cycle <= '0;
@@ -225,11 +227,11 @@ module acq_replay
       next_fresh <= 1'b0;
       sample_shift <= '0;
     end else begin
-      assert (!snap_rd_valid || !next_fresh);
       if (load_in_pass || load_next_pass || load_lead) begin
         assert (next_fresh);
       end
       if (snap_rd_valid) begin
+        assert (!next_fresh);
         next_word <= snap_rd_data;
         next_fresh <= 1'b1;
       end else if (load_in_pass || load_next_pass || load_lead) begin

@@ -60,8 +60,8 @@ module acq_sched
       period <= '0;
       period_cycle <= '0;
     end else begin
-      assert (!((start_pass || start_housekeeping) && busy));
       if (start_pass || start_housekeeping) begin
+        assert (!busy);
         busy <= 1'b1;
         period <= '0;
         period_cycle <= '0;

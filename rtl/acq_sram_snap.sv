@@ -35,7 +35,9 @@ module acq_sram_snap (
       pin_addr <= '0;
       pin_din <= '0;
     end else begin
-      assert (!(write_en && read_en));
+      if (write_en) begin
+        assert (!read_en);
+      end
       pin_men <= write_en | read_en;
       pin_wen <= write_en;
       pin_ren <= read_en;

@@ -185,7 +185,9 @@ module acq_window_table
       if (frame_running && (frame_slot == 5'(HOUSEKEEP_SLOT)) && (frame_cycle == 12'(COMPUTE_DEADLINE))) begin
         assert (seq == SEQ_IDLE);
       end
-      assert (!(void_frame_next && (seq != SEQ_IDLE)));
+      if (void_frame_next) begin
+        assert (seq == SEQ_IDLE);
+      end
       assert (read_select == (W'(1) << seq_window));
       desc_ready <= !(install_start || (seq == SEQ_INSTALL) || fetch_valid);
       case (seq)
@@ -431,8 +433,10 @@ module acq_window_table
       discard_window <= '0;
       discard_tag <= '0;
     end else begin
-      assert (!desc_accept || desc_malformed || (desc_select != '0));
-      assert (!(desc_accept && (fetch_valid || apply_valid)));
+      if (desc_accept) begin
+        assert (desc_malformed || (desc_select != '0));
+        assert (!(fetch_valid || apply_valid));
+      end
       discard_valid <= desc_accept && (desc_malformed || desc_full);
       discard_reason <= desc_malformed ? 4'(REASON_MALFORMED) : 4'(REASON_FULL);
       discard_window <= desc_window;
@@ -463,7 +467,9 @@ module acq_window_table
     if (!core_rst_n) begin
       pend_valid <= '0;
     end else begin
-      assert ((pend_write & (pend_write - 1'b1)) == '0);
+      if (pend_write != '0) begin
+        assert ((pend_write & (pend_write - 1'b1)) == '0);
+      end
       for (int w = 0; w < W; w++) begin
         if (install_write[w]) begin
           pend_valid[w] <= 1'b0;
