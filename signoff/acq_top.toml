@@ -37,3 +37,37 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# ---------------------------------------------------------------- crossings
+# Synthesis merges the top bit of each Gray pointer with the top bit of its
+# binary count, so the pointers' synchronisers take bin[4] for gray[4].
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_pkt_rx.u_fifo.rd_bin[4]", "u_pkt_rx.u_fifo.rd_gray", "u_pkt_rx.u_fifo.wr_bin[4]", "u_pkt_rx.u_fifo.wr_gray",
+          "u_pkt_tx.u_fifo.rd_bin[4]", "u_pkt_tx.u_fifo.rd_gray", "u_pkt_tx.u_fifo.wr_bin[4]", "u_pkt_tx.u_fifo.wr_gray"]
+reason = "Gray pointers of the descriptor and result FIFOs, each into a two-flop synchroniser of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset.held_n", "u_core_reset.stage"]
+modes  = ["func"]
+reason = "outside core reset, asserted asynchronously and released through its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_fabric_n"]
+to     = ["u_fabric_reset.held_n", "u_fabric_reset.stage"]
+modes  = ["func"]
+reason = "outside fabric reset, asserted asynchronously and released through its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.held_n", "u_fabric_reset.held_n"]
+modes  = ["func"]
+reason = "each domain's synchronised reset clears the other side's FIFO pointers through a reset synchroniser of that side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_pkt_tx.u_fifo.g_entry[*].word", "u_pkt_rx.u_fifo.g_entry[*].word"]
+reason = "FIFO words, read only at entries that the synchronised write pointer has passed"
