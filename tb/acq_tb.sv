@@ -47,12 +47,12 @@ module acq_tb;
 
   // ---------------------------------------------------------------- design
   logic        clk_core      = 1'b0;
-  logic        rst_core_n    = 1'b0;
+  logic        rst_core_n    = 1'b1;
   logic [1:0]  smp_i         = 2'b00;
   logic [1:0]  smp_q         = 2'b00;
   logic        smp_stb       = 1'b0;
   logic        clk_fabric    = 1'b0;
-  logic        rst_fabric_n  = 1'b0;
+  logic        rst_fabric_n  = 1'b1;
   logic [31:0] s_axis_tdata  = 32'h0;
   logic        s_axis_tvalid = 1'b0;
   logic        s_axis_tlast  = 1'b0;
@@ -471,7 +471,7 @@ module acq_tb;
   int      core_release_edge  = -1;
   int      fabric_reset_edge  = -1;
   int      fabric_reset_cycles = 0;
-  realtime core_fall_time     = 0.0;
+  realtime core_fall_time     = 1.0;
   realtime core_rise_time     = -1.0;
   int      reset_marker       = 1;
 
@@ -480,7 +480,11 @@ module acq_tb;
   logic core_reset_level = 1'b0;
   bit   core_reset_late  = 1'b0;
 
+  // Both resets start high and fall at 1 ns, before the first clock edge,
+  // because an asynchronous clear acts only on an edge and a netlist starts
+  // from random register values.
   initial begin : core_reset_driver
+    #1 rst_core_n = 1'b0;
     forever begin
       @(core_reset_drive);
       if (core_reset_late)
@@ -605,6 +609,7 @@ module acq_tb;
 
   // ---------------------------------------------------------------- fabric reset driver
   initial begin : fabric_reset_driver
+    #1 rst_fabric_n = 1'b0;
     @(fabric_power_up);
     #1 rst_fabric_n = 1'b1;
     fabric_reset_busy = 1'b0;
