@@ -13,7 +13,7 @@ SIM_NETLISTS := --top-netlist $(TOP_NETLIST) --tile-netlist $(TILE_NETLIST)
 SIM_TESTS    := TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) SIM_JOBS=$(SIM_JOBS) \
                 $(PYTHON) -m pytest -q -p no:cacheprovider
 
-.PHONY: scan-shift test-scan-shift sim-place-netlist
+.PHONY: scan-shift test-scan-shift reset-xcheck test-reset-xcheck sim-place-netlist
 
 # Every chain shifted in Icarus and held to its traced and specified length
 scan-shift:
@@ -23,6 +23,14 @@ scan-shift:
 # The check must fail a broken, a looped and a clock-mixed chain
 test-scan-shift:
 	$(SIM_TESTS) tests/test_scan_shift.py
+
+# Control outputs from an all-X start through both resets
+reset-xcheck:
+	$(PYTHON) scripts/reset_xcheck.py $(SIM_NETLISTS) --out $(SIM_DIR)/reset_xcheck
+
+# The check must fail the netlist with the m_axis_tvalid register's reset removed
+test-reset-xcheck:
+	$(SIM_TESTS) tests/test_reset_xcheck.py
 
 # Netlist of the placed top, with its scan chains, until the flow writes 6_final.v
 sim-place-netlist:
