@@ -39,16 +39,30 @@ set block [ord::get_db_block]
 puts "views: [file tail $::env(VIEW_SOURCE)], corner $corner"
 
 # Parasitics
-set unplaced 0
+# A routed tile is extracted, since placement estimates read its clock tree
+# about 0.5 ns short and the top balances its registers to that latency. The
+# timer sees an extraction only through a SPEF.
+set placed 1
 foreach inst [$block getInsts] {
     if {![$inst isPlaced]} {
-        incr unplaced
+        set placed 0
+        break
     }
 }
-if {$unplaced == 0} {
+set routed [expr {[llength [lmap net [$block getNets] {
+    expr {[$net getWire] ne "NULL" ? $net : [continue]}
+}]] > 0}]
+if {$routed} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $view_dir/acq_tile_$corner.spef
+    read_spef $view_dir/acq_tile_$corner.spef
+    read_sdc $::env(ACQ_SDC_FILE)
+    puts "views: parasitics extracted from the routed wires"
+} elseif {$placed} {
     estimate_parasitics -placement
+    puts "views: parasitics estimated from placement"
 } else {
-    puts "views: $unplaced cells unplaced, so nets have no parasitics"
+    puts "views: cells unplaced, so nets have no parasitics"
 }
 
 # ==============================================================================
