@@ -72,3 +72,19 @@ if {[info exists ::env(CELLS_STAGE)]} {
     file mkdir $::env(STAGE_DIR)/reports
     write_cell_report $::env(STAGE_DIR)/reports/$::env(CELLS_STAGE)_cells.rpt
 }
+
+# Supplies of every cell
+# The SRAM delay cells are kept from repair by do-not-touch, which
+# global_connect honours as well, so the flag is lifted while it runs.
+proc connect_supplies {} {
+    set held [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[$inst isDoNotTouch] ? $inst : [continue]}
+    }]
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
+    global_connect
+    foreach inst $held {
+        $inst setDoNotTouch 1
+    }
+}

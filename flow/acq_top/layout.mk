@@ -59,3 +59,6 @@ export PDN_TCL = $(ACQ_ROOT)/flow/acq_top/pdn.tcl
 export PLACE_DENSITY = 0.60
 export TIE_MAX_LOADS = 8
 export TIE_BIN_UM    = 20.0
+
+# SRAM data and address pins carry one delay cell each for hold
+export SRAM_HOLD_CELL = sg13g2_dlygate4sd3_1

@@ -38,6 +38,41 @@ global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driv
 save_stage $::env(STAGE_DIR)/4_2_global.odb
 
 # ==============================================================================
+# SRAM input delay cells
+# ==============================================================================
+# The SRAMs' data and address hold (about 1 ns at slow) exceeds what the early
+# SRAM clock branch can give, so every such pin gets one delay cell at the pin.
+# They are kept from repair, which would size them away before hold is known.
+set hold_master [[ord::get_db] findMaster $::env(SRAM_HOLD_CELL)]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set sram_pins 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni [list $::env(SRAM_GRID) $::env(SRAM_SNAPSHOT)]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {![regexp {^A_(ADDR|DIN)\[(\d+)\]} $pin_name -> bus bit] || $net eq "NULL"} {
+            continue
+        }
+        set name "[$inst getName]_${bus}_${bit}_hold"
+        set cell [odb::dbInst_create $block $hold_master $name]
+        set pin_net [odb::dbNet_create $block ${name}_net]
+        $iterm disconnect
+        $iterm connect $pin_net
+        [$cell findITerm A] connect $net
+        [$cell findITerm X] connect $pin_net
+        set box [$iterm getBBox]
+        $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $cell setPlacementStatus PLACED
+        $cell setDoNotTouch 1
+        incr sram_pins
+    }
+}
+puts "SRAM inputs: $sram_pins delay cells ($::env(SRAM_HOLD_CELL))"
+
+# ==============================================================================
 # Tie cells
 # ==============================================================================
 # Tied SRAM pins (byte masks, A_DLY, BIST) and the reset pins of flops without
@@ -72,6 +107,14 @@ save_stage $::env(STAGE_DIR)/4_3_scan.odb
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
+
+# Scan enable
+# Case analysis holds scan_en in the func mode, and repair leaves a constant
+# net alone, so the net to about 12,000 scan multiplexers is repaired with the
+# case lifted.
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+repair_design
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
 save_stage $::env(STAGE_DIR)/4_4_repair.odb
 
 # ==============================================================================
@@ -95,7 +138,7 @@ if {[clock_gates] ne $gates} {
     error "clock gates: repair changed the gates from the RTL"
 }
 
-global_connect
+connect_supplies
 check_power_grid -net VDD
 check_power_grid -net VSS
 
