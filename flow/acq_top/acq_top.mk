@@ -145,3 +145,149 @@ top-image: top-place
 	  IMAGE_FILE=$(TOP_ABS)/reports/4_place.png \
 	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/image.tcl RUN_LOG_NAME_STEM=image run
 	convert $(TOP_REPORTS)/4_place.png -resize 1600x runs/acq_top_place.png
+
+# ==============================================================================
+# Clock tree and timing repair
+# ==============================================================================
+# The trunk is balanced in a session at the slow corner alone; repair then
+# loads both corners.
+TOP_CLOSURE  := flow/acq_top/closure.mk
+TOP_ROUTING  := flow/acq_top/routing.mk
+TOP_LATE     := $(TOP_COMMON) $(TOP_CLOSURE)
+TOP_THREADS  := 8
+TOP_LATE_ORFS := STAGE_DIR=$(TOP_ABS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(CURDIR)/$(TOP_CLOSURE) WORK_HOME=$(TOP_ABS)/orfs \
+                 RTL_DIR=$(RTL_DIR) TILE_VIEW_DIR=$(VIEW_ABS) NUM_CORES=$(TOP_THREADS)
+TILE_TIMING_SLOW := $(TILE_DIR)/reports/6_final_timing_slow.rpt
+
+.PHONY: top-cts do-top-cts
+top-cts: top-place
+	$(STAGE) --stamp $(TOP_DIR)/5_cts.stamp \
+	  $(addprefix --input ,$(TOP_DIR)/4_place.odb flow/acq_top/tree.tcl flow/acq_top/cts.tcl \
+	    flow/acq_top/cells.tcl flow/acq_top/scan.tcl flow/common/scan_chains.tcl \
+	    flow/common/clock_tree.tcl $(TILE_TIMING_SLOW) $(TOP_LATE)) \
+	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
+	  --output $(TOP_DIR)/5_1_tree.odb --output $(TOP_DIR)/5_cts.odb \
+	  -- $(MAKE) --no-print-directory do-top-cts
+
+do-top-cts:
+	$(TOP_LATE_ORFS) CORNERS=slow TILE_TIMING_REPORT=$(abspath $(TILE_TIMING_SLOW)) \
+	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/tree.tcl RUN_LOG_NAME_STEM=5_1_tree run
+	$(TOP_LATE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/acq_top/cts.tcl RUN_LOG_NAME_STEM=5_cts run
+
+# ==============================================================================
+# Global route, detailed route and final database
+# ==============================================================================
+.PHONY: top-grt do-top-grt
+top-grt: top-cts
+	$(STAGE) --stamp $(TOP_DIR)/5_1_grt.stamp \
+	  $(addprefix --input ,$(TOP_DIR)/5_cts.odb flow/acq_top/grt.tcl flow/acq_top/cells.tcl $(TOP_LATE) $(TOP_ROUTING)) \
+	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
+	  --output $(TOP_DIR)/5_1_grt.odb \
+	  -- $(MAKE) --no-print-directory do-top-grt
+
+do-top-grt:
+	$(TOP_LATE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/acq_top/grt.tcl RUN_LOG_NAME_STEM=5_1_grt run
+
+.PHONY: top-route do-top-route
+top-route: top-grt
+	$(STAGE) --stamp $(TOP_DIR)/6_route.stamp \
+	  $(addprefix --input ,$(TOP_DIR)/5_1_grt.odb flow/acq_top/route.tcl flow/acq_top/cells.tcl $(TOP_LATE) $(TOP_ROUTING)) \
+	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
+	  --output $(TOP_DIR)/6_route.odb \
+	  -- $(MAKE) --no-print-directory do-top-route
+
+do-top-route:
+	$(TOP_LATE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/acq_top/route.tcl RUN_LOG_NAME_STEM=6_route run
+
+# The GDS takes the cells', the SRAMs' and the routed tile's layouts.
+TOP_LYT   := $(TOP_ABS)/6_final.lyt
+TOP_FINAL := $(addprefix $(TOP_DIR)/6_final.,odb def v gds)
+TOP_GDS_IN := $(TILE_PLATFORM)/gds/sg13g2_stdcell.gds \
+              $(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist, \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(sram).gds) \
+              $(TILE_ABS)/6_final.gds
+
+.PHONY: top-final do-top-final
+top-final: top-route
+	$(STAGE) --stamp $(TOP_DIR)/6_final.stamp \
+	  $(addprefix --input ,$(TOP_DIR)/6_route.odb flow/acq_top/final.tcl flow/acq_top/cells.tcl \
+	    flow/common/report_timing.tcl $(TILE_DIR)/6_final.gds $(TOP_LATE) $(TOP_ROUTING)) \
+	  --value "tools=$(TOOLS) $(shell klayout -v 2>/dev/null)" --value "overrides=$(MAKEOVERRIDES)" \
+	  $(addprefix --output ,$(TOP_FINAL)) \
+	  -- $(MAKE) --no-print-directory do-top-final
+
+do-top-final:
+	$(TOP_LATE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/acq_top/final.tcl RUN_LOG_NAME_STEM=6_final run
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(TILE_PLATFORM)/sg13g2.lyt --output $(TOP_LYT) \
+	  --lef-files $(TILE_PLATFORM)/lef/sg13g2_tech.lef $(TILE_PLATFORM)/lef/sg13g2_stdcell.lef \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	    $(VIEW_ABS)/acq_tile.lef \
+	  --reference-dir $(TOP_ABS) \
+	  --map-files $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+	klayout -zz -rd design_name=acq_top \
+	  -rd in_def=$(TOP_ABS)/6_final.def \
+	  -rd in_files="$(TOP_GDS_IN)" \
+	  -rd seal_file="" \
+	  -rd out_file=$(TOP_ABS)/6_final.gds \
+	  -rd tech_file=$(TOP_LYT) \
+	  -rd layer_map=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_REPORTS)/6_final_stream.log
+	! grep -q "ERROR\|WARN.*via" $(TOP_REPORTS)/6_final_stream.log
+	$(MAKE) --no-print-directory top-timing TOP_TIMING_STAGES=6_final TOP_TIMING_PARASITICS=extracted
+
+# Timing of a list of stages at one corner a session, in the func mode
+TOP_TIMING_STAGES     ?= 5_cts
+TOP_TIMING_PARASITICS ?= placement
+
+.PHONY: top-timing
+top-timing:
+	for stage in $(TOP_TIMING_STAGES); do \
+	  for corner in slow fast; do \
+	    SIGNOFF_MODE=func $(TOP_LATE_ORFS) CORNERS=$$corner REPORT_STAGE=$$stage \
+	      REPORT_PARASITICS=$(TOP_TIMING_PARASITICS) \
+	      RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=$${stage}_timing_$$corner run \
+	      > /dev/null || exit 1; \
+	    grep -H "worst slack\|^tns\|insertion\|^skew" $(TOP_REPORTS)/$${stage}_timing_$$corner.rpt; \
+	  done; \
+	done
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+# GDS, abstract, Liberty and parasitics for each corner, netlist, constraints
+# and pin order of each level, collected under build/views.
+HANDOFF := $(BUILD_ROOT)/views
+TOP_VIEW_ABS := $(abspath $(HANDOFF))/acq_top
+TOP_VIEWS := $(addprefix $(HANDOFF)/acq_top/acq_top,.lef _slow.lib _typ.lib _fast.lib .v _pins.csv)
+
+.PHONY: views top-views do-top-views
+views: tile-views top-views
+	@mkdir -p $(HANDOFF)/acq_tile
+	cp $(VIEW_DIR)/acq_tile.lef $(VIEW_DIR)/acq_tile_*.lib $(VIEW_DIR)/acq_tile_*.spef \
+	   $(VIEW_DIR)/acq_tile_*.sdc $(HANDOFF)/acq_tile/
+	cp $(TILE_DIR)/6_final.gds $(HANDOFF)/acq_tile/acq_tile.gds
+	cp $(TILE_DIR)/6_final.v $(HANDOFF)/acq_tile/acq_tile.v
+	ACQ_ROOT=$(CURDIR) PIN_SOURCE=$(TILE_ABS)/6_final.odb PIN_FILE=$(abspath $(HANDOFF))/acq_tile/acq_tile_pins.csv \
+	  openroad -exit -no_init flow/common/pins.tcl
+	cp $(TOP_DIR)/6_final.gds $(HANDOFF)/acq_top/acq_top.gds
+	@ls -l $(HANDOFF)/acq_tile $(HANDOFF)/acq_top
+
+top-views: top-final
+	@mkdir -p $(HANDOFF)/acq_top
+	$(STAGE) --stamp $(HANDOFF)/acq_top/views.stamp \
+	  $(addprefix --input ,$(TOP_DIR)/6_final.odb flow/acq_top/top_views.tcl flow/common/pin_order.tcl \
+	    flow/common/open.tcl $(TOP_LATE)) \
+	  --value "tools=$(TOOLS)" \
+	  $(addprefix --output ,$(TOP_VIEWS)) \
+	  -- $(MAKE) --no-print-directory do-top-views
+
+do-top-views:
+	$(TOP_LATE_ORFS) CORNERS=slow VIEW_DIR=$(TOP_VIEW_ABS) VIEW_LEF=$(TOP_VIEW_ABS)/acq_top.lef \
+	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/top_views.tcl RUN_LOG_NAME_STEM=views_slow run
+	$(TOP_LATE_ORFS) CORNERS=fast VIEW_DIR=$(TOP_VIEW_ABS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/top_views.tcl RUN_LOG_NAME_STEM=views_fast run
+	$(TOP_LATE_ORFS) CORNERS=typ VIEW_DIR=$(TOP_VIEW_ABS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/top_views.tcl RUN_LOG_NAME_STEM=views_typ run

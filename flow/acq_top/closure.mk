@@ -1,0 +1,47 @@
+# ==============================================================================
+# closure.mk : acq_top clock tree, repair and routing settings
+# ==============================================================================
+
+# The stages from the clock tree on read this file as their design
+# configuration, on top of the design's own.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))routing.mk
+
+# ------------------------------------------------------------------------------
+# Register tree
+# ------------------------------------------------------------------------------
+# Liberty's fanout limit of 8 holds on the clock nets too. The tree spans
+# 3,400 um, where small buffers 100 um apart gave 4 ns from the root.
+export CLOCK_PORT           = clk_core
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE     = 500
+export CTS_BUF_LIST         = sg13g2_buf_16
+export CTS_ROOT_BUF         = sg13g2_buf_16
+
+# ------------------------------------------------------------------------------
+# Trunk and register branch
+# ------------------------------------------------------------------------------
+# The trunk is balanced at the slow corner against the routed tile's mean
+# internal latency there. A buf_16 takes about 0.15 ns at slow whatever its
+# load, so the trunk's repeaters stand 800 um apart: at 250 um the tile pins
+# were 3.6 ns from the port, at 500 um 2.8 ns.
+export TRUNK_BUF            = sg13g2_buf_16
+export TRUNK_STEP_UM        = 800
+export BRANCH_DELAY_BUF     = sg13g2_buf_4
+export BRANCH_DELAY_STEP_UM = 15
+
+# ------------------------------------------------------------------------------
+# Timing repair after the tree
+# ------------------------------------------------------------------------------
+export REPAIR_MAX_SLEW_NS = 0.75
+export CTS_SETUP_MARGIN   = 0.3
+export CTS_HOLD_MARGIN    = 0.03
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# The typical view carries the SRAMs' and the tile's typical views as well.
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) \
+                       $(TILE_VIEW_DIR)/acq_tile_typ.lib

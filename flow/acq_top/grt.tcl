@@ -1,0 +1,107 @@
+# ==============================================================================
+# grt.tcl : acq_top tile-edge diodes, global route and fill
+# ==============================================================================
+
+source $::env(ACQ_ROOT)/flow/common/open.tcl
+source $::env(ACQ_ROOT)/flow/acq_top/cells.tcl
+set ::env(SIGNOFF_MODE) func
+open_stage $::env(STAGE_DIR)/5_cts.odb
+set block [ord::get_db_block]
+set report_dir $::env(STAGE_DIR)/reports
+file mkdir $report_dir
+
+# ==============================================================================
+# Diodes at the tile edges
+# ==============================================================================
+# The tile abstract carries no antenna area, so a net that crosses a tile
+# edge can break the rule in the layout while the router's check passes. A
+# diode goes beside each tile input and beside each gate that a tile drives.
+set diode_master [[ord::get_db] findMaster $::env(EDGE_DIODE_CELL)]
+set diodes 0
+proc add_diode {net x y} {
+    global block diode_master diodes
+    set inst [odb::dbInst_create $block $diode_master edge_diode_$diodes]
+    [$inst findITerm A] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr diodes
+}
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+foreach tile [$block getInsts] {
+    if {[[$tile getMaster] getName] ne $::env(TILE_MASTER)} {
+        continue
+    }
+    foreach iterm [$tile getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            add_diode $net {*}[pin_centre $iterm]
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                    add_diode $net {*}[[$load getInst] getLocation]
+                }
+            }
+        }
+    }
+}
+puts "grt: $diodes diodes at tile edges"
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+# ==============================================================================
+# Global route
+# ==============================================================================
+set_routing_layers \
+    -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+pin_access
+global_route \
+    -congestion_iterations 50 \
+    -congestion_report_file $report_dir/5_1_grt_congestion.rpt \
+    -verbose
+
+estimate_parasitics -global_routing
+read_sdc $::env(ACQ_SDC_FILE)
+puts "global route, func mode, both corners"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+# ==============================================================================
+# Antenna diodes
+# ==============================================================================
+repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_antenna_congestion.rpt
+check_antennas -report_file $report_dir/5_1_grt_antennas.log
+
+# ==============================================================================
+# Fill
+# ==============================================================================
+filler_placement $::env(TOP_FILL_CELLS)
+check_placement -verbose
+connect_supplies
+
+estimate_parasitics -global_routing
+puts "global route after diodes and fill, func mode, both corners"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_clock_tree $::env(CLOCK_PORT)
+report_design_area
+save_stage $::env(STAGE_DIR)/5_1_grt.odb

@@ -1,0 +1,17 @@
+# ==============================================================================
+# routing.mk : acq_top routing, diode and fill settings
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# Metal2 carries the pin access and is derated hardest. Metal5 is free over
+# the logic but carries the SRAMs' supply straps.
+export EDGE_DIODE_CELL       = sg13g2_antennanp
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export DROUTE_END_ITERATION  = 64
+export ANTENNA_RATIO_MARGIN  = 20
+export ANTENNA_ROUTE_ROUNDS  = 3
+
+# Plain fill only, because the decap cells break Metal1 spacing (M1.b).
+export TOP_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
