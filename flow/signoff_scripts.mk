@@ -117,3 +117,37 @@ test-flat-timing:
 	  FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF_slow)) FLAT_TILE_SPEF=$(abspath $(FLAT_TILE_SPEF_slow)) \
 	  $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_flat_timing.py \
 	  --basetemp=$(abspath $(FLAT_DIR))/tests/pytest 2>&1 | tee $(FLAT_DIR)/tests/test_flat_timing.log
+
+# ==============================================================================
+# Hold-buffer share
+# ==============================================================================
+# Hold cells are those that repair_timing -hold names hold<N> on both levels,
+# the top's delay cells at the SRAM data and address pins (<pin>_hold) and the
+# delay cells between the tile's edge inputs and their registers.
+HOLD_TILE_ODB        ?= $(BUILD_ROOT)/acq_tile/6_final.odb
+HOLD_TOP_ODB         ?= $(BUILD_ROOT)/acq_top/6_final.odb
+HOLD_EDGE_PORTS      := bc_in_* dump_in_* scan_in*
+HOLD_SHARE_LIMIT_PCT := 10
+HOLD_SHARE           := openroad -threads 1 -python -exit scripts/hold_share.py --limit-pct $(HOLD_SHARE_LIMIT_PCT)
+
+.PHONY: hold-share test-hold-share
+hold-share:
+	@mkdir -p $(FLAT_DIR)
+	status=0; \
+	$(HOLD_SHARE) --level acq_tile --expect repair,edge --edge-ports "$(HOLD_EDGE_PORTS)" $(HOLD_TILE_ODB) \
+	  > $(FLAT_DIR)/hold_share_acq_tile.rpt 2>&1 || status=1; \
+	$(HOLD_SHARE) --level acq_top --expect repair,sram $(HOLD_TOP_ODB) \
+	  > $(FLAT_DIR)/hold_share_acq_top.rpt 2>&1 || status=1; \
+	grep -h -v "^OpenROAD\|^Features\|^This program\|^Components\|ORD-0039\|ORD-0030" \
+	  $(FLAT_DIR)/hold_share_acq_tile.rpt $(FLAT_DIR)/hold_share_acq_top.rpt; \
+	exit $$status
+
+# The check must pass both levels as built, and fail a missing database, renamed
+# repair cells, edge inputs without their delay cells, repair cells over a tenth
+# of the area and renamed SRAM delay cells.
+test-hold-share:
+	@mkdir -p $(FLAT_DIR)/tests
+	openroad -threads 1 -python -exit tests/test_hold_share.py --tile-odb $(HOLD_TILE_ODB) \
+	  --top-odb $(HOLD_TOP_ODB) --work $(FLAT_DIR)/tests --limit-pct $(HOLD_SHARE_LIMIT_PCT) \
+	  --edge-ports "$(HOLD_EDGE_PORTS)" 2>&1 | tee $(FLAT_DIR)/tests/test_hold_share.log \
+	  | grep "^PASS\|^FAIL\|^test_"
