@@ -361,6 +361,11 @@ def case_idle():
               case.window(1, 0x11, strong, 1, 20.5, 2.3),
               case.window(9, 0x90, strong, 0, 5.25, 8.0, dwell=3, edge=3, step=512))
     case.send(frame_install(0) + 300, case.window(0, 0x01, strong, 2, 16.0, 4.0))
+
+    # Window 4 waits pending for millisecond 2 and then dwells for six
+    # milliseconds, past the end of the run, so no result of it is due. The
+    # other runs give window 4 only dwells of two and three milliseconds.
+    case.send(30, case.window(4, 0x40, strong, 2, 8.0, 5.0, dwell=6))
     return case
 
 
