@@ -19,6 +19,8 @@ help:
 	@echo "tile-route-image check-tile-floorplan"
 	@echo "top-synth top-floorplan top-pdn top-place"
 	@echo "check-top-floorplan test-check-floorplan test-check-top-floorplan"
+	@echo "top-cts top-grt top-route top-final views signoff"
+	@echo "flat-timing hold-share scan-shift reset-xcheck dump-latency and their test- targets"
 
 # ==============================================================================
 # acq_tile
@@ -254,6 +256,35 @@ tile-route-image: tile-final
 # acq_top
 # ==============================================================================
 include flow/acq_top/acq_top.mk
+
+# ==============================================================================
+# Project checks beyond sign-off
+# ==============================================================================
+include flow/sim.mk
+include flow/signoff_scripts.mk
+include flow/dump_latency.mk
+
+# ==============================================================================
+# Sign-off of every level
+# ==============================================================================
+# Rebuilds both levels to GDS and their views, runs sign-off at the tile and
+# then the top, and the project's own checks. Each step runs however the one
+# before it ended, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
+	signoff run signoff/acq_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/acq_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for check in check-tile-floorplan check-top-floorplan flat-timing hold-share \
+	             scan-shift reset-xcheck dump-latency \
+	             test-check-floorplan test-check-top-floorplan test-flat-timing test-hold-share \
+	             test-scan-shift test-reset-xcheck test-dump-latency; do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # ==============================================================================
 # Tests
