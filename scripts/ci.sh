@@ -29,8 +29,8 @@ step model-tests      python3 -m pytest -q tests/test_model.py
 step vectors-current  python3 model/gen_cases.py --check
 
 # ---------------------------------------------------------------- sign-off: function
-step signoff-top-function   signoff run signoff/acq_top.toml  -j 8 --only lock,design,bench,mutants --out build/ci/acq_top.function
-step signoff-tile-function  signoff run signoff/acq_tile.toml -j 8 --only lock,design,bench,mutants --out build/ci/acq_tile.function
+step signoff-top-function   signoff run signoff/acq_top.toml  -j 8 --only lock,design,bench,coverage,mutants --out build/ci/acq_top.function
+step signoff-tile-function  signoff run signoff/acq_tile.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/acq_tile.function
 
 # ---------------------------------------------------------------- flow through placement
 step tile-place       make tile-place
