@@ -197,8 +197,12 @@ top-route: top-grt
 	  --output $(TOP_DIR)/6_route.odb \
 	  -- $(MAKE) --no-print-directory do-top-route
 
+# Detailed routing is most of the top's run time, so it takes more threads.
+TOP_ROUTE_THREADS := 12
+
 do-top-route:
-	$(TOP_LATE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/acq_top/route.tcl RUN_LOG_NAME_STEM=6_route run
+	$(TOP_LATE_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/acq_top/route.tcl \
+	  RUN_LOG_NAME_STEM=6_route run
 
 # The GDS takes the cells', the SRAMs' and the routed tile's layouts.
 TOP_LYT   := $(TOP_ABS)/6_final.lyt

@@ -15,7 +15,11 @@ file mkdir $report_dir
 # ==============================================================================
 # The tile abstract carries no antenna area, so a net that crosses a tile
 # edge can break the rule in the layout while the router's check passes. A
-# diode goes beside each tile input and beside each gate that a tile drives.
+# diode goes beside each tile input that a top-level gate drives and beside
+# each gate that a tile drives. Nets from tile to tile cross only the 20 um
+# channel on the pins' own layer and get none: the channels hold no rows, and
+# their diodes were legalised beyond tile 0 and tile 3, whose Metal3 the
+# global router then had to cross (6,002 overflows).
 set diode_master [[ord::get_db] findMaster $::env(EDGE_DIODE_CELL)]
 set diodes 0
 proc add_diode {net x y} {
@@ -39,7 +43,12 @@ foreach tile [$block getInsts] {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
             continue
         }
-        if {[$iterm isInputSignal]} {
+        set drivers [lmap other [$net getITerms] {
+            expr {[$other isOutputSignal] ? [$other getInst] : [continue]}
+        }]
+        set gate_driven [expr {[llength $drivers] == 1 && ![[[lindex $drivers 0] getMaster] isBlock]
+                               && ![string match sg13g2_tie* [[[lindex $drivers 0] getMaster] getName]]}]
+        if {[$iterm isInputSignal] && $gate_driven} {
             add_diode $net {*}[pin_centre $iterm]
         } elseif {[$iterm isOutputSignal]} {
             foreach load [$net getITerms] {
@@ -74,6 +83,51 @@ global_route \
 estimate_parasitics -global_routing
 read_sdc $::env(ACQ_SDC_FILE)
 puts "global route, func mode, both corners"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+# ==============================================================================
+# Repair on the global routes
+# ==============================================================================
+# Repair puts some buffers of long nets over a tile or an SRAM, farther from
+# a row than the placer's default reach, and the next repair legalises with
+# that default. The nets of moved cells are routed again.
+proc legalize_on_routes {} {
+    global_route -start_incremental
+    detailed_placement -max_displacement $::env(GRT_MAX_DISPLACEMENT)
+    global_route -end_incremental
+}
+
+# The routes detour round the SRAMs and tiles, so some single-drive gates meet
+# loads of 0.2 pF that placement estimates did not show (slews of 2 to 3 ns,
+# -2.7 ns of setup). They are repaired on the routes' parasitics: setup in the
+# func mode, hold with scan_en free, as after the tree.
+set_max_transition $::env(REPAIR_MAX_SLEW_NS) [current_design]
+repair_design
+legalize_on_routes
+
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -verbose
+legalize_on_routes
+
+set ::env(SIGNOFF_MODE) ""
+read_sdc $::env(ACQ_SDC_FILE)
+set_max_transition $::env(REPAIR_MAX_SLEW_NS) [current_design]
+set held [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
+foreach inst $held {
+    $inst setDoNotTouch 1
+}
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(ACQ_SDC_FILE)
+legalize_on_routes
+check_placement -verbose
+estimate_parasitics -global_routing
+puts "global route after repair, func mode, both corners"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3

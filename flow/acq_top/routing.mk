@@ -15,3 +15,9 @@ export ANTENNA_ROUTE_ROUNDS  = 3
 
 # Plain fill only, because the decap cells break Metal1 spacing (M1.b).
 export TOP_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Setup repair on the global routes, towards a margin that extraction keeps
+export GRT_SETUP_MARGIN = 0.1
+
+# Reach of legalisation after that repair, in sites and rows
+export GRT_MAX_DISPLACEMENT = 3000 400
