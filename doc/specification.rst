@@ -504,6 +504,30 @@ arrival: -0.21 ns at the slow corner and -0.12 ns at the fast corner. The
 margin covers the 30 ps window of the four tiles' clock pins, both tiles' trees
 under derate and the top's trunk below its last common point.
 
+Clock distribution
+==================
+
+Each tile builds its own ``clk_core`` tree from its south-edge pin, with leaf
+clusters of at most eight sinks because the kit's fanout limit of 8 binds the
+clock nets too. Its mean internal latency is 1.971 ns at the slow corner.
+
+The top's tree has three parts. The tree builder makes the register tree for
+the top's registers, clock gates and SRAM clock pins, rooted at the port. A
+trunk of ``sg13g2_buf_16`` repeaters 800 um apart runs from the port along the
+centre band, down the logic column into the service strip and along it to an
+H-tree whose four ends are the tile clock pins, so every tile pin sees the
+same wire and load. A chain of buffers at the port delays the register tree
+until the top's registers are clocked at the tile pins' latency plus the
+tile's mean internal latency, so that a flop in the top and a flop in a tile
+see the same edge. The chain is measured and sized by the flow at the slow
+corner.
+
+The SRAM clock pins are balanced with the registers around them. Each SRAM
+data and address input carries one ``sg13g2_dlygate4sd3_1`` at the pin (874
+cells), counted as hold buffering. Each tile input that a top-level gate
+drives, and each top-level gate that a tile drives, has an antenna diode
+beside it, because the tile's abstract carries no antenna area.
+
 Scan
 ====
 
