@@ -125,3 +125,39 @@ means the stage does not produce the figure.
      - --
      - 1,001,888
      - top_placement
+   * - ``acq_top``
+     - placement, SRAM delay cells and ``scan_en`` repair
+     - -0.031
+     - -0.031
+     - not repaired before the clock tree
+     - --
+     - --
+     - 1,031,559
+     - top_placement
+   * - ``acq_top``
+     - clock tree, repaired
+     - -0.620 (both corners loaded)
+     - -1.241
+     - -0.201
+     - --
+     - --
+     - 1,226,830
+     - top_clock_tree
+   * - ``acq_top``
+     - first global route, diodes at every tile input
+     - --
+     - --
+     - --
+     - 6,002
+     - --
+     - --
+     - top_route
+   * - ``acq_top``
+     - global route, before repair
+     - -2.671 (global-route parasitics)
+     - -32.532
+     - -0.734
+     - 0
+     - --
+     - --
+     - top_route
