@@ -102,28 +102,16 @@ proc legalize_on_routes {} {
 
 # The routes detour round the SRAMs and tiles, so some single-drive gates meet
 # loads of 0.2 pF that placement estimates did not show (slews of 2 to 3 ns,
-# -2.7 ns of setup). They are repaired on the routes' parasitics: setup in the
-# func mode, hold with scan_en free, as after the tree.
+# -2.7 ns of setup). They are repaired on the routes' parasitics in the func
+# mode. Hold is not repaired here: on these parasitics the pass ran over
+# 1,000 iterations in 50 minutes and then stopped in the router's incremental
+# update (DRT-9419 on a cell that it had inserted), so hold is left to the
+# routed database.
 set_max_transition $::env(REPAIR_MAX_SLEW_NS) [current_design]
 repair_design
 legalize_on_routes
 
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -verbose
-legalize_on_routes
-
-set ::env(SIGNOFF_MODE) ""
-read_sdc $::env(ACQ_SDC_FILE)
-set_max_transition $::env(REPAIR_MAX_SLEW_NS) [current_design]
-set held [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
-foreach inst $held {
-    $inst setDoNotTouch 0
-}
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
-foreach inst $held {
-    $inst setDoNotTouch 1
-}
-set ::env(SIGNOFF_MODE) func
-read_sdc $::env(ACQ_SDC_FILE)
 legalize_on_routes
 check_placement -verbose
 estimate_parasitics -global_routing
