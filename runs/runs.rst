@@ -161,3 +161,12 @@ means the stage does not produce the figure.
      - --
      - --
      - top_route
+   * - ``acq_top``
+     - global route, setup repaired, diodes and fill
+     - -0.608 (global-route parasitics, two reset-synchronizer pins)
+     - -1.216
+     - -0.646 (hold not repaired on the routes)
+     - 0
+     - --
+     - --
+     - top_route

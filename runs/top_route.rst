@@ -70,7 +70,16 @@ then stopped in the router's incremental update:
    Error: grt.tcl, 121 DRT-9419
 
 The stage now repairs setup alone on the global routes, and hold is left to
-the routed database.
+the routed database. Its run ends as follows, with no overflow and, after
+four rounds of diodes, no antenna violation on the global routes:
+
+.. code-block:: text
+
+   global route after diodes and fill, func mode, both corners
+   worst slack max -0.608
+   tns max -1.216
+   worst slack min -0.646
+   tns min -140.384
 
 Diagnosis of the hold misses
 ============================

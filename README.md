@@ -13,34 +13,41 @@ are in `doc/` (reStructuredText).
 
 ## Status
 
-The design is not signed off. The tile has been through clock tree, routing,
-GDS and a whole sign-off run, which passes every check but gate-level
-simulation (verdict OPEN). The top stands at placement, at the specification's
-clock with ideal clocks: its clock tree, routing, GDS and sign-off come next.
-Open items are listed in `signoff/pending`.
+The design is not signed off. The tile (`acq_tile`) is signed off: its whole
+sign-off run ends in SIGNOFF PASS, with 28 checks passed. The top (`acq_top`)
+has its clock tree and has been globally routed with timing repair on the
+routes. Its detailed routing, GDS and sign-off come next. Open items are listed
+in `signoff/pending`, and the RTL is not yet frozen.
 
 The table below compares the specification's targets with what has been
-measured. Tile figures come from its sign-off run on commit 41af9d8, top
-figures from its placement on commit edd0653, and the bench figures from
-commit 73e3b7e.
+measured. Tile figures come from its sign-off run on commit 91f60fd, top
+figures from the flow's stages on commit 218c116 and the project's scripts run
+on the databases named, and the bench figures from the CI run on commit
+91f60fd.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Windows in real time (`bench_windows_realtime`) | at least 14 | 10, every window of the three-lane build (pending) | bench `workload` |
 | `clk_core` 8.427 ns, acq_tile | setup at slow, hold at slow and fast | setup +0.333 ns, hold +0.043 ns (fast), sign-off extraction | tile sign-off |
-| `clk_core` 8.427 ns, acq_top | setup at slow, hold at slow and fast | setup +0.045 ns placed, ideal clocks; hold not yet | `runs/top_placement.rst` |
-| `clk_fabric` 13.333 ns | setup at slow | setup +2.003 ns placed | `runs/top_placement.rst` |
+| `clk_core` 8.427 ns, acq_top | setup at slow, hold at slow and fast | setup -0.608 ns on two reset-synchronizer pins (a constraint finding), all else met; hold -0.646 ns, not repaired on the routes (global-route parasitics, both corners) | `runs/top_route.rst` |
+| `clk_fabric` 13.333 ns | setup at slow | met after repair on the global routes (included in the line above) | `runs/top_route.rst` |
 | Tile utilization | 58% | 57.8% placed, before the clock tree | `runs/tile_placement.rst` |
 | Channels between tiles | at most 20 um | 19.68 um | `runs/top_placement.rst` |
 | Die aspect ratio | 4.5:1 | 6,107.04 x 1,357.02 um, 4.500:1 | `runs/top_placement.rst` |
 | Lanes per tile | 3 or 4, nearest 18,500 cells | 3 (24,594 cells; 32,357 at four) | `runs/first_synthesis.rst` |
-| Insertion delay, skew | at most 5.1 ns, 0.7 ns | tile 1.971 ns mean, 0.352 ns (slow); top not built | tile sign-off |
-| Hold buffers | under 10% of cell area | tile 0.33%; top not built | tile clock-tree stage |
+| Insertion delay, flat | at most 5.1 ns | 4.193 to 5.073 ns (slow, clock-tree stage, placement parasitics in the top) | `make flat-timing`, `runs/top_clock_tree.rst` |
+| Skew over all sinks, flat | at most 0.7 ns | 0.880 ns slow, 0.659 ns fast (same run; misses) | `make flat-timing` |
+| Tile clock pins | within 30 ps at each corner | 9 ps (slow, placement estimate) | `runs/top_clock_tree.rst` |
+| Neighbour crossings, flat | setup and hold at slow and fast | every crossing meets; worst hold +0.070 ns (fast, top to tile 0) | `make flat-timing` on the clock-tree stage |
+| Hold buffers | under 10% of cell area | tile 0.33%; top 4.83% after the clock tree (2,757 repair cells and 874 SRAM delay cells) | `make hold-share` |
 | Static IR drop | 1.5% in each level | tile 0.11%; top not analysed | tile sign-off |
-| Tile gate-level simulation | every run passes | fails from three of four starts (pending) | tile sign-off |
-| Lane to combiner | at most 9 cycles | 3 + 2 k by construction, 9 from tile 3; no project script yet | |
-| Bench run time | 12 runs under 40 s | 9 runs, 60 to 85 s of simulation | sign-off `bench` |
-| Mutants | 85% of 30, 70% of 20 | top 83% (25 of 30, pending) and 95%; tile 87% and 95% | sign-off `mutants` |
+| Scan chains | every chain shifts | 12 of 12 shift at their traced length (2,344 to 3,687) on the placed top and routed tile | `make scan-shift` |
+| Control outputs after reset | never unknown | `s_axis_tready`, `m_axis_tvalid`, `m_axis_tlast` known after both resets (placed top) | `make reset-xcheck` |
+| Lane to combiner | at most 9 cycles | 3, 5, 7 and 9 cycles from tiles 0 to 3, every sum of the workload | `make dump-latency` |
+| Tile gate-level simulation | every run passes | 16 of 16 runs pass | tile sign-off |
+| Bench run time | 12 runs under 40 s | 9 runs, 79 s of simulation summed under an eight-job CI run (miss) | CI `signoff-top-function` |
+| Coverage | 90% of lines and branches | top 98.4% and 96.7%, tile 99.0% and 98.9% | CI |
+| Mutants | 85% of 30, 70% of 20 | top 83% (25 of 30, pending) and 100%; tile 87% and 95% | CI |
 
 The four-lane plan asked for 14 windows. The first synthesis put the
 three-lane tile nearer the planned 18,500 cells, which the requirements
@@ -71,9 +78,29 @@ from `$PDK_ROOT`. `.ci/run` installs pytest.
 
 CI runs `bash .ci/run`, which installs its packages and calls
 `bash scripts/ci.sh`. That script runs the model tests, checks that the
-committed vectors are current, runs `signoff run --only lock,design,bench` (and
-mutants) on both levels, takes `acq_tile` through placement and `acq_top`
-through its power grid, checks both floorplans, runs `signoff run --early` on
-each level and ends with a line `N passed, N failed`. The top's scan chains and
-placement are checked by `make check-top-floorplan` after `make top-place`,
-which CI leaves out for its run time.
+committed vectors are current, runs `signoff run --only
+lock,design,bench,coverage,mutants` on both levels, takes `acq_tile` through
+placement and `acq_top` through its power grid, checks both floorplans and
+shows each check failing on a bad input, runs `signoff run --early` on each
+level and ends with a line `N passed, N failed`. The last dry run on a clean
+clone passed 14 of 14 in 28 minutes.
+
+## Building and signing off
+
+Each level is built stage by stage (`make tile-final`, `make top-final`);
+every stage saves its database under `build/` and reruns only when the
+content of its inputs changes. `make views` writes the hand-off views of
+both levels under `build/views/`: GDS, abstract LEF, Liberty and SPEF for each
+corner, netlist, constraints and pin order. `make signoff` rebuilds every
+level, runs `signoff` at the tile and then the top, and runs the project's own
+checks, each of which has a `test-` target that shows it failing on a bad
+input:
+
+| Target | Check |
+|---|---|
+| `check-tile-floorplan`, `check-top-floorplan` | utilization, keep-outs, pin sides, macro orientation, channels, chains, routing layers |
+| `flat-timing` | both netlists linked flat with each tile copy's parasitics: every neighbour crossing at slow and fast, setup and hold, in both modes, and insertion delay and skew over all sinks |
+| `hold-share` | hold buffers as a share of each level's cell area |
+| `scan-shift` | every chain shifted in Icarus on the final netlists and held to its traced and specified length |
+| `reset-xcheck` | four-state simulation from an unknown start: no control output unknown after reset |
+| `dump-latency` | every sum of the workload from a lane's dump register to the combiner, at most 3 + 2k cycles from tile k |
