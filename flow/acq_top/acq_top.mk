@@ -295,3 +295,11 @@ do-top-views:
 	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/top_views.tcl RUN_LOG_NAME_STEM=views_fast run
 	$(TOP_LATE_ORFS) CORNERS=typ VIEW_DIR=$(TOP_VIEW_ABS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/top_views.tcl RUN_LOG_NAME_STEM=views_typ run
+
+# Routed top without its supply nets, drawn like the placed picture
+.PHONY: top-route-image
+top-route-image: top-final
+	QT_QPA_PLATFORM=offscreen $(TOP_LATE_ORFS) IMAGE_STAGE=6_final IMAGE_RESOLUTION=1.5 \
+	  IMAGE_FILE=$(TOP_ABS)/reports/6_final.png \
+	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/image.tcl RUN_LOG_NAME_STEM=route_image run
+	convert $(TOP_REPORTS)/6_final.png -resize 1600x runs/acq_top_route.png

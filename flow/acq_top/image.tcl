@@ -1,5 +1,5 @@
 # ==============================================================================
-# image.tcl : picture of the placed top without its power grid
+# image.tcl : picture of the top without its power grid
 # ==============================================================================
 
 source $::env(ACQ_ROOT)/flow/common/open.tcl

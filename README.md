@@ -20,10 +20,13 @@ routes. Its detailed routing, GDS and sign-off come next. Open items are listed
 in `signoff/pending`, and the RTL is not yet frozen.
 
 The table below compares the specification's targets with what has been
-measured. Tile figures come from its sign-off run on commit 91f60fd, top
-figures from the flow's stages on commit 218c116 and the project's scripts run
-on the databases named, and the bench figures from the CI run on commit
-91f60fd.
+measured. Tile figures come from its sign-off run on commit 91f60fd. Top
+figures come from the flow's stages: placement and the clock tree on commit
+c4e0cb9, the global route on commit 7ed1f4a. The project's scripts ran on the
+databases named in their rows (flat timing and hold share on the top's
+clock-tree database, scan shift and reset check on the placed top with the
+routed tile, dump latency on the RTL at commit 3153ba8), and the bench figures
+come from the CI run on commit 91f60fd.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
