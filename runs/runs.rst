@@ -170,3 +170,12 @@ means the stage does not produce the figure.
      - --
      - --
      - top_route
+   * - ``acq_top``
+     - detailed route, before antenna repair
+     - --
+     - --
+     - --
+     - 0
+     - 0 (router), 7 antenna nets
+     - --
+     - top_route

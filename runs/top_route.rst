@@ -4,8 +4,7 @@ acq_top: global route, repair and detailed routing
 
 The top's clock-tree database was globally routed with ``make top-grt``
 (``flow/acq_top/grt.tcl``, eight threads). Slack is read by the flow with both
-corners loaded, in the func mode, on global-route parasitics. Detailed routing
-(``make top-route``, twelve threads) has not been completed.
+corners loaded, in the func mode, on global-route parasitics.
 
 Overflow at the tile edges
 ==========================
@@ -98,8 +97,30 @@ time without the func mode's case analysis, but OpenSTA's ``read_sdc`` adds
 to the constraints in force, so ``scan_en`` was most likely still held at 0
 (not checked in the session).
 
+Detailed routing
+================
+
+Detailed routing of that global route (``make top-route``, twelve threads)
+converged in 29 minutes, with the router's violation count falling as
+follows.
+
+==========================  ==========
+Iteration                   Violations
+==========================  ==========
+0                           20,653
+1                           2,733
+2                           2,438
+3                           104
+4                           28
+later passes                3, 2, 2, 0
+==========================  ==========
+
+The antenna check then found 7 nets over the rule, and the first repair round
+(diodes, fill and a detailed route of the changed nets) was running when this
+record was written.
+
 Not done
 ========
 
-Detailed routing, the final database, GDS, the top's views and the top's
-sign-off were not reached in this pass.
+The antenna rounds, the final database, GDS, the top's views and the top's
+sign-off were not reached in this pass, nor hold repair on the routed top.

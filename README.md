@@ -15,8 +15,10 @@ are in `doc/` (reStructuredText).
 
 The design is not signed off. The tile (`acq_tile`) is signed off: its whole
 sign-off run ends in SIGNOFF PASS, with 28 checks passed. The top (`acq_top`)
-has its clock tree and has been globally routed with timing repair on the
-routes. Its detailed routing, GDS and sign-off come next. Open items are listed
+has its clock tree and has been globally routed with setup repair on the
+routes, and its detailed route has converged to no router violation with 7
+antenna nets left for repair. Its hold repair on the routes, final database,
+GDS, views and sign-off come next. Open items are listed
 in `signoff/pending`, and the RTL is not yet frozen.
 
 The table below compares the specification's targets with what has been
@@ -42,7 +44,7 @@ come from the CI run on commit 91f60fd.
 | Skew over all sinks, flat | at most 0.7 ns | 0.880 ns slow, 0.659 ns fast (same run; misses) | `make flat-timing` |
 | Tile clock pins | within 30 ps at each corner | 9 ps (slow, placement estimate) | `runs/top_clock_tree.rst` |
 | Neighbour crossings, flat | setup and hold at slow and fast | every crossing meets; worst hold +0.070 ns (fast, top to tile 0) | `make flat-timing` on the clock-tree stage |
-| Hold buffers | under 10% of cell area | tile 0.33%; top 4.83% after the clock tree (2,757 repair cells and 874 SRAM delay cells) | `make hold-share` |
+| Hold buffers | under 10% of cell area | tile 0.33%; top 4.80% at global route (2,757 repair cells and 874 SRAM delay cells), before hold is repaired on the routes | `make hold-share` |
 | Static IR drop | 1.5% in each level | tile 0.11%; top not analysed | tile sign-off |
 | Scan chains | every chain shifts | 12 of 12 shift at their traced length (2,344 to 3,687) on the placed top and routed tile | `make scan-shift` |
 | Control outputs after reset | never unknown | `s_axis_tready`, `m_axis_tvalid`, `m_axis_tlast` known after both resets (placed top) | `make reset-xcheck` |
