@@ -179,3 +179,12 @@ means the stage does not produce the figure.
      - 0 (router), 7 antenna nets
      - --
      - top_route
+   * - ``acq_top``
+     - detailed route, one antenna round
+     - --
+     - --
+     - --
+     - 0
+     - 0 (router), antenna check clean
+     - --
+     - top_route

@@ -115,12 +115,17 @@ Iteration                   Violations
 later passes                3, 2, 2, 0
 ==========================  ==========
 
-The antenna check then found 7 nets over the rule, and the first repair round
-(diodes, fill and a detailed route of the changed nets) was running when this
-record was written.
+The antenna check then found 7 nets over the rule. One repair round
+(diodes, fill and a detailed route of the changed nets) cleared them, and the
+stage wrote 6_route.odb:
+
+.. code-block:: text
+
+   [INFO ANT-0001] Found 0 pin violations.
+   route: 1 antenna rounds, no violation
 
 Not done
 ========
 
-The antenna rounds, the final database, GDS, the top's views and the top's
-sign-off were not reached in this pass, nor hold repair on the routed top.
+The final database, GDS, the top's views and the top's sign-off were not
+reached in this pass, nor hold repair on the routed top.

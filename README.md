@@ -16,9 +16,9 @@ are in `doc/` (reStructuredText).
 The design is not signed off. The tile (`acq_tile`) is signed off: its whole
 sign-off run ends in SIGNOFF PASS, with 28 checks passed. The top (`acq_top`)
 has its clock tree and has been globally routed with setup repair on the
-routes, and its detailed route has converged to no router violation with 7
-antenna nets left for repair. Its hold repair on the routes, final database,
-GDS, views and sign-off come next. Open items are listed
+routes, and it is detailed-routed with no router violation and a clean antenna
+check after one round of diodes. Its hold repair on the routed database,
+final database, GDS, views and sign-off come next. Open items are listed
 in `signoff/pending`, and the RTL is not yet frozen.
 
 The table below compares the specification's targets with what has been
