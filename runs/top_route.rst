@@ -127,5 +127,15 @@ stage wrote 6_route.odb:
 Not done
 ========
 
-The final database, GDS, the top's views and the top's sign-off were not
-reached in this pass, nor hold repair on the routed top.
+``make top-final`` wrote 6_final.odb, its DEF and netlist (51,946 cells,
+1,235,717 um2 of standard cells, antenna check clean), and then stopped at the
+GDS: the stream log holds errors for SRAM library cells that the SRAMs' LEFs
+define and that the layout never places, such as
+
+.. code-block:: text
+
+   [ERROR] LEF Cell 'RM_IHPSG13_1P_BITKIT_16x2_TAP' has no matching GDS/OAS cell. Cell will be empty.
+
+and the stage fails on any line with ERROR. The check must be narrowed to
+cells that the DEF places. The GDS, the top's views, its sign-off and hold
+repair on the routed top were not reached in this pass.
