@@ -100,10 +100,10 @@ set_output_delay {*}$core_outside -min 0.0         $core_scan_outputs
 set_input_delay {*}$core_outside -max $port_delay [get_ports rst_core_n]
 set_input_delay {*}$core_outside -min 0.0         [get_ports rst_core_n]
 
-# rst_core_n is asserted asynchronously and released through acq_reset_sync,
-# so its pin is bounded to one clk_core period and has no removal check.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
-# rst_core_n: its assertion is asynchronous, so it has no hold relation
+# rst_core_n is asserted asynchronously and released through acq_reset_sync:
+# its release is timed by the synchronizer flops' recovery check against the
+# port budget above, as every other clk_core input is. The assertion is
+# asynchronous, so the removal check is cut.
 set_false_path -hold -from [get_ports rst_core_n]
 
 # ------------------------------------------------------------------------------
@@ -130,10 +130,10 @@ set_output_delay {*}$fabric_outside -min 0.0         [get_ports {scan_out[11]}]
 set_input_delay {*}$fabric_outside -max $port_delay [get_ports rst_fabric_n]
 set_input_delay {*}$fabric_outside -min 0.0         [get_ports rst_fabric_n]
 
-# rst_fabric_n is asserted asynchronously and released through acq_reset_sync,
-# so its pin is bounded to one clk_fabric period and has no removal check.
-set_max_delay $fabric_period -ignore_clock_latency -from [get_ports rst_fabric_n]
-# rst_fabric_n: its assertion is asynchronous, so it has no hold relation
+# rst_fabric_n is asserted asynchronously and released through acq_reset_sync:
+# its release is timed by the synchronizer flops' recovery check against the
+# port budget above. The assertion is asynchronous, so the removal check is
+# cut.
 set_false_path -hold -from [get_ports rst_fabric_n]
 
 # ------------------------------------------------------------------------------

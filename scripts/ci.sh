@@ -25,7 +25,7 @@ step() {
 }
 
 # ---------------------------------------------------------------- model
-step model-tests      python3 -m pytest -q tests/test_model.py
+step model-tests      python3 -m pytest -q tests/test_model.py tests/test_check_stream_log.py
 step vectors-current  python3 model/gen_cases.py --check
 
 # ---------------------------------------------------------------- sign-off: function

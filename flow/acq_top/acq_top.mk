@@ -181,13 +181,15 @@ do-top-cts:
 .PHONY: top-grt do-top-grt
 top-grt: top-cts
 	$(STAGE) --stamp $(TOP_DIR)/5_1_grt.stamp \
-	  $(addprefix --input ,$(TOP_DIR)/5_cts.odb flow/acq_top/grt.tcl flow/acq_top/cells.tcl $(TOP_LATE) $(TOP_ROUTING)) \
+	  $(addprefix --input ,$(TOP_DIR)/5_cts.odb flow/acq_top/grt.tcl flow/acq_top/cells.tcl \
+	    $(TILE_TIMING_SLOW) $(TOP_LATE) $(TOP_ROUTING)) \
 	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
 	  --output $(TOP_DIR)/5_1_grt.odb \
 	  -- $(MAKE) --no-print-directory do-top-grt
 
 do-top-grt:
-	$(TOP_LATE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/acq_top/grt.tcl RUN_LOG_NAME_STEM=5_1_grt run
+	$(TOP_LATE_ORFS) TILE_TIMING_REPORT=$(abspath $(TILE_TIMING_SLOW)) \
+	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/grt.tcl RUN_LOG_NAME_STEM=5_1_grt run
 
 .PHONY: top-route do-top-route
 top-route: top-grt
@@ -204,6 +206,24 @@ do-top-route:
 	$(TOP_LATE_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/acq_top/route.tcl \
 	  RUN_LOG_NAME_STEM=6_route run
 
+# Hold repair on the routed database (ECO): the routed wires are extracted in
+# a session of their own, and eco.tcl repairs on that extraction.
+.PHONY: top-eco do-top-eco
+top-eco: top-route
+	$(STAGE) --stamp $(TOP_DIR)/6_1_eco.stamp \
+	  $(addprefix --input ,$(TOP_DIR)/6_route.odb flow/acq_top/eco.tcl flow/acq_top/cells.tcl \
+	    flow/common/report_timing.tcl $(TOP_LATE) $(TOP_ROUTING)) \
+	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
+	  --output $(TOP_DIR)/6_1_eco.odb \
+	  -- $(MAKE) --no-print-directory do-top-eco
+
+do-top-eco:
+	SIGNOFF_MODE=func $(TOP_LATE_ORFS) CORNERS=slow REPORT_STAGE=6_route REPORT_PARASITICS=extracted \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=6_route_timing_slow run > /dev/null
+	grep -H "worst slack\|^tns\|violations" $(TOP_REPORTS)/6_route_timing_slow.rpt
+	$(TOP_LATE_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) ECO_SPEF=$(TOP_ABS)/reports/6_route_slow.spef \
+	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/eco.tcl RUN_LOG_NAME_STEM=6_1_eco run
+
 # The GDS takes the cells', the SRAMs' and the routed tile's layouts.
 TOP_LYT   := $(TOP_ABS)/6_final.lyt
 TOP_FINAL := $(addprefix $(TOP_DIR)/6_final.,odb def v gds)
@@ -213,10 +233,11 @@ TOP_GDS_IN := $(TILE_PLATFORM)/gds/sg13g2_stdcell.gds \
               $(TILE_ABS)/6_final.gds
 
 .PHONY: top-final do-top-final
-top-final: top-route
+top-final: top-eco
 	$(STAGE) --stamp $(TOP_DIR)/6_final.stamp \
-	  $(addprefix --input ,$(TOP_DIR)/6_route.odb flow/acq_top/final.tcl flow/acq_top/cells.tcl \
-	    flow/common/report_timing.tcl $(TILE_DIR)/6_final.gds $(TOP_LATE) $(TOP_ROUTING)) \
+	  $(addprefix --input ,$(TOP_DIR)/6_1_eco.odb flow/acq_top/final.tcl flow/acq_top/cells.tcl \
+	    flow/common/report_timing.tcl scripts/check_stream_log.py $(TILE_DIR)/6_final.gds \
+	    $(TOP_LATE) $(TOP_ROUTING)) \
 	  --value "tools=$(TOOLS) $(shell klayout -v 2>/dev/null)" --value "overrides=$(MAKEOVERRIDES)" \
 	  $(addprefix --output ,$(TOP_FINAL)) \
 	  -- $(MAKE) --no-print-directory do-top-final
@@ -239,7 +260,7 @@ do-top-final:
 	  -rd tech_file=$(TOP_LYT) \
 	  -rd layer_map=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_REPORTS)/6_final_stream.log
-	! grep -q "ERROR\|WARN.*via" $(TOP_REPORTS)/6_final_stream.log
+	$(PYTHON) scripts/check_stream_log.py $(TOP_REPORTS)/6_final_stream.log $(TOP_ABS)/6_final.def
 	$(MAKE) --no-print-directory top-timing TOP_TIMING_STAGES=6_final TOP_TIMING_PARASITICS=extracted
 
 # Timing of a list of stages at one corner a session, in the func mode

@@ -37,6 +37,7 @@ export BRANCH_DELAY_STEP_UM = 15
 export REPAIR_MAX_SLEW_NS = 0.75
 export CTS_SETUP_MARGIN   = 0.3
 export CTS_HOLD_MARGIN    = 0.03
+export ECO_HOLD_MARGIN    = 0.03
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -31,9 +31,10 @@ repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -verbose
 # ==============================================================================
 # Hold repair
 # ==============================================================================
-set ::env(SIGNOFF_MODE) ""
-read_sdc $::env(ACQ_SDC_FILE)
-set_max_transition $::env(REPAIR_MAX_SLEW_NS) [current_design]
+# The func constraints differ from the flow's only in the scan enable's case
+# analysis. OpenSTA's read_sdc adds to the constraints in force, so the case
+# is lifted here rather than by reading the file again.
+unset_case_analysis [get_ports scan_en]
 
 set before_hold {}
 foreach inst [$block getInsts] {
@@ -78,8 +79,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-set ::env(SIGNOFF_MODE) func
-read_sdc $::env(ACQ_SDC_FILE)
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 puts "after repair, func mode"
 report_worst_slack -max -digits 3

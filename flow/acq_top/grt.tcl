@@ -89,6 +89,165 @@ report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
 # ==============================================================================
+# Register branch delay on the global routes
+# ==============================================================================
+# tree.tcl sets the chain of buffers at the port, which delays the top's
+# register tree, on placement estimates. On the global routes the trunk runs
+# on the upper layers and reaches the tile pins earlier than estimated, while
+# the register tree's short nets come out later (last build: tile pins 0.43 ns
+# earlier, the latest registers 0.68 ns later, and 1,460 hold misses). The
+# chain is set again here at the slow corner, on the routes' parasitics, so
+# that the top's registers are clocked at the tile pins' latency plus the
+# routed tile's mean internal latency, as tree.tcl intends.
+set handle [open $::env(TILE_TIMING_REPORT)]
+set text [read $handle]
+close $handle
+if {![regexp {insertion delay min \S+ ns\s+mean (\S+) ns} $text -> tile_internal]} {
+    error "grt: no insertion delay in $::env(TILE_TIMING_REPORT)"
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set port_box [[lindex [[$block findBTerm $::env(CLOCK_PORT)] getBPins] 0] getBBox]
+set chain_x0 [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set chain_y  [expr {double([$port_box yMin] + [$port_box yMax]) / 2 / $dbu + $::env(BRANCH_DELAY_STEP_UM)}]
+set port_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
+
+# The chain's cells in order from the port
+proc chain_cells {} {
+    global block
+    set cells {}
+    for {set i 0} {[set inst [$block findInst clk_branch_delay_$i]] ne "NULL"} {incr i} {
+        lappend cells $inst
+    }
+    return $cells
+}
+
+# The net that drives the register tree's roots: the chain's last output, or
+# the port's net without a chain
+proc chain_end {} {
+    global port_net
+    set cells [chain_cells]
+    if {[llength $cells] == 0} {
+        return $port_net
+    }
+    return [[[lindex $cells end] findITerm X] getNet]
+}
+
+# Register tree roots: every sink of the chain's end but the next chain cell
+proc chain_roots {} {
+    set roots {}
+    foreach iterm [[chain_end] getITerms] {
+        if {[$iterm isInputSignal] && ![string match clk_branch_delay_* [[$iterm getInst] getName]]} {
+            lappend roots $iterm
+        }
+    }
+    return $roots
+}
+
+# Lengthen or shorten the chain to count stages, moving the roots to its end
+proc set_chain_length {count} {
+    global block chain_x0 chain_y
+    set roots [chain_roots]
+    set cells [chain_cells]
+    set master [[ord::get_db] findMaster $::env(BRANCH_DELAY_BUF)]
+    foreach iterm $roots {
+        $iterm disconnect
+    }
+    while {[llength $cells] > $count} {
+        set inst [lindex $cells end]
+        set net [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set cells [lrange $cells 0 end-1]
+    }
+    while {[llength $cells] < $count} {
+        set i [llength $cells]
+        set input [chain_end]
+        set inst [odb::dbInst_create $block $master clk_branch_delay_$i]
+        set net [odb::dbNet_create $block clk_branch_delay_${i}_net]
+        $net setSigType CLOCK
+        [$inst findITerm A] connect $input
+        [$inst findITerm X] connect $net
+        $inst setLocation [expr {round(($chain_x0 + ($i + 1) * $::env(BRANCH_DELAY_STEP_UM)) * $::dbu)}] \
+            [expr {round($chain_y * $::dbu)}]
+        $inst setPlacementStatus PLACED
+        lappend cells $inst
+    }
+    set end [chain_end]
+    foreach iterm $roots {
+        $iterm connect $end
+    }
+}
+
+# Tile pins' mean latency and the registers' mean latency at the slow corner,
+# in ns, each the mean of early and late arrival
+proc branch_figures {} {
+    estimate_parasitics -global_routing
+    lassign [::clock_arrival::measure $::env(CLOCK_PORT)] name pins means
+    if {![dict exists $means slow]} {
+        error "grt: no register latency at the slow corner"
+    }
+    set registers [expr {[dict get $means slow] * 1e9}]
+    set tile_values {}
+    foreach tile [$::block getInsts] {
+        if {[[$tile getMaster] getName] ne $::env(TILE_MASTER)} {
+            continue
+        }
+        set pin [get_pins [$tile getName]/$::env(CLOCK_PORT)]
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $arrivals $::env(CLOCK_PORT) slow]} {
+            error "grt: [$tile getName] has no clock arrival at the slow corner"
+        }
+        lappend tile_values [expr {[dict get $arrivals $::env(CLOCK_PORT) slow] * 1e9}]
+    }
+    set tiles [expr {[tcl::mathop::+ {*}$tile_values] / double([llength $tile_values])}]
+    return [list $tiles $registers $tile_values]
+}
+
+proc reroute_chain {count} {
+    global_route -start_incremental
+    set_chain_length $count
+    detailed_placement
+    global_route -end_incremental
+}
+
+set chain_length [llength [chain_cells]]
+lassign [branch_figures] tile_mean register_mean tile_values
+set target [expr {$tile_mean + $tile_internal}]
+puts [format "grt: chain of %d stages; tile pins %s ns, registers %.3f ns, target %.3f ns (tile internal %.3f ns)" \
+    $chain_length [join [lmap v $tile_values {format %.3f $v}] {, }] $register_mean $target $tile_internal]
+# A first probe of one stage gives the stage's delay on the routes.
+set probe [expr {$chain_length > 0 ? $chain_length - 1 : 1}]
+reroute_chain $probe
+lassign [branch_figures] tile_mean probe_mean
+set stage_delay [expr {abs($register_mean - $probe_mean)}]
+if {$stage_delay < 0.01} {
+    error [format "grt: one chain stage moved the registers by %.4f ns" $stage_delay]
+}
+set base_length $probe
+set base_mean $probe_mean
+for {set round 0} {$round < 4} {incr round} {
+    set needed [expr {max(0, $base_length + int(round(($target - $base_mean) / $stage_delay)))}]
+    puts [format "grt: %.4f ns a stage, %d stages" $stage_delay $needed]
+    if {$needed == $base_length} {
+        break
+    }
+    reroute_chain $needed
+    lassign [branch_figures] tile_mean register_mean
+    set stage_delay [expr {max(0.01, abs($register_mean - $base_mean) / abs($needed - $base_length))}]
+    set base_length $needed
+    set base_mean $register_mean
+}
+lassign [branch_figures] tile_mean register_mean tile_values
+puts [format "grt: chain of %d stages; tile pins %s ns, registers %.3f ns, target %.3f ns" \
+    [llength [chain_cells]] [join [lmap v $tile_values {format %.3f $v}] {, }] $register_mean $target]
+read_sdc $::env(ACQ_SDC_FILE)
+puts "global route after the branch delay, func mode, both corners"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+# ==============================================================================
 # Repair on the global routes
 # ==============================================================================
 # Repair puts some buffers of long nets over a tile or an SRAM, farther from

@@ -1,0 +1,154 @@
+# ==============================================================================
+# eco.tcl : acq_top hold repair on the routed database
+# ==============================================================================
+# Hold is repaired on the extracted wires of the routed top, as an ECO: the
+# fill is taken out, repair_timing inserts delay cells, only the new cells are
+# legalised, the nets whose pins changed lose their wires and are routed
+# again, and the fill goes back. Hold is repaired with scan_en free, so that
+# the shift paths are repaired as well as the functional ones.
+
+source $::env(ACQ_ROOT)/flow/common/open.tcl
+source $::env(ACQ_ROOT)/flow/acq_top/cells.tcl
+set ::env(SIGNOFF_MODE) func
+open_stage $::env(STAGE_DIR)/6_route.odb
+set block [ord::get_db_block]
+set report_dir $::env(STAGE_DIR)/reports
+file mkdir $report_dir
+
+if {![grt::have_routes]} {
+    error "eco: 6_route.odb has no global routes"
+}
+
+# ==============================================================================
+# Parasitics
+# ==============================================================================
+# The routed wires are extracted in a session of their own (report_timing.tcl
+# on 6_route), since an extraction in this session would drop the router's
+# patches from the database that it saves. The nominal rules serve both
+# corners.
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+read_sdc $::env(ACQ_SDC_FILE)
+
+proc report_slacks {title} {
+    puts $title
+    report_worst_slack -max -digits 3
+    report_tns -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -min -digits 3
+    puts "setup violations [sta::endpoint_violation_count max]"
+    puts "hold violations [sta::endpoint_violation_count min]"
+}
+report_slacks "routed, extracted, func mode, both corners"
+unset_case_analysis [get_ports scan_en]
+report_slacks "routed, extracted, scan_en free, both corners"
+
+# ==============================================================================
+# Hold repair
+# ==============================================================================
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getMaster]
+}
+remove_fillers
+global_route -start_incremental
+
+set held [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+set_max_transition $::env(REPAIR_MAX_SLEW_NS) [current_design]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+foreach inst $held {
+    if {[$block findInst [$inst getName]] ne "NULL"} {
+        $inst setDoNotTouch 1
+    }
+}
+
+# New and resized cells move; every other cell is locked where it stands.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getMaster]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# The nets of changed cells are routed again.
+set nets {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts [format "eco: %d cells inserted or resized, %d nets routed again" [llength $changed] [dict size $nets]]
+global_route -end_incremental -congestion_report_file $report_dir/6_1_eco_congestion.rpt
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set new_area 0.0
+foreach inst $changed {
+    set master [$inst getMaster]
+    set new_area [expr {$new_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts [format "eco: %.1f um2 of new or resized cells" $new_area]
+
+# ==============================================================================
+# Detailed route, antennas and fill
+# ==============================================================================
+filler_placement $::env(TOP_FILL_CELLS)
+check_placement -verbose
+connect_supplies
+set_routing_layers \
+    -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set route_args [list \
+    -output_drc           $report_dir/6_1_eco_drc.rpt \
+    -droute_end_iter      $::env(DROUTE_END_ITERATION) \
+    -verbose 1]
+detailed_route {*}$route_args
+
+set round 0
+while {[check_antennas -report_file $report_dir/6_1_eco_antennas_$round.log] \
+        && $round < $::env(ANTENNA_ROUTE_ROUNDS)} {
+    incr round
+    remove_fillers
+    repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    detailed_placement
+    filler_placement $::env(TOP_FILL_CELLS)
+    check_placement -verbose
+    connect_supplies
+    detailed_route {*}$route_args
+}
+set antenna_violations [check_antennas -report_file $report_dir/6_1_eco_antennas.log]
+puts "eco: $round antenna rounds, [expr {$antenna_violations ? "violations remain" : "no violation"}]"
+if {![design_is_routed]} {
+    error "eco: some nets are not routed"
+}
+
+# ==============================================================================
+# Result
+# ==============================================================================
+# The new nets have no extraction here; the final stage's timing report
+# extracts the whole ECO database in a session of its own.
+report_design_area
+save_stage $::env(STAGE_DIR)/6_1_eco.odb
