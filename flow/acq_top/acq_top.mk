@@ -181,7 +181,8 @@ do-top-cts:
 .PHONY: top-grt do-top-grt
 top-grt: top-cts
 	$(STAGE) --stamp $(TOP_DIR)/5_1_grt.stamp \
-	  $(addprefix --input ,$(TOP_DIR)/5_cts.odb flow/acq_top/grt.tcl flow/acq_top/cells.tcl \
+	  $(addprefix --input ,$(TOP_DIR)/5_cts.odb flow/acq_top/grt.tcl flow/acq_top/grt_repair.tcl \
+	    flow/acq_top/clock_sinks.tcl flow/acq_top/cells.tcl \
 	    $(TILE_TIMING_SLOW) $(TOP_LATE) $(TOP_ROUTING)) \
 	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
 	  --output $(TOP_DIR)/5_1_grt.odb \
@@ -189,7 +190,8 @@ top-grt: top-cts
 
 do-top-grt:
 	$(TOP_LATE_ORFS) TILE_TIMING_REPORT=$(abspath $(TILE_TIMING_SLOW)) \
-	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/grt.tcl RUN_LOG_NAME_STEM=5_1_grt run
+	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/grt.tcl RUN_LOG_NAME_STEM=5_1_1_balance run
+	$(TOP_LATE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/acq_top/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt run
 
 .PHONY: top-route do-top-route
 top-route: top-grt

@@ -31,6 +31,19 @@ export TRUNK_STEP_UM        = 800
 export BRANCH_DELAY_BUF     = sg13g2_buf_4
 export BRANCH_DELAY_STEP_UM = 15
 
+# Balancing on the global routes (clock_sinks.tcl): a clock gate whose
+# registers' mean lies beyond the threshold from the median moves its clock
+# input to a net of its parent tree within the radius; then registers outside
+# a window of this width round the median move to a leaf nearby inside it.
+# Liberty's fanout limit is 8.
+export CLOCK_GATE_THRESHOLD_NS = 0.08
+export CLOCK_GATE_RADIUS_UM    = 1000
+export CLOCK_GATE_ROUNDS       = 3
+export CLOCK_SINK_WINDOW_NS = 0.5
+export CLOCK_SINK_RADIUS_UM = 120
+export CLOCK_SINK_ROUNDS    = 2
+export CLOCK_LEAF_FANOUT    = 8
+
 # ------------------------------------------------------------------------------
 # Timing repair after the tree
 # ------------------------------------------------------------------------------

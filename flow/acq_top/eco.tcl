@@ -15,8 +15,17 @@ set block [ord::get_db_block]
 set report_dir $::env(STAGE_DIR)/reports
 file mkdir $report_dir
 
+set_routing_layers \
+    -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+# The incremental router starts from the global routes; a database that has
+# lost them is routed globally again first.
 if {![grt::have_routes]} {
-    error "eco: 6_route.odb has no global routes"
+    puts "eco: 6_route.odb has no global routes; routing globally again"
+    global_route -congestion_iterations 50 -verbose
 }
 
 # ==============================================================================
@@ -118,9 +127,6 @@ puts [format "eco: %.1f um2 of new or resized cells" $new_area]
 filler_placement $::env(TOP_FILL_CELLS)
 check_placement -verbose
 connect_supplies
-set_routing_layers \
-    -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_args [list \
     -output_drc           $report_dir/6_1_eco_drc.rpt \
     -droute_end_iter      $::env(DROUTE_END_ITERATION) \

@@ -1,6 +1,10 @@
 # ==============================================================================
-# grt.tcl : acq_top tile-edge diodes, global route and fill
+# grt.tcl : acq_top tile-edge diodes, global route and clock balance
 # ==============================================================================
+# The clock tree is balanced on the global routes and saved; grt_repair.tcl
+# then routes again in a session of its own and repairs. (In one session,
+# the flow stopped without a message in repair_design after the incremental
+# routes of the clock moves.)
 
 source $::env(ACQ_ROOT)/flow/common/open.tcl
 source $::env(ACQ_ROOT)/flow/acq_top/cells.tcl
@@ -102,7 +106,8 @@ report_tns -min -digits 3
 set handle [open $::env(TILE_TIMING_REPORT)]
 set text [read $handle]
 close $handle
-if {![regexp {insertion delay min \S+ ns\s+mean (\S+) ns} $text -> tile_internal]} {
+if {![regexp {insertion delay min (\S+) ns\s+mean (\S+) ns\s+max (\S+) ns} $text -> \
+        tile_internal_min tile_internal tile_internal_max]} {
     error "grt: no insertion delay in $::env(TILE_TIMING_REPORT)"
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -210,6 +215,11 @@ proc reroute_chain {count} {
     global_route -end_incremental
 }
 
+# The register tree is balanced on the routes first (clock_sinks.tcl), since
+# the chain then moves every register alike.
+source $::env(ACQ_ROOT)/flow/acq_top/clock_sinks.tcl
+balance_sinks
+
 set chain_length [llength [chain_cells]]
 lassign [branch_figures] tile_mean register_mean tile_values
 set target [expr {$tile_mean + $tile_internal}]
@@ -240,6 +250,12 @@ for {set round 0} {$round < 4} {incr round} {
 lassign [branch_figures] tile_mean register_mean tile_values
 puts [format "grt: chain of %d stages; tile pins %s ns, registers %.3f ns, target %.3f ns" \
     [llength [chain_cells]] [join [lmap v $tile_values {format %.3f $v}] {, }] $register_mean $target]
+set values [lmap sink [sink_arrivals] {lindex $sink 1}]
+lassign [branch_figures] tile_mean register_mean tile_values
+puts [format "grt: register sinks at %.3f to %.3f ns (mean %.3f ns); tile pins %.3f ns, so tile sinks at about %.3f to %.3f ns" \
+    [quantile $values 0] [quantile $values 1] $register_mean $tile_mean \
+    [expr {$tile_mean + $tile_internal_min}] [expr {$tile_mean + $tile_internal_max}]]
+
 read_sdc $::env(ACQ_SDC_FILE)
 puts "global route after the branch delay, func mode, both corners"
 report_worst_slack -max -digits 3
@@ -247,62 +263,5 @@ report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
-# ==============================================================================
-# Repair on the global routes
-# ==============================================================================
-# Repair puts some buffers of long nets over a tile or an SRAM, farther from
-# a row than the placer's default reach, and the next repair legalises with
-# that default. The nets of moved cells are routed again.
-proc legalize_on_routes {} {
-    global_route -start_incremental
-    detailed_placement -max_displacement $::env(GRT_MAX_DISPLACEMENT)
-    global_route -end_incremental
-}
-
-# The routes detour round the SRAMs and tiles, so some single-drive gates meet
-# loads of 0.2 pF that placement estimates did not show (slews of 2 to 3 ns,
-# -2.7 ns of setup). They are repaired on the routes' parasitics in the func
-# mode. Hold is not repaired here: on these parasitics the pass ran over
-# 1,000 iterations in 50 minutes and then stopped in the router's incremental
-# update (DRT-9419 on a cell that it had inserted), so hold is left to the
-# routed database.
-set_max_transition $::env(REPAIR_MAX_SLEW_NS) [current_design]
-repair_design
-legalize_on_routes
-
-repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -verbose
-legalize_on_routes
-check_placement -verbose
-estimate_parasitics -global_routing
-puts "global route after repair, func mode, both corners"
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
-
-# ==============================================================================
-# Antenna diodes
-# ==============================================================================
-repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-detailed_placement
-check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_antenna_congestion.rpt
-check_antennas -report_file $report_dir/5_1_grt_antennas.log
-
-# ==============================================================================
-# Fill
-# ==============================================================================
-filler_placement $::env(TOP_FILL_CELLS)
-check_placement -verbose
-connect_supplies
-
-estimate_parasitics -global_routing
-puts "global route after diodes and fill, func mode, both corners"
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
 report_clock_tree $::env(CLOCK_PORT)
-report_design_area
-save_stage $::env(STAGE_DIR)/5_1_grt.odb
+save_stage $::env(STAGE_DIR)/5_1_1_balance.odb

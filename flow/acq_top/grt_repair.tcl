@@ -1,0 +1,90 @@
+# ==============================================================================
+# grt_repair.tcl : acq_top global route, repair, antenna diodes and fill
+# ==============================================================================
+
+source $::env(ACQ_ROOT)/flow/common/open.tcl
+source $::env(ACQ_ROOT)/flow/acq_top/cells.tcl
+set ::env(SIGNOFF_MODE) func
+open_stage $::env(STAGE_DIR)/5_1_1_balance.odb
+set block [ord::get_db_block]
+set report_dir $::env(STAGE_DIR)/reports
+file mkdir $report_dir
+
+set_routing_layers \
+    -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route \
+    -congestion_iterations 50 \
+    -congestion_report_file $report_dir/5_1_grt_congestion.rpt \
+    -verbose
+estimate_parasitics -global_routing
+read_sdc $::env(ACQ_SDC_FILE)
+puts "global route of the balanced tree, func mode, both corners"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+# ==============================================================================
+# Repair on the global routes
+# ==============================================================================
+# Repair puts some buffers of long nets over a tile or an SRAM, farther from
+# a row than the placer's default reach, and the next repair legalises with
+# that default. The nets of moved cells are routed again.
+proc legalize_on_routes {} {
+    global_route -start_incremental
+    detailed_placement -max_displacement $::env(GRT_MAX_DISPLACEMENT)
+    global_route -end_incremental
+}
+
+# The routes detour round the SRAMs and tiles, so some single-drive gates meet
+# loads of 0.2 pF that placement estimates did not show (slews of 2 to 3 ns,
+# -2.7 ns of setup). They are repaired on the routes' parasitics in the func
+# mode. Hold is not repaired here: on these parasitics the pass ran over
+# 1,000 iterations in 50 minutes and then stopped in the router's incremental
+# update (DRT-9419 on a cell that it had inserted), so hold is left to the
+# routed database.
+set_max_transition $::env(REPAIR_MAX_SLEW_NS) [current_design]
+repair_design
+legalize_on_routes
+
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -verbose
+legalize_on_routes
+check_placement -verbose
+estimate_parasitics -global_routing
+puts "global route after repair, func mode, both corners"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+# ==============================================================================
+# Antenna diodes
+# ==============================================================================
+repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_antenna_congestion.rpt
+check_antennas -report_file $report_dir/5_1_grt_antennas.log
+
+# ==============================================================================
+# Fill
+# ==============================================================================
+filler_placement $::env(TOP_FILL_CELLS)
+check_placement -verbose
+connect_supplies
+
+estimate_parasitics -global_routing
+puts "global route after diodes and fill, func mode, both corners"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_clock_tree $::env(CLOCK_PORT)
+report_design_area
+save_stage $::env(STAGE_DIR)/5_1_grt.odb
