@@ -105,6 +105,11 @@ abort beat after the beat it presents.
 Reset and synchronizer flops are left off the scan chains, and ``scan_en``
 holds every internal reset inactive.
 
+At the top, the release of ``rst_core_n`` and ``rst_fabric_n`` is timed as
+the recovery check at their synchronizer flops, against the port's input
+budget of 3.8 ns from the registers' mean clock arrival, like any other input
+of the domain. The assertion is asynchronous and has no removal check.
+
 Tile reset
 ----------
 
@@ -520,7 +525,18 @@ same wire and load. A chain of buffers at the port delays the register tree
 until the top's registers are clocked at the tile pins' latency plus the
 tile's mean internal latency, so that a flop in the top and a flop in a tile
 see the same edge. The chain is measured and sized by the flow at the slow
-corner.
+corner on placement estimates, and set again on the global routes'
+parasitics, where the trunk on the upper layers arrives earlier than
+estimated.
+
+On the global routes the register tree is balanced as well. A clock gate's
+own tree comes on top of the gate's place in the register tree, so the
+registers behind a gate arrive later than the others. Each clock gate whose
+registers lie on average more than 0.08 ns from the median moves its clock
+input to a net of its parent tree, within 1,000 um, that arrives earlier or
+later by about that much; then each register outside a 0.5 ns window round
+the median moves to a leaf nearby, behind the same gate, whose registers lie
+inside it. No move puts more than eight loads on a net.
 
 The SRAM clock pins are balanced with the registers around them. Each SRAM
 data and address input carries one ``sg13g2_dlygate4sd3_1`` at the pin (874

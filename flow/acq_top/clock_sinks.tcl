@@ -253,7 +253,7 @@ proc balance_sinks {} {
     for {set round 0} {$round < $::env(CLOCK_GATE_ROUNDS)} {incr round} {
         global_route -start_incremental
         set moved [move_gates $::env(CLOCK_GATE_THRESHOLD_NS) $::env(CLOCK_GATE_RADIUS_UM)]
-        global_route -end_incremental
+        global_route -end_incremental -allow_congestion
         if {$moved == 0} {
             break
         }
@@ -261,7 +261,7 @@ proc balance_sinks {} {
     for {set round 0} {$round < $::env(CLOCK_SINK_ROUNDS)} {incr round} {
         global_route -start_incremental
         set moved [move_sinks $::env(CLOCK_SINK_WINDOW_NS) $::env(CLOCK_SINK_RADIUS_UM)]
-        global_route -end_incremental
+        global_route -end_incremental -allow_congestion
         if {$moved == 0} {
             break
         }

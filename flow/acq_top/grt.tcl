@@ -208,11 +208,13 @@ proc branch_figures {} {
     return [list $tiles $registers $tile_values]
 }
 
+# The balancing's incremental routes may leave some overflow, which the
+# fresh global route of grt_repair.tcl clears.
 proc reroute_chain {count} {
     global_route -start_incremental
     set_chain_length $count
     detailed_placement
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
 }
 
 # The register tree is balanced on the routes first (clock_sinks.tcl), since
