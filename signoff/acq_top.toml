@@ -1,7 +1,10 @@
 # acq_top: implementation settings for the top level's sign-off
 
-include = "signoff/acq_top.limits.toml"
-design  = "design.json"
+include  = "signoff/acq_top.limits.toml"
+design   = "design.json"
+# The top holds 52,000 cells and four tile copies: every tool gets three times
+# its usual time-out.
+patience = 3
 
 [files]
 synth = "build/acq_top/1_synth.v"
