@@ -188,8 +188,10 @@ top-grt: top-cts
 	  --output $(TOP_DIR)/5_1_grt.odb \
 	  -- $(MAKE) --no-print-directory do-top-grt
 
+# One round of clock-gate moves: a second round's incremental route ended
+# with overflow on the last build, and each fresh route takes minutes.
 do-top-grt:
-	$(TOP_LATE_ORFS) TILE_TIMING_REPORT=$(abspath $(TILE_TIMING_SLOW)) \
+	$(TOP_LATE_ORFS) TILE_TIMING_REPORT=$(abspath $(TILE_TIMING_SLOW)) CLOCK_GATE_ROUNDS=1 \
 	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/grt.tcl RUN_LOG_NAME_STEM=5_1_1_balance run
 	$(TOP_LATE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/acq_top/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt run
 

@@ -62,8 +62,18 @@ proc pin_arrival {iterm} {
     return [expr {[dict get $arrivals $::env(CLOCK_PORT) slow] * 1e9}]
 }
 
+# An incremental route that ends with overflow leaves no routes to estimate
+# from (EST-0005): the design is then routed globally again.
+proc ensure_routes {} {
+    if {![grt::have_routes]} {
+        puts "clock_sinks: the incremental route left overflow; routing globally again"
+        global_route -congestion_iterations 50
+    }
+}
+
 # {iterm arrival_ns} of every clk_core register clock pin of the top
 proc sink_arrivals {} {
+    ensure_routes
     estimate_parasitics -global_routing
     set found {}
     set all [::clock_arrival::latencies [::clock_arrival::macros]]

@@ -186,6 +186,7 @@ proc set_chain_length {count} {
 # Tile pins' mean latency and the registers' mean latency at the slow corner,
 # in ns, each the mean of early and late arrival
 proc branch_figures {} {
+    ensure_routes
     estimate_parasitics -global_routing
     lassign [::clock_arrival::measure $::env(CLOCK_PORT)] name pins means
     if {![dict exists $means slow]} {
