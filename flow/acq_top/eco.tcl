@@ -111,7 +111,7 @@ foreach net [dict values $nets] {
     }
 }
 puts [format "eco: %d cells inserted or resized, %d nets routed again" [llength $changed] [dict size $nets]]
-global_route -end_incremental -congestion_report_file $report_dir/6_1_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/6_1_eco_congestion.rpt
 
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set new_area 0.0
