@@ -210,14 +210,17 @@ do-top-route:
 	$(TOP_LATE_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/acq_top/route.tcl \
 	  RUN_LOG_NAME_STEM=6_route run
 
-# Hold repair on the routed database (ECO): the routed wires are extracted in
-# a session of their own, and eco.tcl repairs on that extraction.
+# Setup and hold repair on the routed database (ECO): the routed wires are
+# extracted in a session of their own, and eco.tcl repairs on that
+# extraction. Its settings are part of the stage's stamp.
+TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=0.05
+
 .PHONY: top-eco do-top-eco
 top-eco: top-route
 	$(STAGE) --stamp $(TOP_DIR)/6_1_eco.stamp \
 	  $(addprefix --input ,$(TOP_DIR)/6_route.odb flow/acq_top/eco.tcl flow/acq_top/cells.tcl \
 	    flow/common/report_timing.tcl $(TOP_LATE) $(TOP_ROUTING)) \
-	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
+	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" --value "eco=$(TOP_ECO_SETTINGS)" \
 	  --output $(TOP_DIR)/6_1_eco.odb \
 	  -- $(MAKE) --no-print-directory do-top-eco
 
@@ -225,7 +228,7 @@ do-top-eco:
 	SIGNOFF_MODE=func $(TOP_LATE_ORFS) CORNERS=slow REPORT_STAGE=6_route REPORT_PARASITICS=extracted \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=6_route_timing_slow run > /dev/null
 	grep -H "worst slack\|^tns\|violations" $(TOP_REPORTS)/6_route_timing_slow.rpt
-	$(TOP_LATE_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) ECO_SPEF=$(TOP_ABS)/reports/6_route_slow.spef \
+	$(TOP_LATE_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) $(TOP_ECO_SETTINGS) ECO_SPEF=$(TOP_ABS)/reports/6_route_slow.spef \
 	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/eco.tcl RUN_LOG_NAME_STEM=6_1_eco run
 
 # The GDS takes the cells', the SRAMs' and the routed tile's layouts.

@@ -1,8 +1,9 @@
 # ==============================================================================
-# eco.tcl : acq_top hold repair on the routed database
+# eco.tcl : acq_top setup and hold repair on the routed database
 # ==============================================================================
-# Hold is repaired on the extracted wires of the routed top, as an ECO: the
-# fill is taken out, repair_timing inserts delay cells, only the new cells are
+# Setup and hold are repaired on the extracted wires of the routed top, as an
+# ECO: the fill is taken out, repair_timing resizes cells and inserts buffers
+# and delay cells, only the new cells are
 # legalised, the nets whose pins changed lose their wires and are routed
 # again, and the fill goes back. Hold is repaired with scan_en free, so that
 # the shift paths are repaired as well as the functional ones.
@@ -50,11 +51,9 @@ proc report_slacks {title} {
     puts "hold violations [sta::endpoint_violation_count min]"
 }
 report_slacks "routed, extracted, func mode, both corners"
-unset_case_analysis [get_ports scan_en]
-report_slacks "routed, extracted, scan_en free, both corners"
 
 # ==============================================================================
-# Hold repair
+# Setup and hold repair
 # ==============================================================================
 set before {}
 foreach inst [$block getInsts] {
@@ -63,11 +62,18 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Setup in the func mode, as sign-off times it: on the last build the routed
+# top missed by 0.455 ns at five held-metric registers of the peak unit.
+set_max_transition $::env(REPAIR_MAX_SLEW_NS) [current_design]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+
+unset_case_analysis [get_ports scan_en]
+report_slacks "after setup repair, scan_en free, both corners"
+
 set held [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
 foreach inst $held {
     $inst setDoNotTouch 0
 }
-set_max_transition $::env(REPAIR_MAX_SLEW_NS) [current_design]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 foreach inst $held {
     if {[$block findInst [$inst getName]] ne "NULL"} {
