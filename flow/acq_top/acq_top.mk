@@ -231,7 +231,10 @@ do-top-eco:
 	$(TOP_LATE_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) $(TOP_ECO_SETTINGS) ECO_SPEF=$(TOP_ABS)/reports/6_route_slow.spef \
 	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/eco.tcl RUN_LOG_NAME_STEM=6_1_eco run
 
-# The GDS takes the cells', the SRAMs' and the routed tile's layouts.
+# The GDS takes the cells', the SRAMs' and the routed tile's layouts. The
+# SRAM LEFs also define their bit-cell kit's cells, which no GDS holds and no
+# component uses: def2stream.py counts each as an error unless it matches
+# GDS_ALLOW_EMPTY, and scripts/check_stream_log.py then checks the log.
 TOP_LYT   := $(TOP_ABS)/6_final.lyt
 TOP_FINAL := $(addprefix $(TOP_DIR)/6_final.,odb def v gds)
 TOP_GDS_IN := $(TILE_PLATFORM)/gds/sg13g2_stdcell.gds \
@@ -259,7 +262,7 @@ do-top-final:
 	    $(VIEW_ABS)/acq_tile.lef \
 	  --reference-dir $(TOP_ABS) \
 	  --map-files $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
-	klayout -zz -rd design_name=acq_top \
+	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_.*' klayout -zz -rd design_name=acq_top \
 	  -rd in_def=$(TOP_ABS)/6_final.def \
 	  -rd in_files="$(TOP_GDS_IN)" \
 	  -rd seal_file="" \
