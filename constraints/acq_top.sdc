@@ -100,10 +100,13 @@ set_output_delay {*}$core_outside -min 0.0         $core_scan_outputs
 set_input_delay {*}$core_outside -max $port_delay [get_ports rst_core_n]
 set_input_delay {*}$core_outside -min 0.0         [get_ports rst_core_n]
 
-# rst_core_n is asserted asynchronously and released through acq_reset_sync:
-# its release is timed by the synchronizer flops' recovery check against the
-# port budget above, as every other clk_core input is. The assertion is
+# rst_core_n is asserted asynchronously and released through acq_reset_sync.
+# Its release is bounded to one clk_core period from the port budget above to
+# the synchronizer flops, counted with the flops' clock latency as for any
+# clk_core input (a bound that ignored the latency would charge the input
+# budget's mean clock arrival against the period alone). The assertion is
 # asynchronous, so the removal check is cut.
+set_max_delay $core_period -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # ------------------------------------------------------------------------------
@@ -130,10 +133,11 @@ set_output_delay {*}$fabric_outside -min 0.0         [get_ports {scan_out[11]}]
 set_input_delay {*}$fabric_outside -max $port_delay [get_ports rst_fabric_n]
 set_input_delay {*}$fabric_outside -min 0.0         [get_ports rst_fabric_n]
 
-# rst_fabric_n is asserted asynchronously and released through acq_reset_sync:
-# its release is timed by the synchronizer flops' recovery check against the
-# port budget above. The assertion is asynchronous, so the removal check is
-# cut.
+# rst_fabric_n is asserted asynchronously and released through acq_reset_sync.
+# Its release is bounded to one clk_fabric period from the port budget above
+# to the synchronizer flops, counted with the flops' clock latency. The
+# assertion is asynchronous, so the removal check is cut.
+set_max_delay $fabric_period -from [get_ports rst_fabric_n]
 set_false_path -hold -from [get_ports rst_fabric_n]
 
 # ------------------------------------------------------------------------------
