@@ -188,3 +188,39 @@ means the stage does not produce the figure.
      - 0 (router), antenna check clean
      - --
      - top_route
+   * - ``acq_tile``, rebuilt
+     - final, sign-off extraction
+     - +0.333
+     - 0
+     - +0.043 (fast)
+     - 0
+     - 0 (DRC deck)
+     - 511,490
+     - acq_tile_signoff
+   * - ``acq_top``, rebuilt
+     - global route, clock balanced on the routes, setup repaired
+     - +0.016 (global-route parasitics)
+     - 0
+     - -1.167 (hold not repaired on the routes)
+     - 0
+     - --
+     - --
+     - top_rebuild
+   * - ``acq_top``, rebuilt
+     - detailed route, extracted
+     - -0.455
+     - -1.340
+     - -0.674 (slow)
+     - 0
+     - 0 (router), antenna check clean after two rounds
+     - --
+     - top_rebuild
+   * - ``acq_top``, rebuilt
+     - setup and hold ECO, final, extracted
+     - -0.016
+     - -0.016
+     - -0.291 (fast)
+     - 0
+     - 0 (router), antenna check clean
+     - 1,258,183
+     - top_rebuild

@@ -9,33 +9,36 @@ dwell differentially in a grid SRAM per window and reports the best and second
 cell of each window over AXI4-Stream. The design, its interface and its review
 are in `doc/` (reStructuredText).
 
-![placed acq_top: SRAM field, logic column and four tiles](runs/acq_top_place.png)
+![routed acq_top: SRAM field, logic column and four tiles](runs/acq_top_route.png)
 
 ## Status
 
 The design is not signed off. The tile (`acq_tile`) is signed off: its whole
-sign-off run ends in SIGNOFF PASS, with 28 checks passed. The top (`acq_top`)
-has its clock tree and has been globally routed with setup repair on the
-routes, and it is detailed-routed with no router violation and a clean antenna
-check after one round of diodes. Its hold repair on the routed database,
-final database, GDS, views and sign-off come next. Open items are listed
-in `signoff/pending`, and the RTL is not yet frozen.
+sign-off run on this build ends in SIGNOFF PASS with 27 checks passed
+(`runs/acq_tile_signoff.txt`). The top (`acq_top`) was rebuilt from an empty
+build folder through its clock tree, global route with the clock balanced on
+the routes, detailed route, a setup and hold ECO on the routed and extracted
+database, and its final database and GDS (`runs/top_rebuild.rst`). Its
+sign-off run was started on that layout and had not finished when this
+revision was written; the checks it had finished are listed in
+`runs/top_rebuild.rst`. Open items are listed in `signoff/pending` and in the
+table below. The RTL is frozen (see below).
 
-The table below compares the specification's targets with what has been
-measured. Tile figures come from its sign-off run on commit 91f60fd. Top
-figures come from the flow's stages: placement and the clock tree on commit
-c4e0cb9, the global route on commit 7ed1f4a. The project's scripts ran on the
-databases named in their rows (flat timing and hold share on the top's
-clock-tree database, scan shift and reset check on the placed top with the
-routed tile, dump latency on the RTL at commit 3153ba8), and the bench figures
-come from the CI run on commit 91f60fd.
+The top's layout was built by the flow on commit 494767d. The constraint of
+the two reset ports changed after it (a one-period `set_max_delay` counted
+with the capture clock's latency, which `signoff` requires of an asynchronous
+input), so the next build of the top reruns from synthesis; the sign-off run
+on that layout reads the changed constraint. Tile figures come from its
+sign-off run on commit 6739b33 content (the tile's sources have not changed
+since). The bench figures come from the CI dry run on commit 0f6c865, and the
+project's scripts ran on the databases named in their rows.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Windows in real time (`bench_windows_realtime`) | at least 14 | 10, every window of the three-lane build (pending) | bench `workload` |
 | `clk_core` 8.427 ns, acq_tile | setup at slow, hold at slow and fast | setup +0.333 ns, hold +0.043 ns (fast), sign-off extraction | tile sign-off |
-| `clk_core` 8.427 ns, acq_top | setup at slow, hold at slow and fast | setup -0.608 ns on two reset-synchronizer pins (a constraint finding), all else met; hold -0.646 ns, not repaired on the routes (global-route parasitics, both corners) | `runs/top_route.rst` |
-| `clk_fabric` 13.333 ns | setup at slow | met after repair on the global routes (included in the line above) | `runs/top_route.rst` |
+| `clk_core` 8.427 ns, acq_top | setup at slow, hold at slow and fast | final top after the ECO, flow's own extraction, func mode: setup -0.016 ns (one held-metric register of the peak unit), hold -0.289 ns slow (one scan input) and -0.291 ns fast (5 endpoints, TNS -0.432 ns); 7 slew misses at slow (miss) | `runs/top_rebuild.rst` |
+| `clk_fabric` 13.333 ns | setup at slow | met on the same report (the worst setup endpoint is a `clk_core` one) | `runs/top_rebuild.rst` |
 | Tile utilization | 58% | 57.8% placed, before the clock tree | `runs/tile_placement.rst` |
 | Channels between tiles | at most 20 um | 19.68 um | `runs/top_placement.rst` |
 | Die aspect ratio | 4.5:1 | 6,107.04 x 1,357.02 um, 4.500:1 | `runs/top_placement.rst` |
@@ -44,7 +47,7 @@ come from the CI run on commit 91f60fd.
 | Skew over all sinks, flat | at most 0.7 ns | 0.880 ns slow, 0.659 ns fast (same run; misses) | `make flat-timing` |
 | Tile clock pins | within 30 ps at each corner | 9 ps (slow, placement estimate) | `runs/top_clock_tree.rst` |
 | Neighbour crossings, flat | setup and hold at slow and fast | every crossing meets; worst hold +0.070 ns (fast, top to tile 0) | `make flat-timing` on the clock-tree stage |
-| Hold buffers | under 10% of cell area | tile 0.33%; top 4.80% at global route (2,757 repair cells and 874 SRAM delay cells), before hold is repaired on the routes | `make hold-share` |
+| Hold buffers | under 10% of cell area | tile 0.33%; top 6.40% on the final top (4,060 repair cells and 874 SRAM delay cells, 80,563 um2 of 1,258,183 um2) | `make hold-share` |
 | Static IR drop | 1.5% in each level | tile 0.11%; top not analysed | tile sign-off |
 | Scan chains | every chain shifts | 12 of 12 shift at their traced length (2,344 to 3,687) on the placed top and routed tile | `make scan-shift` |
 | Control outputs after reset | never unknown | `s_axis_tready`, `m_axis_tvalid`, `m_axis_tlast` known after both resets (placed top) | `make reset-xcheck` |
@@ -57,6 +60,13 @@ come from the CI run on commit 91f60fd.
 The four-lane plan asked for 14 windows. The first synthesis put the
 three-lane tile nearer the planned 18,500 cells, which the requirements
 accept, and that build has 10 windows, so the locked goal of 14 stands open.
+
+## RTL freeze
+
+The RTL under `rtl/` is frozen at commit 7b487e7, the last commit that
+changed it, on which the tile was signed off and the top built. From here on
+an RTL change names in its commit the report, review finding or failing test
+that calls for it.
 
 ## Layout of the repository
 
