@@ -180,3 +180,87 @@ second ECO round on the final database is the next step.
 
 The routed top is drawn in ``runs/acq_top_route.png`` (``make
 top-route-image``).
+
+Flat timing on the final databases
+==================================
+
+``make flat-timing`` (both netlists, each tile copy's extraction, both modes
+and corners) passed 164 items and failed 9: the design's own setup and hold
+misses above, and the clock skew.
+
+.. code-block:: text
+
+   clock clk_core: 29861 sinks, insertion 3.275 / 3.649 / 4.531 ns, skew 1.256 ns   (slow)
+   clock clk_core: 29861 sinks, insertion 1.485 / 1.702 / 2.231 ns, skew 0.746 ns   (fast)
+   FAIL func slow clock skew: 1.256 ns against 0.7 ns, u_tile3/g_lane[0].u_lane/acc_q[0][0]$_DFF_P_/CLK to g_column[0].g_row[2].g_port.u_grid_port.u_sram/u_macro/A_CLK
+   FAIL func fast clock skew: 0.746 ns against 0.7 ns, u_peak/g_entry[7].entry_second_i[0]$_DFF_P_/CLK to u_peak/g_entry[5].entry_second_q[18]$_DFF_P_/CLK
+
+Every neighbour crossing meets setup and hold at both corners in both modes;
+the worst is the hold of tile 0's dump into the combiner, +0.156 ns at fast.
+The skew target is the third missed attempt (leaf buffering and the tree
+builder's options on the previous build, the gate and sink moves here) and
+stays open with this figure; its causes are the peak unit's gated branches
+that found no earlier net and the late clock pin of one grid SRAM.
+
+Sign-off run of the top
+=======================
+
+``signoff run signoff/acq_top.toml -j 10 --record`` was started on this
+layout with the constraint of commit 048105b (reset ports bounded by a
+``set_max_delay``), and had not finished when this record was written. Its
+lines up to then:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 10 s
+   PASS  bench        13 of 13 items passed, 37 s
+   PASS  placement    3 of 3 items passed, 52 s
+   PASS  structure    6 of 6 items passed, 85 s
+   PASS  antenna      1 of 1 items passed, 182 s
+   PASS  parasitics   3 of 3 items passed, 217 s
+   FAIL  electrical   11 of 19 items passed, 219 s
+           fail slew/func/slow_1p08V_125C: 22 pins over; worst u_peak/g_entry[0].u_gate_best.u_gate/SCE 2.845 ns (at most 2.507), u_peak/g_entry[7].u_gate_second.u_gate/SCE 2.797 ns (at most 2.507)
+           fail fanout/func/slow_1p08V_125C: 46 pins over; worst clkbuf_0_clk_fabric_regs/X 32 (at most 8), clkbuf_0_u_combiner/clk_write/X 32 (at most 8)
+           fail fanout/func/typ_1p20V_25C: 46 pins over; worst clkbuf_0_clk_fabric_regs/X 32 (at most 8), clkbuf_0_u_combiner/clk_write/X 32 (at most 8)
+           fail fanout/func/fast_1p32V_m40C: 46 pins over; worst clkbuf_0_clk_fabric_regs/X 32 (at most 8), clkbuf_0_u_combiner/clk_write/X 32 (at most 8)
+           fail slew/shift/slow_1p08V_125C: 22 pins over; worst u_peak/g_entry[0].u_gate_best.u_gate/SCE 2.845 ns (at most 2.507), u_peak/g_entry[7].u_gate_second.u_gate/SCE 2.797 ns (at most 2.507)
+           fail fanout/shift/slow_1p08V_125C: 46 pins over; worst clkbuf_0_clk_fabric_regs/X 32 (at most 8), clkbuf_0_u_combiner/clk_write/X 32 (at most 8)
+           fail fanout/shift/typ_1p20V_25C: 46 pins over; worst clkbuf_0_clk_fabric_regs/X 32 (at most 8), clkbuf_0_u_combiner/clk_write/X 32 (at most 8)
+           fail fanout/shift/fast_1p32V_m40C: 46 pins over; worst clkbuf_0_clk_fabric_regs/X 32 (at most 8), clkbuf_0_u_combiner/clk_write/X 32 (at most 8)
+   PASS  grid         7 of 7 items passed, 224 s
+   PASS  corners      12 of 12 items passed, 230 s
+   FAIL  slack        32 of 39 items passed, 235 s
+           fail setup/func/slow_1p08V_125C: -0.47686 ns (at least 0), u_peak/view_select[7]$_DFF_PN0_/Q to u_peak/held_best_metric[18]$_DFF_P_/D; 5 of 24706 endpoints miss, by 1.421 ns in all
+           fail hold/func/slow_1p08V_125C: -0.34845 ns (at least 0), u_peak/g_entry[9].entry_second_i[17]$_DFF_P_/Q to u_peak/g_entry[8].entry_best_i[17]$_DFF_P_/SCD; 1 of 24686 endpoints miss, by 0.3484 ns in all
+           fail hold/func/typ_1p20V_25C: -0.28795 ns (at least 0), u_peak/g_entry[9].entry_second_i[17]$_DFF_P_/Q to u_peak/g_entry[8].entry_best_i[17]$_DFF_P_/SCD; 1 of 24686 endpoints miss, by 0.288 ns in all
+           fail hold/func/fast_1p32V_m40C: -0.24843 ns (at least 0), u_peak/g_entry[9].entry_second_i[17]$_DFF_P_/Q to u_peak/g_entry[8].entry_best_i[17]$_DFF_P_/SCD; 4 of 24686 endpoints miss, by 0.3214 ns in all
+           fail hold/shift/slow_1p08V_125C: -0.34843 ns (at least 0), u_peak/g_entry[9].entry_second_i[17]$_DFF_P_/Q to u_peak/g_entry[8].entry_best_i[17]$_DFF_P_/SCD; 1 of 24682 endpoints miss, by 0.3484 ns in all
+           fail hold/shift/typ_1p20V_25C: -0.28798 ns (at least 0), u_peak/g_entry[9].entry_second_i[17]$_DFF_P_/Q to u_peak/g_entry[8].entry_best_i[17]$_DFF_P_/SCD; 1 of 24682 endpoints miss, by 0.288 ns in all
+           fail hold/shift/fast_1p32V_m40C: -0.24844 ns (at least 0), u_peak/g_entry[9].entry_second_i[17]$_DFF_P_/Q to u_peak/g_entry[8].entry_best_i[17]$_DFF_P_/SCD; 4 of 24682 endpoints miss, by 0.3214 ns in all
+   PASS  crossings    7 of 7 items passed, 241 s
+   PASS  equiv        6 of 6 items passed, 246 s
+   PASS  coverage     3 of 3 items passed, 262 s
+   PASS  macros       15 of 15 items passed, 296 s
+   PASS  exceptions   3 of 3 items passed, 366 s
+   PASS  constrained  19 of 19 items passed, 367 s
+   FAIL  clocks       14 of 16 items passed, 367 s
+           fail slew/func/typ_1p20V_25C: 601.01 ps (at most 150), u_window_table/g_window[0].entry_pend_tag[1]$_DFF_PN0_/CLK; 398 of 11760 pins over
+           fail slew/shift/typ_1p20V_25C: 601.01 ps (at most 150), u_window_table/g_window[0].entry_pend_tag[1]$_DFF_PN0_/CLK; 398 of 11760 pins over
+   PASS  sdc          21 of 21 items passed, 368 s
+   FAIL  gatesim      0 of 18 items passed, 538 s
+           fail synth/test=workload: fails from seed1, seed2, seed3: %Error: acq_lane.sv:429: Assertion failed in acq_tb.dut.u_u_tile1.g_lane[0].u_lane: 'assert' failed.; see /var/cache/acq-build/signoff/acq_top/gatesim/syn
+           fail synth/test=idle: fails from seed1, seed2, seed3: %Error: acq_lane.sv:429: Assertion failed in acq_tb.dut.u_u_tile1.g_lane[0].u_lane: 'assert' failed.; see /var/cache/acq-build/signoff/acq_top/gatesim/synth/r
+           fail synth/test=reload: fails from seed1, seed2, seed3: %Error: acq_lane.sv:429: Assertion failed in acq_tb.dut.u_u_tile1.g_lane[0].u_lane: 'assert' failed.; see /var/cache/acq-build/signoff/acq_top/gatesim/synth
+           fail synth/test=redwell: fails from seed1, seed2, seed3: %Error: acq_lane.sv:429: Assertion failed in acq_tb.dut.u_u_tile1.g_lane[0].u_lane: 'assert' failed.; see /var/cache/acq-build/signoff/acq_top/gatesim/synt
+           fail synth/test=core_reset: fails from seed1, seed2, seed3: %Error: acq_lane.sv:429: Assertion failed in acq_tb.dut.u_u_tile1.g_lane[0].u_lane: 'assert' failed.; see /var/cache/acq-build/signoff/acq_top/gatesim/s
+           fail synth/test=fabric_reset: fails from seed1, seed2, seed3: %Error: acq_lane.sv:429: Assertion failed in acq_tb.dut.u_u_tile1.g_lane[0].u_lane: 'assert' failed.; see /var/cache/acq-build/signoff/acq_top/gatesim
+           fail synth/test=stall: fails from seed1, seed2, seed3: %Error: acq_lane.sv:429: Assertion failed in acq_tb.dut.u_u_tile1.g_lane[0].u_lane: 'assert' failed.; see /var/cache/acq-build/signoff/acq_top/gatesim/synth/
+           fail synth/test=strobe: fails from seed1, seed2, seed3: %Error: acq_lane.sv:429: Assertion failed in acq_tb.dut.u_u_tile1.g_lane[0].u_lane: 'assert' failed.; see /var/cache/acq-build/signoff/acq_top/gatesim/synth
+           fail synth/test=malformed: fails from seed1, seed2, seed3: %Error: acq_lane.sv:429: Assertion failed in acq_tb.dut.u_u_tile1.g_lane[0].u_lane: 'assert' failed.; see /var/cache/acq-build/signoff/acq_top/gatesim/sy
+           fail final/test=workload: fails from seed1, seed2, seed3: %Error: acq_lane.sv:429: Assertion failed in acq_tb.dut.u_u_tile1.g_lane[0].u_lane: 'assert' failed.; see /var/cache/acq-build/signoff/acq_top/gatesim/fin
+           fail final/test=idle: fails from seed1, seed2, seed3: %Error: acq_lane.sv:429: Assertion failed in acq_tb.dut.u_u_tile1.g_lane[0].u_lane: 'assert' failed.; see /var/cache/acq-build/signoff/acq_top/gatesim/final/r
+           fail final/test=reload: fails from seed1, seed2, seed3: %Error: acq_lane.sv:429: Assertion failed in acq_tb.dut.u_u_tile1.g_lane[0].u_lane: 'assert' failed.; see /var/cache/acq-build/signoff/acq_top/gatesim/final

@@ -19,9 +19,10 @@ sign-off run on this build ends in SIGNOFF PASS with 27 checks passed
 build folder through its clock tree, global route with the clock balanced on
 the routes, detailed route, a setup and hold ECO on the routed and extracted
 database, and its final database and GDS (`runs/top_rebuild.rst`). Its
-sign-off run was started on that layout and had not finished when this
-revision was written; the checks it had finished are listed in
-`runs/top_rebuild.rst`. Open items are listed in `signoff/pending` and in the
+whole sign-off run was started on that layout and had not finished when
+this revision was written; the checks it had finished are listed in
+`runs/top_rebuild.rst` (slack, electrical, clocks and gatesim fail, each with
+a row in `signoff/pending`). Open items are listed in `signoff/pending` and in the
 table below. The RTL is frozen (see below).
 
 The top's layout was built by the flow on commit 494767d. The constraint of
@@ -43,14 +44,14 @@ project's scripts ran on the databases named in their rows.
 | Channels between tiles | at most 20 um | 19.68 um | `runs/top_placement.rst` |
 | Die aspect ratio | 4.5:1 | 6,107.04 x 1,357.02 um, 4.500:1 | `runs/top_placement.rst` |
 | Lanes per tile | 3 or 4, nearest 18,500 cells | 3 (24,594 cells; 32,357 at four) | `runs/first_synthesis.rst` |
-| Insertion delay, flat | at most 5.1 ns | 4.193 to 5.073 ns (slow, clock-tree stage, placement parasitics in the top) | `make flat-timing`, `runs/top_clock_tree.rst` |
-| Skew over all sinks, flat | at most 0.7 ns | 0.880 ns slow, 0.659 ns fast (same run; misses) | `make flat-timing` |
-| Tile clock pins | within 30 ps at each corner | 9 ps (slow, placement estimate) | `runs/top_clock_tree.rst` |
-| Neighbour crossings, flat | setup and hold at slow and fast | every crossing meets; worst hold +0.070 ns (fast, top to tile 0) | `make flat-timing` on the clock-tree stage |
+| Insertion delay, flat | at most 5.1 ns | 3.275 to 4.531 ns at slow, 1.485 to 2.231 ns at fast (final top, flow extraction, each tile copy's SPEF) | `make flat-timing` on the final databases |
+| Skew over all sinks, flat | at most 0.7 ns | 1.256 ns slow, 0.746 ns fast over 29,861 sinks (misses; the peak unit's gated branches and one grid SRAM's clock pin, see `runs/top_rebuild.rst`) | `make flat-timing` |
+| Tile clock pins | within 30 ps at each corner | 2.130 to 2.138 ns (8 ps, slow, global-route parasitics) | `runs/top_rebuild.rst` |
+| Neighbour crossings, flat | setup and hold at slow and fast | every crossing meets in both modes; worst hold +0.156 ns (fast, tile 0 dump to the combiner) | `make flat-timing` on the final databases |
 | Hold buffers | under 10% of cell area | tile 0.33%; top 6.40% on the final top (4,060 repair cells and 874 SRAM delay cells, 80,563 um2 of 1,258,183 um2) | `make hold-share` |
 | Static IR drop | 1.5% in each level | tile 0.11%; top not analysed | tile sign-off |
-| Scan chains | every chain shifts | 12 of 12 shift at their traced length (2,344 to 3,687) on the placed top and routed tile | `make scan-shift` |
-| Control outputs after reset | never unknown | `s_axis_tready`, `m_axis_tvalid`, `m_axis_tlast` known after both resets (placed top) | `make reset-xcheck` |
+| Scan chains | every chain shifts | 12 of 12 shift at their traced length (2,344 to 3,687) on the placed top and routed tile of the previous build; not rerun on this build's final netlists | `make scan-shift` |
+| Control outputs after reset | never unknown | `s_axis_tready`, `m_axis_tvalid`, `m_axis_tlast` known after both resets (placed top of the previous build; not rerun on this build) | `make reset-xcheck` |
 | Lane to combiner | at most 9 cycles | 3, 5, 7 and 9 cycles from tiles 0 to 3, every sum of the workload | `make dump-latency` |
 | Tile gate-level simulation | every run passes | 16 of 16 runs pass | tile sign-off |
 | Bench run time | 12 runs under 40 s | 9 runs, 79 s of simulation summed under an eight-job CI run (miss) | CI `signoff-top-function` |
