@@ -99,11 +99,14 @@ lock,design,bench,coverage,mutants` on both levels, takes `acq_tile` through
 placement and `acq_top` through its power grid, checks both floorplans and
 shows each check failing on a bad input, runs `signoff run --early` on each
 level and ends with a line `N passed, N failed`. The last dry run on a clean
-clone passed 14 of 14 in 28 minutes.
+clone (this revision's flow and constraints) passed 14 of 14 in 42 minutes
+on a loaded machine.
 
 ## Building and signing off
 
-Each level is built stage by stage (`make tile-final`, `make top-final`);
+Each level is built stage by stage (`make tile-final`, `make top-final`,
+whose last stages are the routed top's setup and hold ECO, `make top-eco`,
+and the final database and GDS);
 every stage saves its database under `build/` and reruns only when the
 content of its inputs changes. `make views` writes the hand-off views of
 both levels under `build/views/`: GDS, abstract LEF, Liberty and SPEF for each
