@@ -207,8 +207,9 @@ Sign-off run of the top
 
 ``signoff run signoff/acq_top.toml -j 10 --record`` was started on this
 layout with the constraint of commit 048105b (reset ports bounded by a
-``set_max_delay``), and had not finished when this record was written. Its
-lines up to then:
+``set_max_delay``), and had not finished when this record was written
+(drc, lvs, rtl, levels, goals and record had not reported). Its lines up to
+then:
 
 .. code-block:: text
 
@@ -264,3 +265,8 @@ lines up to then:
            fail final/test=workload: fails from seed1, seed2, seed3: %Error: acq_lane.sv:429: Assertion failed in acq_tb.dut.u_u_tile1.g_lane[0].u_lane: 'assert' failed.; see /var/cache/acq-build/signoff/acq_top/gatesim/fin
            fail final/test=idle: fails from seed1, seed2, seed3: %Error: acq_lane.sv:429: Assertion failed in acq_tb.dut.u_u_tile1.g_lane[0].u_lane: 'assert' failed.; see /var/cache/acq-build/signoff/acq_top/gatesim/final/r
            fail final/test=reload: fails from seed1, seed2, seed3: %Error: acq_lane.sv:429: Assertion failed in acq_tb.dut.u_u_tile1.g_lane[0].u_lane: 'assert' failed.; see /var/cache/acq-build/signoff/acq_top/gatesim/final
+   PASS  power        4 of 4 items passed, 930 s
+   PASS  routing      6 of 6 items passed, 1015 s
+   PASS  ir           2 of 2 items passed, 1264 s
+   OPEN  mutants      1 of 2 items passed, 1422 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 2 set aside); see /var/cache/acq-build/signoff/acq_top/mutants/mutants.csv [open: 83% (25 of 30) against 85%; every output port trace

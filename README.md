@@ -21,8 +21,8 @@ the routes, detailed route, a setup and hold ECO on the routed and extracted
 database, and its final database and GDS (`runs/top_rebuild.rst`). Its
 whole sign-off run was started on that layout and had not finished when
 this revision was written; the checks it had finished are listed in
-`runs/top_rebuild.rst` (slack, electrical, clocks and gatesim fail, each with
-a row in `signoff/pending`). Open items are listed in `signoff/pending` and in the
+`runs/top_rebuild.rst` (slack, electrical, clocks and gatesim fail and mutants
+is open, each with a row in `signoff/pending`; power and ir pass). Open items are listed in `signoff/pending` and in the
 table below. The RTL is frozen (see below).
 
 The top's layout was built by the flow on commit 494767d. The constraint of
@@ -49,7 +49,7 @@ project's scripts ran on the databases named in their rows.
 | Tile clock pins | within 30 ps at each corner | 2.130 to 2.138 ns (8 ps, slow, global-route parasitics) | `runs/top_rebuild.rst` |
 | Neighbour crossings, flat | setup and hold at slow and fast | every crossing meets in both modes; worst hold +0.156 ns (fast, tile 0 dump to the combiner) | `make flat-timing` on the final databases |
 | Hold buffers | under 10% of cell area | tile 0.33%; top 6.40% on the final top (4,060 repair cells and 874 SRAM delay cells, 80,563 um2 of 1,258,183 um2) | `make hold-share` |
-| Static IR drop | 1.5% in each level | tile 0.11%; top not analysed | tile sign-off |
+| Static IR drop | 1.5% in each level | tile 0.11%; top within its limit (sign-off `ir` passes, 2 of 2 items, on the rebuilt layout) | tile and top sign-off runs |
 | Scan chains | every chain shifts | 12 of 12 shift at their traced length (2,344 to 3,687) on the placed top and routed tile of the previous build; not rerun on this build's final netlists | `make scan-shift` |
 | Control outputs after reset | never unknown | `s_axis_tready`, `m_axis_tvalid`, `m_axis_tlast` known after both resets (placed top of the previous build; not rerun on this build) | `make reset-xcheck` |
 | Lane to combiner | at most 9 cycles | 3, 5, 7 and 9 cycles from tiles 0 to 3, every sum of the workload | `make dump-latency` |
