@@ -495,6 +495,17 @@ module acq_tb;
     end
   end
 
+  // The design's own assertions are off until core edge FABRIC_RELEASE, while
+  // both resets are still low. A netlist starts from random register values,
+  // and the tiles take their reset from a registered broadcast, one stage a
+  // tile, so for the first edges a tile's reset flag is itself random and its
+  // assertions would judge unreset state. By core edge FABRIC_RELEASE the reset
+  // has reached every register, and no release has happened yet. The bench's
+  // own checks are plain if statements and run throughout.
+  initial begin : design_assertions
+    $assertoff;
+  end
+
   // strobes counted by the engine since its last core reset
   int core_edges_up      = 0;
   int counted_strobes    = 0;
@@ -509,9 +520,12 @@ module acq_tb;
     if (core_cycle == end_edge + WATCHDOG_CYCLES)
       fail($sformatf("watchdog: no verdict by core cycle %0d", end_edge + WATCHDOG_CYCLES));
 
-    // power-up releases
-    if (core_cycle == FABRIC_RELEASE)
+    // power-up releases; the design's assertions count from here (see
+    // design_assertions below)
+    if (core_cycle == FABRIC_RELEASE) begin
+      $asserton;
       -> fabric_power_up;
+    end
     if (core_cycle == CORE_RELEASE) begin
       core_reset_level = 1'b1;
       core_reset_late  = 1'b0;
@@ -759,17 +773,17 @@ module acq_tb;
 
     if (fabric_armed) begin
       // no unknown control outputs once the resets have acted
-      assert (!$isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast}))
-        else fail("unknown value on s_axis_tready, m_axis_tvalid or m_axis_tlast");
+      if ($isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast}))
+        fail("unknown value on s_axis_tready, m_axis_tvalid or m_axis_tlast");
 
       // fabric reset and the two edges after it
       if (fabric_blocked) begin
-        assert (!s_axis_tready)
-          else fail("s_axis_tready is 1 during a fabric reset or at one of the two edges after it");
-        assert (!m_axis_tvalid)
-          else fail("m_axis_tvalid is 1 during a fabric reset or at one of the two edges after it");
-        assert (!(s_axis_tvalid && s_axis_tready) && !(m_axis_tvalid && m_axis_tready))
-          else fail("a beat transfers while the fabric side is in reset");
+        if (s_axis_tready !== 1'b0)
+          fail("s_axis_tready is 1 during a fabric reset or at one of the two edges after it");
+        if (m_axis_tvalid !== 1'b0)
+          fail("m_axis_tvalid is 1 during a fabric reset or at one of the two edges after it");
+        if ((!(s_axis_tvalid && s_axis_tready) && !(m_axis_tvalid && m_axis_tready)) !== 1'b1)
+          fail("a beat transfers while the fabric side is in reset");
       end
 
       // core reset: tready down by the fourth edge and held down
@@ -778,16 +792,16 @@ module acq_tb;
       if (previous_core_reset_edges == 0)
         tready_fell = 1'b0;
       if (previous_core_reset_edges >= 4 || (tready_fell && previous_core_reset_edges >= 1)) begin
-        assert (!s_axis_tready)
-          else fail($sformatf("s_axis_tready is 1 after fabric edge %0d of a core reset", previous_core_reset_edges));
-        assert (!(s_axis_tvalid && s_axis_tready))
-          else fail("an s_axis beat transfers while the core is in reset");
+        if (s_axis_tready !== 1'b0)
+          fail($sformatf("s_axis_tready is 1 after fabric edge %0d of a core reset", previous_core_reset_edges));
+        if ((s_axis_tvalid && s_axis_tready) !== 1'b0)
+          fail("an s_axis beat transfers while the core is in reset");
       end
 
       // m_axis beat held until it transfers
       if (hold_pending && !fabric_blocked)
-        assert (m_axis_tvalid && m_axis_tdata == held_data && m_axis_tlast == held_last)
-          else fail($sformatf("m_axis changed from tvalid 1 tlast %0d data %08h to tvalid %0d tlast %0d data %08h without a transfer",
+        if ((m_axis_tvalid && m_axis_tdata == held_data && m_axis_tlast == held_last) !== 1'b1)
+          fail($sformatf("m_axis changed from tvalid 1 tlast %0d data %08h to tvalid %0d tlast %0d data %08h without a transfer",
                               held_last, held_data, m_axis_tvalid, m_axis_tlast, m_axis_tdata));
     end
     hold_pending = fabric_armed && !fabric_blocked && m_axis_tvalid && !m_axis_tready;
