@@ -32,20 +32,26 @@ FLAT_LIBS_fast := $(FLAT_CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # ------------------------------------------------------------------------------
 # Netlists and parasitics
 # ------------------------------------------------------------------------------
-# The routed levels by default. With FLAT_TOP_STAGE set to an unrouted stage
-# (4_place), the top's netlist and placement estimate are written from that
-# database into FLAT_DIR. FLAT_TOP_CLOCK=ideal takes the top's clock net as a
-# perfect trunk, for a top that has no tree yet.
+# The routed levels by default, with the parasitics that sign-off's own
+# extraction wrote for each level (its parasitics check, under
+# build/signoff/LEVEL), so that the flat figures count the same wires and via
+# resistances as sign-off's timing; make signoff runs the command first. The
+# flow's own extraction gives the vias a tenth of the technology LEF's
+# resistance (flow/acq_top/vias.tcl). With FLAT_TOP_STAGE set to an unrouted
+# stage (4_place), the top's netlist and placement estimate are written from
+# that database into FLAT_DIR. FLAT_TOP_CLOCK=ideal takes the top's clock net
+# as a perfect trunk, for a top that has no tree yet.
+FLAT_SIGNOFF_DIR    ?= $(BUILD_ROOT)/signoff
 FLAT_TILE_NETLIST   ?= $(BUILD_ROOT)/acq_tile/6_final.v
-FLAT_TILE_SPEF_slow ?= $(BUILD_ROOT)/acq_tile/reports/6_final_slow.spef
-FLAT_TILE_SPEF_fast ?= $(BUILD_ROOT)/acq_tile/reports/6_final_fast.spef
+FLAT_TILE_SPEF_slow ?= $(FLAT_SIGNOFF_DIR)/acq_tile/parasitics/slow_1p08V_125C.spef
+FLAT_TILE_SPEF_fast ?= $(FLAT_SIGNOFF_DIR)/acq_tile/parasitics/fast_1p32V_m40C.spef
 
 FLAT_TOP_STAGE ?= 6_final
 FLAT_TOP_CLOCK ?= propagated
 ifeq ($(FLAT_TOP_STAGE),6_final)
 FLAT_TOP_NETLIST   ?= $(BUILD_ROOT)/acq_top/6_final.v
-FLAT_TOP_SPEF_slow ?= $(BUILD_ROOT)/acq_top/reports/6_final_slow.spef
-FLAT_TOP_SPEF_fast ?= $(BUILD_ROOT)/acq_top/reports/6_final_fast.spef
+FLAT_TOP_SPEF_slow ?= $(FLAT_SIGNOFF_DIR)/acq_top/parasitics/slow_1p08V_125C.spef
+FLAT_TOP_SPEF_fast ?= $(FLAT_SIGNOFF_DIR)/acq_top/parasitics/fast_1p32V_m40C.spef
 else
 FLAT_TOP_ESTIMATE  := $(FLAT_DIR)/acq_top_$(FLAT_TOP_STAGE)
 FLAT_TOP_NETLIST   ?= $(FLAT_TOP_ESTIMATE).v

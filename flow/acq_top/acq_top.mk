@@ -163,7 +163,7 @@ TILE_TIMING_SLOW := $(TILE_DIR)/reports/6_final_timing_slow.rpt
 .PHONY: top-cts do-top-cts
 top-cts: top-place
 	$(STAGE) --stamp $(TOP_DIR)/5_cts.stamp \
-	  $(addprefix --input ,$(TOP_DIR)/4_place.odb flow/acq_top/tree.tcl flow/acq_top/cts.tcl \
+	  $(addprefix --input ,$(TOP_DIR)/4_place.odb flow/acq_top/tree.tcl flow/acq_top/cts.tcl flow/acq_top/vias.tcl \
 	    flow/acq_top/cells.tcl flow/acq_top/scan.tcl flow/common/scan_chains.tcl \
 	    flow/common/clock_tree.tcl $(TILE_TIMING_SLOW) $(TOP_LATE)) \
 	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
@@ -181,17 +181,15 @@ do-top-cts:
 .PHONY: top-grt do-top-grt
 top-grt: top-cts
 	$(STAGE) --stamp $(TOP_DIR)/5_1_grt.stamp \
-	  $(addprefix --input ,$(TOP_DIR)/5_cts.odb flow/acq_top/grt.tcl flow/acq_top/grt_repair.tcl \
+	  $(addprefix --input ,$(TOP_DIR)/5_cts.odb flow/acq_top/grt.tcl flow/acq_top/grt_repair.tcl flow/acq_top/vias.tcl \
 	    flow/acq_top/clock_sinks.tcl flow/acq_top/cells.tcl \
 	    $(TILE_TIMING_SLOW) $(TOP_LATE) $(TOP_ROUTING)) \
 	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
 	  --output $(TOP_DIR)/5_1_grt.odb \
 	  -- $(MAKE) --no-print-directory do-top-grt
 
-# One round of clock-gate moves: a second round's incremental route ended
-# with overflow on the last build, and each fresh route takes minutes.
 do-top-grt:
-	$(TOP_LATE_ORFS) TILE_TIMING_REPORT=$(abspath $(TILE_TIMING_SLOW)) CLOCK_GATE_ROUNDS=1 \
+	$(TOP_LATE_ORFS) TILE_TIMING_REPORT=$(abspath $(TILE_TIMING_SLOW)) \
 	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/grt.tcl RUN_LOG_NAME_STEM=5_1_1_balance run
 	$(TOP_LATE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/acq_top/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt run
 
@@ -211,24 +209,26 @@ do-top-route:
 	  RUN_LOG_NAME_STEM=6_route run
 
 # Setup and hold repair on the routed database (ECO): the routed wires are
-# extracted in a session of their own, and eco.tcl repairs on that
-# extraction. Its settings are part of the stage's stamp.
+# extracted in a session of their own (extract.tcl, with the technology LEF's
+# via resistances and sign-off's corner scaling of capacitance), and eco.tcl
+# repairs on that extraction. Its settings are part of the stage's stamp.
 TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=0.05
+TOP_ECO_SPEF     := ECO_SPEF_DIR=$(TOP_ABS)/reports/eco_spef ECO_CAP_SCALES="slow 1.12 fast 0.88"
 
 .PHONY: top-eco do-top-eco
 top-eco: top-route
 	$(STAGE) --stamp $(TOP_DIR)/6_1_eco.stamp \
 	  $(addprefix --input ,$(TOP_DIR)/6_route.odb flow/acq_top/eco.tcl flow/acq_top/cells.tcl \
-	    flow/common/report_timing.tcl $(TOP_LATE) $(TOP_ROUTING)) \
-	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" --value "eco=$(TOP_ECO_SETTINGS)" \
+	    flow/acq_top/extract.tcl flow/acq_top/vias.tcl $(TOP_LATE) $(TOP_ROUTING)) \
+	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
+	  --value "eco=$(TOP_ECO_SETTINGS) $(TOP_ECO_SPEF)" \
 	  --output $(TOP_DIR)/6_1_eco.odb \
 	  -- $(MAKE) --no-print-directory do-top-eco
 
 do-top-eco:
-	SIGNOFF_MODE=func $(TOP_LATE_ORFS) CORNERS=slow REPORT_STAGE=6_route REPORT_PARASITICS=extracted \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=6_route_timing_slow run > /dev/null
-	grep -H "worst slack\|^tns\|violations" $(TOP_REPORTS)/6_route_timing_slow.rpt
-	$(TOP_LATE_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) $(TOP_ECO_SETTINGS) ECO_SPEF=$(TOP_ABS)/reports/6_route_slow.spef \
+	$(TOP_LATE_ORFS) CORNERS=slow EXTRACT_STAGE=6_route $(TOP_ECO_SPEF) \
+	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/extract.tcl RUN_LOG_NAME_STEM=6_route_extract run > /dev/null
+	$(TOP_LATE_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) $(TOP_ECO_SETTINGS) $(TOP_ECO_SPEF) \
 	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/eco.tcl RUN_LOG_NAME_STEM=6_1_eco run
 
 # The GDS takes the cells', the SRAMs' and the routed tile's layouts. The

@@ -11,11 +11,17 @@ include $(dir $(lastword $(MAKEFILE_LIST)))routing.mk
 # Register tree
 # ------------------------------------------------------------------------------
 # Liberty's fanout limit of 8 holds on the clock nets too. The tree spans
-# 3,400 um, where small buffers 100 um apart gave 4 ns from the root.
+# 3,400 um, where small buffers 100 um apart gave 4 ns from the root. At
+# 500 um between buffers the builder left the H-tree's upper branch points
+# unbuffered, so the first buffer of clk_fabric and of some gated branches
+# drove 16 to 32 buffers (46 outputs over the limit at sign-off); at 200 um,
+# and at 100, none is over 8 (trial trees on the placed top). The clock wires
+# are then buffered to at most CLOCK_MAX_WIRE_UM (the clock-pin slew limit).
 export CLOCK_PORT           = clk_core
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 50
-export CTS_BUF_DISTANCE     = 500
+export CTS_BUF_DISTANCE     = 200
+export CLOCK_MAX_WIRE_UM    = 200
 export CTS_BUF_LIST         = sg13g2_buf_16
 export CTS_ROOT_BUF         = sg13g2_buf_16
 
@@ -35,14 +41,18 @@ export BRANCH_DELAY_STEP_UM = 15
 # registers' mean lies beyond the threshold from the median moves its clock
 # input to a net of its parent tree within the radius; then registers outside
 # a window of this width round the median move to a leaf nearby inside it.
-# Liberty's fanout limit is 8.
+# Liberty's fanout limit is 8. One round of clock-gate moves: a second
+# round's incremental route ended with overflow on an earlier build, and each
+# fresh route takes minutes.
 export CLOCK_GATE_THRESHOLD_NS = 0.08
 export CLOCK_GATE_RADIUS_UM    = 1000
-export CLOCK_GATE_ROUNDS       = 3
+export CLOCK_GATE_ROUNDS       = 1
 export CLOCK_SINK_WINDOW_NS = 0.5
 export CLOCK_SINK_RADIUS_UM = 120
 export CLOCK_SINK_ROUNDS    = 2
 export CLOCK_LEAF_FANOUT    = 8
+# Reported only: clock-pin slew at slow over this after the moves
+export CLOCK_PIN_SLEW_REPORT_NS = 0.2
 
 # ------------------------------------------------------------------------------
 # Timing repair after the tree

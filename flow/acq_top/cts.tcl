@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source $::env(ACQ_ROOT)/flow/common/open.tcl
+source $::env(ACQ_ROOT)/flow/acq_top/vias.tcl
 source $::env(ACQ_ROOT)/flow/common/scan_chains.tcl
 source $::env(ACQ_ROOT)/flow/acq_top/scan.tcl
 source $::env(ACQ_ROOT)/flow/acq_top/cells.tcl
@@ -12,6 +13,7 @@ source $::env(ACQ_ROOT)/flow/acq_top/cells.tcl
 # repaired too.
 set ::env(SIGNOFF_MODE) func
 open_stage $::env(STAGE_DIR)/5_1_tree.odb
+use_lef_via_resistances
 set block [ord::get_db_block]
 estimate_parasitics -placement
 

@@ -10,8 +10,10 @@
 
 source $::env(ACQ_ROOT)/flow/common/open.tcl
 source $::env(ACQ_ROOT)/flow/acq_top/cells.tcl
+source $::env(ACQ_ROOT)/flow/acq_top/vias.tcl
 set ::env(SIGNOFF_MODE) func
 open_stage $::env(STAGE_DIR)/6_route.odb
+use_lef_via_resistances
 set block [ord::get_db_block]
 set report_dir $::env(STAGE_DIR)/reports
 file mkdir $report_dir
@@ -32,12 +34,11 @@ if {![grt::have_routes]} {
 # ==============================================================================
 # Parasitics
 # ==============================================================================
-# The routed wires are extracted in a session of their own (report_timing.tcl
-# on 6_route), since an extraction in this session would drop the router's
-# patches from the database that it saves. The nominal rules serve both
-# corners.
+# The routed wires are extracted in a session of their own (extract.tcl on
+# 6_route), since an extraction in this session would drop the router's
+# patches from the database that it saves. Each corner reads its own file.
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_SPEF)
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/6_route_$corner.spef
 }
 read_sdc $::env(ACQ_SDC_FILE)
 
@@ -67,8 +68,13 @@ global_route -start_incremental
 set_max_transition $::env(REPAIR_MAX_SLEW_NS) [current_design]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
+# Slew and load are repaired with scan_en free as well: with it held by the
+# func mode's case analysis, the last build's repairs left 22 clock-gate SCE
+# pins of the peak unit over Liberty's slew limit at sign-off (2.845 ns
+# against 2.507), after the balance step had moved their gates.
 unset_case_analysis [get_ports scan_en]
-report_slacks "after setup repair, scan_en free, both corners"
+repair_design
+report_slacks "after setup and slew repair, scan_en free, both corners"
 
 set held [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
 foreach inst $held {

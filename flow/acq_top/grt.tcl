@@ -7,9 +7,11 @@
 # routes of the clock moves.)
 
 source $::env(ACQ_ROOT)/flow/common/open.tcl
+source $::env(ACQ_ROOT)/flow/acq_top/vias.tcl
 source $::env(ACQ_ROOT)/flow/acq_top/cells.tcl
 set ::env(SIGNOFF_MODE) func
 open_stage $::env(STAGE_DIR)/5_cts.odb
+use_lef_via_resistances
 set block [ord::get_db_block]
 set report_dir $::env(STAGE_DIR)/reports
 file mkdir $report_dir
@@ -222,6 +224,28 @@ proc reroute_chain {count} {
 # the chain then moves every register alike.
 source $::env(ACQ_ROOT)/flow/acq_top/clock_sinks.tcl
 balance_sinks
+
+# Slew at the register clock pins after the moves, on the global routes at
+# the slow corner (sign-off holds them to 150 ps at the typical corner)
+proc report_clock_pin_slew {title} {
+    set worst 0.0
+    set over 0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max_rise]
+        if {$slew eq ""} {
+            continue
+        }
+        incr count
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > $::env(CLOCK_PIN_SLEW_REPORT_NS)} {
+            incr over
+        }
+    }
+    puts [format "grt: %s: clock-pin slew at slow worst %.3f ns, %d of %d pins over %.3f ns" \
+        $title $worst $over $count $::env(CLOCK_PIN_SLEW_REPORT_NS)]
+}
+report_clock_pin_slew "after the moves"
 
 set chain_length [llength [chain_cells]]
 lassign [branch_figures] tile_mean register_mean tile_values

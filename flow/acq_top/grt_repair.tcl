@@ -4,8 +4,10 @@
 
 source $::env(ACQ_ROOT)/flow/common/open.tcl
 source $::env(ACQ_ROOT)/flow/acq_top/cells.tcl
+source $::env(ACQ_ROOT)/flow/acq_top/vias.tcl
 set ::env(SIGNOFF_MODE) func
 open_stage $::env(STAGE_DIR)/5_1_1_balance.odb
+use_lef_via_resistances
 set block [ord::get_db_block]
 set report_dir $::env(STAGE_DIR)/reports
 file mkdir $report_dir
@@ -48,8 +50,15 @@ proc legalize_on_routes {} {
 # 1,000 iterations in 50 minutes and then stopped in the router's incremental
 # update (DRT-9419 on a cell that it had inserted), so hold is left to the
 # routed database.
+# Slew and load are repaired with scan_en free as well: with it held by the
+# func mode's case analysis, the last build's repairs left 22 clock-gate SCE
+# pins over Liberty's slew limit at sign-off, on scan-enable nets that the
+# balance step's gate moves had lengthened.
 set_max_transition $::env(REPAIR_MAX_SLEW_NS) [current_design]
 repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 legalize_on_routes
 
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -verbose
