@@ -512,12 +512,27 @@ under derate and the top's trunk below its last common point.
 Clock distribution
 ==================
 
+The flow times the top, from its clock tree on, with the technology LEF's via
+resistances (20 ohm a cut from ``Via1`` to ``Via4``, 4 ohm for ``TopVia1``
+and 2.2 ohm for ``TopVia2``), which sign-off's extraction uses, rather than
+the tenth of them that the platform's parasitics script sets. The routed
+top's ECO repairs on an extraction with those vias, written for each corner
+with the capacitance 12% over nominal at the slow corner and 12% under at the
+fast one, as sign-off's parasitics are written.
+
 Each tile builds its own ``clk_core`` tree from its south-edge pin, with leaf
 clusters of at most eight sinks because the kit's fanout limit of 8 binds the
 clock nets too. Its mean internal latency is 1.971 ns at the slow corner.
 
 The top's tree has three parts. The tree builder makes the register tree for
-the top's registers, clock gates and SRAM clock pins, rooted at the port. A
+the top's registers, clock gates and SRAM clock pins, rooted at the port, with
+buffers at most 200 um apart, so that no branch point of its H-trees is left
+unbuffered with more than eight loads. The window table's and the peak unit's
+gated branches have few registers far apart, and every register clock pin must
+stay within 150 ps of slew at the typical corner, so each clock sink farther
+than 100 um from its driver joins a cluster of at most eight sinks within
+60 um, driven by one ``sg13g2_buf_4`` at the cluster's centre from the same
+net; the same is done again after the balancing moves on the global routes. A
 trunk of ``sg13g2_buf_16`` repeaters 800 um apart runs from the port along the
 centre band, down the logic column into the service strip and along it to an
 H-tree whose four ends are the tile clock pins, so every tile pin sees the

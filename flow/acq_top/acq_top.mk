@@ -163,7 +163,7 @@ TILE_TIMING_SLOW := $(TILE_DIR)/reports/6_final_timing_slow.rpt
 .PHONY: top-cts do-top-cts
 top-cts: top-place
 	$(STAGE) --stamp $(TOP_DIR)/5_cts.stamp \
-	  $(addprefix --input ,$(TOP_DIR)/4_place.odb flow/acq_top/tree.tcl flow/acq_top/cts.tcl flow/acq_top/vias.tcl \
+	  $(addprefix --input ,$(TOP_DIR)/4_place.odb flow/acq_top/tree.tcl flow/acq_top/cts.tcl flow/acq_top/vias.tcl flow/acq_top/leaves.tcl \
 	    flow/acq_top/cells.tcl flow/acq_top/scan.tcl flow/common/scan_chains.tcl \
 	    flow/common/clock_tree.tcl $(TILE_TIMING_SLOW) $(TOP_LATE)) \
 	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
@@ -181,7 +181,7 @@ do-top-cts:
 .PHONY: top-grt do-top-grt
 top-grt: top-cts
 	$(STAGE) --stamp $(TOP_DIR)/5_1_grt.stamp \
-	  $(addprefix --input ,$(TOP_DIR)/5_cts.odb flow/acq_top/grt.tcl flow/acq_top/grt_repair.tcl flow/acq_top/vias.tcl \
+	  $(addprefix --input ,$(TOP_DIR)/5_cts.odb flow/acq_top/grt.tcl flow/acq_top/grt_repair.tcl flow/acq_top/vias.tcl flow/acq_top/congestion.tcl flow/acq_top/leaves.tcl \
 	    flow/acq_top/clock_sinks.tcl flow/acq_top/cells.tcl \
 	    $(TILE_TIMING_SLOW) $(TOP_LATE) $(TOP_ROUTING)) \
 	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \

@@ -67,7 +67,8 @@ proc pin_arrival {iterm} {
 proc ensure_routes {} {
     if {![grt::have_routes]} {
         puts "clock_sinks: the incremental route left overflow; routing globally again"
-        global_route -congestion_iterations 50
+        routed_with_bounded_overflow $::env(STAGE_DIR)/reports/5_1_1_reroute_congestion.rpt \
+            -congestion_iterations 50
     }
 }
 

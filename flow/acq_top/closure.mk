@@ -15,13 +15,20 @@ include $(dir $(lastword $(MAKEFILE_LIST)))routing.mk
 # 500 um between buffers the builder left the H-tree's upper branch points
 # unbuffered, so the first buffer of clk_fabric and of some gated branches
 # drove 16 to 32 buffers (46 outputs over the limit at sign-off); at 200 um,
-# and at 100, none is over 8 (trial trees on the placed top). The clock wires
-# are then buffered to at most CLOCK_MAX_WIRE_UM (the clock-pin slew limit).
+# and at 100, none is over 8 (trial trees on the placed top).
 export CLOCK_PORT           = clk_core
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE     = 200
-export CLOCK_MAX_WIRE_UM    = 200
+
+# Local buffers for clock sinks far from their driver (leaves.tcl). On a trial
+# tree at placement these settings left 4 of 11,776 register clock pins over
+# 200 ps at slow (worst 244 ps; about 290 over before), with 2,278 buffers,
+# and moved the latest registers 0.26 ns later.
+export LEAF_REACH_UM     = 100
+export LEAF_CLUSTER_UM   = 60
+export LEAF_CLUSTER_SIZE = 8
+export LEAF_BUF          = sg13g2_buf_4
 export CTS_BUF_LIST         = sg13g2_buf_16
 export CTS_ROOT_BUF         = sg13g2_buf_16
 

@@ -8,6 +8,7 @@
 
 source $::env(ACQ_ROOT)/flow/common/open.tcl
 source $::env(ACQ_ROOT)/flow/acq_top/vias.tcl
+source $::env(ACQ_ROOT)/flow/acq_top/congestion.tcl
 source $::env(ACQ_ROOT)/flow/acq_top/cells.tcl
 set ::env(SIGNOFF_MODE) func
 open_stage $::env(STAGE_DIR)/5_cts.odb
@@ -81,10 +82,8 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 }
 
 pin_access
-global_route \
-    -congestion_iterations 50 \
-    -congestion_report_file $report_dir/5_1_grt_congestion.rpt \
-    -verbose
+routed_with_bounded_overflow $report_dir/5_1_grt_congestion.rpt \
+    -congestion_iterations 50 -verbose
 
 estimate_parasitics -global_routing
 read_sdc $::env(ACQ_SDC_FILE)
@@ -225,6 +224,13 @@ proc reroute_chain {count} {
 source $::env(ACQ_ROOT)/flow/acq_top/clock_sinks.tcl
 balance_sinks
 
+# The moves can put sinks far from their new driver (a gate's clock input on a
+# parent net up to CLOCK_GATE_RADIUS_UM away): those get local buffers too.
+source $::env(ACQ_ROOT)/flow/acq_top/leaves.tcl
+global_route -start_incremental
+split_far_sinks grt
+detailed_placement
+global_route -end_incremental -allow_congestion
 # Slew at the register clock pins after the moves, on the global routes at
 # the slow corner (sign-off holds them to 150 ps at the typical corner)
 proc report_clock_pin_slew {title} {

@@ -5,6 +5,7 @@
 source $::env(ACQ_ROOT)/flow/common/open.tcl
 source $::env(ACQ_ROOT)/flow/acq_top/cells.tcl
 source $::env(ACQ_ROOT)/flow/acq_top/vias.tcl
+source $::env(ACQ_ROOT)/flow/acq_top/congestion.tcl
 set ::env(SIGNOFF_MODE) func
 open_stage $::env(STAGE_DIR)/5_1_1_balance.odb
 use_lef_via_resistances
@@ -19,10 +20,8 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-global_route \
-    -congestion_iterations 50 \
-    -congestion_report_file $report_dir/5_1_grt_congestion.rpt \
-    -verbose
+routed_with_bounded_overflow $report_dir/5_1_grt_congestion.rpt \
+    -congestion_iterations 50 -verbose
 estimate_parasitics -global_routing
 read_sdc $::env(ACQ_SDC_FILE)
 puts "global route of the balanced tree, func mode, both corners"
@@ -40,7 +39,7 @@ report_tns -min -digits 3
 proc legalize_on_routes {} {
     global_route -start_incremental
     detailed_placement -max_displacement $::env(GRT_MAX_DISPLACEMENT)
-    global_route -end_incremental
+    routed_with_bounded_overflow $::env(STAGE_DIR)/reports/5_1_grt_legalize_congestion.rpt -end_incremental
 }
 
 # The routes detour round the SRAMs and tiles, so some single-drive gates meet
@@ -78,7 +77,7 @@ repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_antenna_congestion.rpt
+routed_with_bounded_overflow $report_dir/5_1_grt_antenna_congestion.rpt -end_incremental
 check_antennas -report_file $report_dir/5_1_grt_antennas.log
 
 # ==============================================================================

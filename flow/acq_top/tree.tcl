@@ -134,14 +134,10 @@ clock_tree_synthesis \
     -root_buf                     $::env(CTS_ROOT_BUF) \
     -repair_clock_nets
 
-# Sign-off holds every clock pin to 150 ps of slew at the typical corner. The
-# builder leaves small gated branches (the window table's, the peak unit's)
-# with leaf nets over 1,000 um long, since their few registers lie far apart:
-# on the last build 398 register clock pins were over, up to 601 ps. Clock
-# wires are buffered to at most this length before the trunk is built, so
-# that the branch delay below counts the new buffers.
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE_UM)
+# Sinks far from their driver get local buffers (leaves.tcl) before the trunk
+# is built, so that the branch delay below counts them.
+source $::env(ACQ_ROOT)/flow/acq_top/leaves.tcl
+split_far_sinks tree
 detailed_placement
 
 set tree_roots [lmap iterm [$port_net getITerms] {

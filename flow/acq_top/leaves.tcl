@@ -1,0 +1,125 @@
+# ==============================================================================
+# leaves.tcl : local buffers for clock sinks far from their driver
+# ==============================================================================
+# Sign-off holds every register clock pin to 150 ps of slew at the typical
+# corner. The tree builder leaves some sinks of small gated branches (the
+# window table's, the peak unit's) on wires over 1,000 um long, since their
+# few registers lie far apart: on an earlier build 398 register clock pins were
+# over, up to 601 ps. Buffering every clock wire to 200 um (repair_clock_nets)
+# cured the slew but put up to 15 buffers in series on some branches, and the
+# latest registers then arrived 2 ns later on the global routes.
+#
+# Here only the sinks move: on each clock net, the sinks (register, clock-gate
+# and SRAM clock pins) farther than LEAF_REACH_UM from the driver are grouped
+# in clusters of at most LEAF_CLUSTER_SIZE within LEAF_CLUSTER_UM of the
+# cluster's first sink, and each cluster is driven by one LEAF_BUF placed at
+# its centre, from the same net. Buffers, the tiles and the trunk and branch
+# chain (clk_trunk_*, clk_branch_delay_*) are left alone.
+
+proc leaf_xy {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc leaf_is_sink {iterm} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq $::env(TILE_MASTER)} {
+        return 0
+    }
+    if {[$master isBlock]} {
+        return 1
+    }
+    return [expr {![regexp {^sg13g2_(buf|inv|dly|dlygate)} [$master getName]]}]
+}
+
+proc split_far_sinks {tag} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set reach [expr {$::env(LEAF_REACH_UM) * $dbu}]
+    set radius [expr {$::env(LEAF_CLUSTER_UM) * $dbu}]
+    set master [[ord::get_db] findMaster $::env(LEAF_BUF)]
+    if {$master eq "NULL"} {
+        error "leaves: no master $::env(LEAF_BUF)"
+    }
+    set nets_split 0
+    set buffers 0
+    set sinks_moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || [regexp {^clk_(trunk|branch_delay)_} [[$driver getInst] getName]]} {
+            continue
+        }
+        lassign [leaf_xy $driver] dx dy
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![leaf_is_sink $iterm]} {
+                continue
+            }
+            lassign [leaf_xy $iterm] x y
+            if {abs($x - $dx) + abs($y - $dy) > $reach} {
+                lappend far [list $iterm $x $y]
+            }
+        }
+        if {[llength $far] == 0} {
+            continue
+        }
+        set far [lsort -integer -index 1 $far]
+        set used {}
+        set clusters {}
+        foreach seed $far {
+            lassign $seed seed_iterm sx sy
+            if {[dict exists $used $seed_iterm]} {
+                continue
+            }
+            set members {}
+            foreach item $far {
+                lassign $item iterm x y
+                if {[dict exists $used $iterm] || [llength $members] >= $::env(LEAF_CLUSTER_SIZE)} {
+                    continue
+                }
+                if {abs($x - $sx) + abs($y - $sy) <= $radius} {
+                    lappend members $item
+                    dict set used $iterm 1
+                }
+            }
+            lappend clusters $members
+        }
+        foreach members $clusters {
+            set cx 0
+            set cy 0
+            foreach item $members {
+                lassign $item iterm x y
+                set cx [expr {$cx + $x}]
+                set cy [expr {$cy + $y}]
+            }
+            set cx [expr {$cx / [llength $members]}]
+            set cy [expr {$cy / [llength $members]}]
+            set name "clkleaf_${tag}_$buffers"
+            set inst [odb::dbInst_create $block $master $name]
+            set out [odb::dbNet_create $block ${name}_net]
+            $out setSigType CLOCK
+            [$inst findITerm A] connect $net
+            [$inst findITerm X] connect $out
+            $inst setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+            $inst setPlacementStatus PLACED
+            foreach item $members {
+                set iterm [lindex $item 0]
+                $iterm disconnect
+                $iterm connect $out
+                incr sinks_moved
+            }
+            incr buffers
+        }
+        incr nets_split
+    }
+    puts "leaves: $sinks_moved sinks beyond $::env(LEAF_REACH_UM) um of their driver on $nets_split clock nets now driven by $buffers $::env(LEAF_BUF) at their clusters"
+    return $buffers
+}
