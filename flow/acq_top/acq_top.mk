@@ -184,12 +184,21 @@ top-grt: top-cts
 	  $(addprefix --input ,$(TOP_DIR)/5_cts.odb flow/acq_top/grt.tcl flow/acq_top/grt_repair.tcl flow/acq_top/vias.tcl flow/acq_top/congestion.tcl flow/acq_top/leaves.tcl \
 	    flow/acq_top/clock_sinks.tcl flow/acq_top/cells.tcl \
 	    $(TILE_TIMING_SLOW) $(TOP_LATE) $(TOP_ROUTING)) \
-	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
+	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" --value "balance=$(TOP_GRT_SETTINGS)" \
 	  --output $(TOP_DIR)/5_1_grt.odb \
 	  -- $(MAKE) --no-print-directory do-top-grt
 
+# The balancing moves are off (these settings override closure.mk's): on the
+# tree built with buffers 200 um apart the gate moves took the latest
+# registers on the global routes from 6.12 to 11.0 ns (99% from 5.53 to
+# 9.34 ns; 60 gates moved), and with the overflow that the first global route
+# leaves, every move round costs a fresh route of about eight minutes. On the
+# earlier tree (buffers 500 um apart) they had brought the latest from 5.75
+# to 5.38 ns. The settings are part of the stage's stamp.
+TOP_GRT_SETTINGS := CLOCK_GATE_ROUNDS=0 CLOCK_SINK_ROUNDS=0
+
 do-top-grt:
-	$(TOP_LATE_ORFS) TILE_TIMING_REPORT=$(abspath $(TILE_TIMING_SLOW)) \
+	$(TOP_LATE_ORFS) TILE_TIMING_REPORT=$(abspath $(TILE_TIMING_SLOW)) $(TOP_GRT_SETTINGS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/grt.tcl RUN_LOG_NAME_STEM=5_1_1_balance run
 	$(TOP_LATE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/acq_top/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt run
 
@@ -202,7 +211,7 @@ top-route: top-grt
 	  -- $(MAKE) --no-print-directory do-top-route
 
 # Detailed routing is most of the top's run time, so it takes more threads.
-TOP_ROUTE_THREADS := 12
+TOP_ROUTE_THREADS := 14
 
 do-top-route:
 	$(TOP_LATE_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/flow/acq_top/route.tcl \

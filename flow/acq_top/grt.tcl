@@ -226,11 +226,13 @@ balance_sinks
 
 # The moves can put sinks far from their new driver (a gate's clock input on a
 # parent net up to CLOCK_GATE_RADIUS_UM away): those get local buffers too.
-source $::env(ACQ_ROOT)/flow/acq_top/leaves.tcl
-global_route -start_incremental
-split_far_sinks grt
-detailed_placement
-global_route -end_incremental -allow_congestion
+if {$::env(CLOCK_GATE_ROUNDS) > 0 || $::env(CLOCK_SINK_ROUNDS) > 0} {
+    source $::env(ACQ_ROOT)/flow/acq_top/leaves.tcl
+    global_route -start_incremental
+    split_far_sinks grt
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+}
 # Slew at the register clock pins after the moves, on the global routes at
 # the slow corner (sign-off holds them to 150 ps at the typical corner)
 proc report_clock_pin_slew {title} {
