@@ -61,6 +61,35 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getMaster]
 }
 remove_fillers
+
+# Macro clock pins behind a leaf buffer: leaves.tcl drives each far cluster
+# by an sg13g2_buf_4, which is too weak for an SRAM's clock pin (on this
+# build's global routes the nine SRAM clock pins behind one read 0.33 to
+# 0.51 ns of slew at slow, where the tree builder's buf_16 leaves had driven
+# them). Moving the buffers to the pins does not serve: the pins face the
+# channels between stacked SRAMs, where no row is, and legalisation put them
+# back 130 to 380 um away. Each such buffer becomes the tree's buffer,
+# ECO_MACRO_LEAF_BUF, in place; as a resized cell it is legalised and its
+# nets are routed again.
+set macro_leaf_master [[ord::get_db] findMaster $::env(ECO_MACRO_LEAF_BUF)]
+if {$macro_leaf_master eq "NULL"} {
+    error "eco: no master $::env(ECO_MACRO_LEAF_BUF)"
+}
+set resized_leaves 0
+foreach inst [$block getInsts] {
+    if {![string match clkleaf_* [$inst getName]]} {
+        continue
+    }
+    set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }]
+    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+        continue
+    }
+    $inst swapMaster $macro_leaf_master
+    incr resized_leaves
+}
+puts "eco: $resized_leaves leaf buffers of macro clock pins now $::env(ECO_MACRO_LEAF_BUF)"
 global_route -start_incremental
 
 # Setup in the func mode, as sign-off times it: on the last build the routed
