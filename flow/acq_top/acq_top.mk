@@ -222,7 +222,7 @@ do-top-route:
 # via resistances and sign-off's corner scaling of capacitance), and eco.tcl
 # repairs on that extraction. Its settings are part of the stage's stamp.
 TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=0.05 ECO_MACRO_LEAF_BUF=sg13g2_buf_16
-TOP_ECO_SPEF     := ECO_SPEF_DIR=$(TOP_ABS)/reports/eco_spef ECO_CAP_SCALES="slow 1.12 fast 0.88"
+TOP_ECO_SPEF     := ECO_SPEF_DIR=$(TOP_ABS)/reports/eco_spef ECO_CAP_SCALES=slow:1.12,fast:0.88
 
 .PHONY: top-eco do-top-eco
 top-eco: top-route

@@ -29,7 +29,11 @@ close $handle
 if {[regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT @SCALE@ PF\n" text] != 1} {
     error "extract: no '*C_UNIT 1 PF' line in $nominal"
 }
-foreach {corner scale} $::env(ECO_CAP_SCALES) {
+# ECO_CAP_SCALES: corner:scale pairs, comma-separated
+foreach pair [split $::env(ECO_CAP_SCALES) ,] {
+    if {![regexp {^(\w+):([0-9.]+)$} $pair -> corner scale]} {
+        error "extract: '$pair' in ECO_CAP_SCALES is not corner:scale"
+    }
     set file $::env(ECO_SPEF_DIR)/$::env(EXTRACT_STAGE)_$corner.spef
     set handle [open $file w]
     puts -nonewline $handle [string map [list @SCALE@ $scale] $text]
