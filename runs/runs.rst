@@ -224,3 +224,30 @@ means the stage does not produce the figure.
      - 0 (router), antenna check clean
      - 1,258,183
      - top_rebuild
+   * - ``acq_top``, closure build
+     - clock tree with leaf buffers, hold repaired (placement estimate, the LEF's vias)
+     - +0.015
+     - 0
+     - -0.010
+     - --
+     - --
+     - 1,294,059
+     - top_closure
+   * - ``acq_top``, closure build
+     - global route, setup repaired, diodes and fill
+     - -0.448 (global-route parasitics)
+     - -11.347
+     - -0.771 (hold not repaired on the routes)
+     - 5 congested gcells
+     - --
+     - --
+     - top_closure
+   * - ``acq_top``, closure build
+     - detailed route, extracted as sign-off extracts
+     - -1.542
+     - -57.119
+     - -0.862
+     - 0
+     - 0 (router), antenna check clean after one round
+     - --
+     - top_closure

@@ -14,47 +14,52 @@ are in `doc/` (reStructuredText).
 ## Status
 
 The design is not signed off. The tile (`acq_tile`) is signed off: its whole
-sign-off run on this build ends in SIGNOFF PASS with 27 checks passed
-(`runs/acq_tile_signoff.txt`). The top (`acq_top`) was rebuilt from an empty
-build folder through its clock tree, global route with the clock balanced on
-the routes, detailed route, a setup and hold ECO on the routed and extracted
-database, and its final database and GDS (`runs/top_rebuild.rst`). Its
-whole sign-off run was started on that layout and had not finished when
-this revision was written; the checks it had finished are listed in
-`runs/top_rebuild.rst` (slack, electrical, clocks and gatesim fail and mutants
-is open, each with a row in `signoff/pending`; power and ir pass). Open items are listed in `signoff/pending` and in the
-table below. The RTL is frozen (see below).
+sign-off run on commit 45c65ec ends in SIGNOFF PASS with 27 checks passed
+(`runs/acq_tile_signoff.txt`). The top (`acq_top`) is open: its last
+sign-off run, on the layout built on commit 494767d, failed slack,
+electrical and clocks (`runs/top_rebuild.rst`, rows in `signoff/pending`),
+and its gate-level failure of that run was a bench fault, now fixed (all 18
+top gate-level runs pass).
 
-The top's layout was built by the flow on commit 494767d. The constraint of
-the two reset ports changed after it (a one-period `set_max_delay` counted
-with the capture clock's latency, which `signoff` requires of an asynchronous
-input), so the next build of the top reruns from synthesis; the sign-off run
-on that layout reads the changed constraint. Tile figures come from its
-sign-off run on commit 6739b33 content (the tile's sources have not changed
-since). The bench figures come from the CI dry run on commit 0f6c865, and the
-project's scripts ran on the databases named in their rows.
+This revision rebuilt the top from synthesis with flow changes that the
+findings called for (`runs/top_closure.rst`): timing with the technology
+LEF's via resistances, which sign-off uses and the platform's parasitics
+script cuts to a tenth; an ECO that repairs on an extraction equal to
+sign-off's; a clock tree within the fanout limit; local buffers for far
+clock sinks; slew repair with `scan_en` free. That build reached its routed
+ECO (figures below, from the flow's extraction with sign-off's vias and
+scaling); its final database and its sign-off run are the next steps. Setup
+at the peak unit's held-metric registers still misses. Open items are listed
+in `signoff/pending` and in the table below. The RTL is frozen (see below).
+
+Tile figures come from its sign-off run on commit 45c65ec. Top figures
+marked "previous build" come from the layout built on commit 494767d and its
+sign-off run; those marked "this build" from the top built on commit af43d7a.
+The bench figures come from the CI dry runs on commits cdbfbd3 and 6b3b2f8
+(14 of 14 passed), and the project's scripts ran on the databases named in
+their rows.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Windows in real time (`bench_windows_realtime`) | at least 14 | 10, every window of the three-lane build (pending) | bench `workload` |
 | `clk_core` 8.427 ns, acq_tile | setup at slow, hold at slow and fast | setup +0.333 ns, hold +0.043 ns (fast), sign-off extraction | tile sign-off |
-| `clk_core` 8.427 ns, acq_top | setup at slow, hold at slow and fast | final top after the ECO, flow's own extraction, func mode: setup -0.016 ns (one held-metric register of the peak unit), hold -0.289 ns slow (one scan input) and -0.291 ns fast (5 endpoints, TNS -0.432 ns); 7 slew misses at slow (miss) | `runs/top_rebuild.rst` |
+| `clk_core` 8.427 ns, acq_top | setup at slow, hold at slow and fast | previous build at sign-off: setup -0.477 ns (5 held-metric registers of the peak unit), hold -0.348 ns slow, -0.248 ns fast (miss). This build, routed and extracted as sign-off extracts: setup -1.542 ns, hold -0.862 ns; the ECO's repairs on that extraction reached setup -0.542 ns (50 endpoints) and hold -0.200 ns (RSZ-0064), read in its session before its wires were routed again (miss) | `runs/top_closure.rst` |
 | `clk_fabric` 13.333 ns | setup at slow | met on the same report (the worst setup endpoint is a `clk_core` one) | `runs/top_rebuild.rst` |
 | Tile utilization | 58% | 57.8% placed, before the clock tree | `runs/tile_placement.rst` |
 | Channels between tiles | at most 20 um | 19.68 um | `runs/top_placement.rst` |
 | Die aspect ratio | 4.5:1 | 6,107.04 x 1,357.02 um, 4.500:1 | `runs/top_placement.rst` |
 | Lanes per tile | 3 or 4, nearest 18,500 cells | 3 (24,594 cells; 32,357 at four) | `runs/first_synthesis.rst` |
-| Insertion delay, flat | at most 5.1 ns | 3.275 to 4.531 ns at slow, 1.485 to 2.231 ns at fast (final top, flow extraction, each tile copy's SPEF) | `make flat-timing` on the final databases |
-| Skew over all sinks, flat | at most 0.7 ns | 1.256 ns slow, 0.746 ns fast over 29,861 sinks (misses; the peak unit's gated branches and one grid SRAM's clock pin, see `runs/top_rebuild.rst`) | `make flat-timing` |
-| Tile clock pins | within 30 ps at each corner | 2.130 to 2.138 ns (8 ps, slow, global-route parasitics) | `runs/top_rebuild.rst` |
-| Neighbour crossings, flat | setup and hold at slow and fast | every crossing meets in both modes; worst hold +0.156 ns (fast, tile 0 dump to the combiner) | `make flat-timing` on the final databases |
+| Insertion delay, flat | at most 5.1 ns | previous build on sign-off's parasitics: 3.395 to 4.697 ns at slow, 1.446 to 2.127 ns at fast; this build on the global routes: top registers 3.623 to 5.346 ns, tile sinks about 3.839 to 4.174 ns (slow) | `make flat-timing`; `runs/top_closure.rst` |
+| Skew over all sinks, flat | at most 0.7 ns | previous build on sign-off's parasitics: 1.301 ns slow, 0.681 ns fast over 29,861 sinks (miss at slow; tile 3 lane register to a peak-unit entry register); this build: registers spread 1.72 ns on the global routes (miss) | `make flat-timing`; `runs/top_closure.rst` |
+| Tile clock pins | within 30 ps at each corner | this build: 2.186 to 2.194 ns (8 ps, slow, global-route parasitics) | `runs/top_closure.rst` |
+| Neighbour crossings, flat | setup and hold at slow and fast | previous build on sign-off's parasitics: every crossing meets in both modes; worst hold +0.127 ns (fast, tile 0 dump to the combiner) | `make flat-timing` |
 | Hold buffers | under 10% of cell area | tile 0.33%; top 6.40% on the final top (4,060 repair cells and 874 SRAM delay cells, 80,563 um2 of 1,258,183 um2) | `make hold-share` |
 | Static IR drop | 1.5% in each level | tile 0.11%; top within its limit (sign-off `ir` passes, 2 of 2 items, on the rebuilt layout) | tile and top sign-off runs |
 | Scan chains | every chain shifts | 12 of 12 shift at their traced length (2,344 to 3,687) on the placed top and routed tile of the previous build; not rerun on this build's final netlists | `make scan-shift` |
 | Control outputs after reset | never unknown | `s_axis_tready`, `m_axis_tvalid`, `m_axis_tlast` known after both resets (placed top of the previous build; not rerun on this build) | `make reset-xcheck` |
 | Lane to combiner | at most 9 cycles | 3, 5, 7 and 9 cycles from tiles 0 to 3, every sum of the workload | `make dump-latency` |
-| Tile gate-level simulation | every run passes | 16 of 16 runs pass | tile sign-off |
-| Bench run time | 12 runs under 40 s | 9 runs, 79 s of simulation summed under an eight-job CI run (miss) | CI `signoff-top-function` |
+| Gate-level simulation | every run passes | tile 4 of 4 items (tile sign-off, commit 45c65ec); top 18 of 18 runs on the synthesised and the previous build's final netlist (`signoff run --only gatesim`) | sign-off |
+| Bench run time | 12 runs under 40 s | 9 runs, 74 s of simulation summed (sign-off's bench note, 4 jobs) (miss) | `signoff run --only bench` |
 | Coverage | 90% of lines and branches | top 98.4% and 96.7%, tile 99.0% and 98.9% | CI |
 | Mutants | 85% of 30, 70% of 20 | top 83% (25 of 30, pending) and 100%; tile 87% and 95% | CI |
 
@@ -99,8 +104,9 @@ lock,design,bench,coverage,mutants` on both levels, takes `acq_tile` through
 placement and `acq_top` through its power grid, checks both floorplans and
 shows each check failing on a bad input, runs `signoff run --early` on each
 level and ends with a line `N passed, N failed`. The last dry run on a clean
-clone (this revision's flow and constraints) passed 14 of 14 in 42 minutes
-on a loaded machine.
+clone (commit 6b3b2f8; later commits change only the top's late flow stages,
+which CI does not run, and the records) passed 14 of 14 in about 26 minutes
+beside a flow run.
 
 ## Building and signing off
 
