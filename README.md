@@ -9,7 +9,7 @@ dwell differentially in a grid SRAM per window and reports the best and second
 cell of each window over AXI4-Stream. The design, its interface and its review
 are in `doc/` (reStructuredText).
 
-![routed acq_top: SRAM field, logic column and four tiles](runs/acq_top_route.png)
+![routed acq_top of the previous build (commit 494767d): SRAM field, logic column and four tiles](runs/acq_top_route.png)
 
 ## Status
 
@@ -53,7 +53,7 @@ their rows.
 | Skew over all sinks, flat | at most 0.7 ns | previous build on sign-off's parasitics: 1.301 ns slow, 0.681 ns fast over 29,861 sinks (miss at slow; tile 3 lane register to a peak-unit entry register); this build: registers spread 1.72 ns on the global routes (miss) | `make flat-timing`; `runs/top_closure.rst` |
 | Tile clock pins | within 30 ps at each corner | this build: 2.186 to 2.194 ns (8 ps, slow, global-route parasitics) | `runs/top_closure.rst` |
 | Neighbour crossings, flat | setup and hold at slow and fast | previous build on sign-off's parasitics: every crossing meets in both modes; worst hold +0.127 ns (fast, tile 0 dump to the combiner) | `make flat-timing` |
-| Hold buffers | under 10% of cell area | tile 0.33%; top 6.40% on the final top (4,060 repair cells and 874 SRAM delay cells, 80,563 um2 of 1,258,183 um2) | `make hold-share` |
+| Hold buffers | under 10% of cell area | tile 0.33%; top 6.40% on the previous build's final top (4,060 repair cells and 874 SRAM delay cells, 80,563 um2 of 1,258,183 um2); this build 3.91% after the tree (3,102 cells, 50,654 um2 of 1,294,059 um2, placement) | `make hold-share`; `runs/top_closure.rst` |
 | Static IR drop | 1.5% in each level | tile 0.11%; top within its limit (sign-off `ir` passes, 2 of 2 items, on the rebuilt layout) | tile and top sign-off runs |
 | Scan chains | every chain shifts | 12 of 12 shift at their traced length (2,344 to 3,687) on the placed top and routed tile of the previous build; not rerun on this build's final netlists | `make scan-shift` |
 | Control outputs after reset | never unknown | `s_axis_tready`, `m_axis_tvalid`, `m_axis_tlast` known after both resets (placed top of the previous build; not rerun on this build) | `make reset-xcheck` |
