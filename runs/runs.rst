@@ -251,3 +251,12 @@ means the stage does not produce the figure.
      - 0 (router), antenna check clean after one round
      - --
      - top_closure
+   * - ``acq_top``, closure build
+     - ECO: setup and hold repair on the extracted routes, detailed route; stopped in the first antenna round (DRT-0352), nothing saved
+     - -0.542 (repair's own figure)
+     - --
+     - -0.200 (repair's own figure)
+     - 2 to 5 congested gcells carried from the first global route
+     - 0 (router, before the antenna round)
+     - --
+     - top_closure

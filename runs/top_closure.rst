@@ -181,3 +181,22 @@ violations (242 cells resized, 31 buffers). In all 1,149 cells were inserted
 or resized (23,117 um2) and 2,639 nets routed again; the detailed router
 started from 20,290 violations. These slacks are the repair's own, in its
 session, before the changed nets were routed again.
+
+The ECO's detailed route ended with 0 violations (20,290 at its first
+iteration). The first antenna round found 50 antenna violations, repaired
+them (the global router's check then read 0), and its detailed route stopped
+at once:
+
+.. code-block:: text
+
+   [ERROR DRT-0352] Input route guides are congested.
+   Error: eco.tcl, 188 DRT-0352
+   6_1_eco: failed with exit code 2
+
+The stage saves no database, so the repairs above are not kept; ``6_route``
+stands. The global routes of this build carry two to five congested gcells
+at the south edge from the first route on (Metal5), and the antenna round's
+incremental route hands the detailed router guides with that congestion. The
+next build needs either more Metal5 capacity there (its layer adjustment, or
+the placement density by the packet units) or an antenna round that routes
+globally with the congestion allowed before the detailed route.

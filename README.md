@@ -26,10 +26,14 @@ findings called for (`runs/top_closure.rst`): timing with the technology
 LEF's via resistances, which sign-off uses and the platform's parasitics
 script cuts to a tenth; an ECO that repairs on an extraction equal to
 sign-off's; a clock tree within the fanout limit; local buffers for far
-clock sinks; slew repair with `scan_en` free. That build reached its routed
-ECO (figures below, from the flow's extraction with sign-off's vias and
-scaling); its final database and its sign-off run are the next steps. Setup
-at the peak unit's held-metric registers still misses. Open items are listed
+clock sinks; slew repair with `scan_en` free. That build was routed
+(0 violations, antenna check clean) and extracted as sign-off extracts
+(figures below); its ECO repaired setup and hold and routed again, but the
+detailed route of its first antenna round stopped on congested guides
+(DRT-0352, from two to five congested gcells at the south edge that the
+global routes carry), so the stage saved no database. The ECO's antenna round,
+the final database and the top's sign-off run are the next steps. Setup at
+the peak unit's held-metric registers still misses. Open items are listed
 in `signoff/pending` and in the table below. The RTL is frozen (see below).
 
 Tile figures come from its sign-off run on commit 45c65ec. Top figures
@@ -43,7 +47,7 @@ their rows.
 |---|---|---|---|
 | Windows in real time (`bench_windows_realtime`) | at least 14 | 10, every window of the three-lane build (pending) | bench `workload` |
 | `clk_core` 8.427 ns, acq_tile | setup at slow, hold at slow and fast | setup +0.333 ns, hold +0.043 ns (fast), sign-off extraction | tile sign-off |
-| `clk_core` 8.427 ns, acq_top | setup at slow, hold at slow and fast | previous build at sign-off: setup -0.477 ns (5 held-metric registers of the peak unit), hold -0.348 ns slow, -0.248 ns fast (miss). This build, routed and extracted as sign-off extracts: setup -1.542 ns, hold -0.862 ns; the ECO's repairs on that extraction reached setup -0.542 ns (50 endpoints) and hold -0.200 ns (RSZ-0064), read in its session before its wires were routed again (miss) | `runs/top_closure.rst` |
+| `clk_core` 8.427 ns, acq_top | setup at slow, hold at slow and fast | previous build at sign-off: setup -0.477 ns (5 held-metric registers of the peak unit), hold -0.348 ns slow, -0.248 ns fast (miss). This build, routed and extracted as sign-off extracts: setup -1.542 ns, hold -0.862 ns; the ECO's repairs on that extraction reached setup -0.542 ns (50 endpoints) and hold -0.200 ns (RSZ-0064), read in its session before its wires were routed again; the stage then stopped in an antenna round (DRT-0352) and kept nothing (miss) | `runs/top_closure.rst` |
 | `clk_fabric` 13.333 ns | setup at slow | met on the same report (the worst setup endpoint is a `clk_core` one) | `runs/top_rebuild.rst` |
 | Tile utilization | 58% | 57.8% placed, before the clock tree | `runs/tile_placement.rst` |
 | Channels between tiles | at most 20 um | 19.68 um | `runs/top_placement.rst` |
