@@ -68,6 +68,8 @@ module acq_peak
   logic [8:0]              second_cell  [WINDOWS];
   logic [19:0]             second_i     [WINDOWS];
   logic [19:0]             second_q     [WINDOWS];
+  logic [METRIC_WIDTH-1:0] best_metric  [WINDOWS];
+  logic [METRIC_WIDTH-1:0] second_metric [WINDOWS];
 
   logic [3:0]         packet_window;
   logic [WINDOWS-1:0] view_select;
@@ -90,6 +92,8 @@ module acq_peak
   logic [8:0]  view_second_cell;
   logic [19:0] view_second_i;
   logic [19:0] view_second_q;
+  logic [METRIC_WIDTH-1:0] view_best_metric;
+  logic [METRIC_WIDTH-1:0] view_second_metric;
 
   always_comb begin
     view_best_valid   = 1'b0;
@@ -100,6 +104,8 @@ module acq_peak
     view_second_cell  = 9'd0;
     view_second_i     = 20'd0;
     view_second_q     = 20'd0;
+    view_best_metric   = '0;
+    view_second_metric = '0;
     for (int w = 0; w < WINDOWS; w++) begin
       view_best_valid   = view_best_valid | (best_valid[w] & view_select[w]);
       view_best_cell    = view_best_cell | (best_cell[w] & {9{view_select[w]}});
@@ -109,11 +115,17 @@ module acq_peak
       view_second_cell  = view_second_cell | (second_cell[w] & {9{view_select[w]}});
       view_second_i     = view_second_i | (second_i[w] & {20{view_select[w]}});
       view_second_q     = view_second_q | (second_q[w] & {20{view_select[w]}});
+      view_best_metric   = view_best_metric | (best_metric[w] & {METRIC_WIDTH{view_select[w]}});
+      view_second_metric = view_second_metric | (second_metric[w] & {METRIC_WIDTH{view_select[w]}});
     end
   end
 
   // ---------------------------------------------------------------- metrics
-  // Metric |r_I| + |r_Q| of the new sum and of the viewed entries.
+  // Metric |r_I| + |r_Q|, computed once for the new sum in the rank stage and
+  // kept with each entry, so the viewed entries' metrics come from registers
+  // through the window select alone. (Recomputing them from the viewed I and
+  // Q put the select, the ten-way view and the metric's adders in one cycle:
+  // setup -0.477 ns at held_best_metric in the top's sign-off slack report.)
   function automatic logic [METRIC_WIDTH-1:0] metric(input logic [19:0] run_i, input logic [19:0] run_q);
     logic [19:0] abs_i;
     logic [19:0] abs_q;
@@ -166,10 +178,10 @@ module acq_peak
     rank_metric        <= metric(cand_i, cand_q);
     held_best_valid    <= view_best_valid;
     held_best_cell     <= view_best_cell;
-    held_best_metric   <= metric(view_best_i, view_best_q);
+    held_best_metric   <= view_best_metric;
     held_second_valid  <= view_second_valid;
     held_second_cell   <= view_second_cell;
-    held_second_metric <= metric(view_second_i, view_second_q);
+    held_second_metric <= view_second_metric;
   end
 
   // ---------------------------------------------------------------- ranking
@@ -232,6 +244,8 @@ module acq_peak
     logic [8:0]  entry_second_cell;
     logic [19:0] entry_second_i;
     logic [19:0] entry_second_q;
+    logic [METRIC_WIDTH-1:0] entry_best_metric;
+    logic [METRIC_WIDTH-1:0] entry_second_metric;
 
     acq_clock_gate u_gate_best (
       .clk       (clk),
@@ -251,6 +265,7 @@ module acq_peak
       entry_best_cell <= rank_cell;
       entry_best_i    <= rank_i;
       entry_best_q    <= rank_q;
+      entry_best_metric <= rank_metric;
     end
 
     always_ff @(posedge clk_second) begin
@@ -258,10 +273,12 @@ module acq_peak
         entry_second_cell <= entry_best_cell;
         entry_second_i    <= entry_best_i;
         entry_second_q    <= entry_best_q;
+        entry_second_metric <= entry_best_metric;
       end else begin
         entry_second_cell <= rank_cell;
         entry_second_i    <= rank_i;
         entry_second_q    <= rank_q;
+        entry_second_metric <= rank_metric;
       end
     end
 
@@ -271,6 +288,8 @@ module acq_peak
     assign second_cell[w] = entry_second_cell;
     assign second_i[w]    = entry_second_i;
     assign second_q[w]    = entry_second_q;
+    assign best_metric[w]   = entry_best_metric;
+    assign second_metric[w] = entry_second_metric;
   end
 
   // ---------------------------------------------------------------- report latch

@@ -29,6 +29,7 @@ export LEAF_REACH_UM     = 100
 export LEAF_CLUSTER_UM   = 60
 export LEAF_CLUSTER_SIZE = 8
 export LEAF_BUF          = sg13g2_buf_4
+export LEAF_MACRO_BUF    = sg13g2_buf_16
 export CTS_BUF_LIST         = sg13g2_buf_16
 export CTS_ROOT_BUF         = sg13g2_buf_16
 

@@ -179,7 +179,12 @@ while {[check_antennas -report_file $report_dir/6_1_eco_antennas_$round.log] \
         && $round < $::env(ANTENNA_ROUTE_ROUNDS)} {
     incr round
     remove_fillers
-    repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    # The ECO's incremental route leaves the south edge's few congested
+    # gcells; without -allow_congestion the antenna repair's own
+    # incremental route marks the guides congested and the detailed router
+    # refuses them (DRT-0352 on the last build).
+    repair_antennas -iterations 1 -ratio_margin $::env(ANTENNA_RATIO_MARGIN) \
+        -allow_congestion
     detailed_placement
     filler_placement $::env(TOP_FILL_CELLS)
     check_placement -verbose

@@ -13,8 +13,11 @@
 # and SRAM clock pins) farther than LEAF_REACH_UM from the driver are grouped
 # in clusters of at most LEAF_CLUSTER_SIZE within LEAF_CLUSTER_UM of the
 # cluster's first sink, and each cluster is driven by one LEAF_BUF placed at
-# its centre, from the same net. Buffers, the tiles and the trunk and branch
-# chain (clk_trunk_*, clk_branch_delay_*) are left alone.
+# its centre, from the same net. A cluster with an SRAM clock pin gets
+# LEAF_MACRO_BUF instead: on the last build the buf_4 leaves of SRAM pins read
+# 0.33-0.51 ns of slew at the slow corner on the global routes. Buffers, the
+# tiles and the trunk and branch chain (clk_trunk_*, clk_branch_delay_*) are
+# left alone.
 
 proc leaf_xy {iterm} {
     set box [[$iterm getInst] getBBox]
@@ -37,10 +40,12 @@ proc split_far_sinks {tag} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set reach [expr {$::env(LEAF_REACH_UM) * $dbu}]
     set radius [expr {$::env(LEAF_CLUSTER_UM) * $dbu}]
-    set master [[ord::get_db] findMaster $::env(LEAF_BUF)]
-    if {$master eq "NULL"} {
-        error "leaves: no master $::env(LEAF_BUF)"
+    set leaf_master [[ord::get_db] findMaster $::env(LEAF_BUF)]
+    set macro_master [[ord::get_db] findMaster $::env(LEAF_MACRO_BUF)]
+    if {$leaf_master eq "NULL" || $macro_master eq "NULL"} {
+        error "leaves: no master $::env(LEAF_BUF) or $::env(LEAF_MACRO_BUF)"
     }
+    set macro_buffers 0
     set nets_split 0
     set buffers 0
     set sinks_moved 0
@@ -102,6 +107,14 @@ proc split_far_sinks {tag} {
             }
             set cx [expr {$cx / [llength $members]}]
             set cy [expr {$cy / [llength $members]}]
+            set master $leaf_master
+            foreach item $members {
+                if {[[[[lindex $item 0] getInst] getMaster] isBlock]} {
+                    set master $macro_master
+                    incr macro_buffers
+                    break
+                }
+            }
             set name "clkleaf_${tag}_$buffers"
             set inst [odb::dbInst_create $block $master $name]
             set out [odb::dbNet_create $block ${name}_net]
@@ -120,6 +133,6 @@ proc split_far_sinks {tag} {
         }
         incr nets_split
     }
-    puts "leaves: $sinks_moved sinks beyond $::env(LEAF_REACH_UM) um of their driver on $nets_split clock nets now driven by $buffers $::env(LEAF_BUF) at their clusters"
+    puts "leaves: $sinks_moved sinks beyond $::env(LEAF_REACH_UM) um of their driver on $nets_split clock nets now driven by $buffers $::env(LEAF_BUF) at their clusters ($macro_buffers of them $::env(LEAF_MACRO_BUF), for SRAM clock pins)"
     return $buffers
 }

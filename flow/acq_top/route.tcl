@@ -35,7 +35,12 @@ while {[check_antennas -report_file $report_dir/6_route_antennas_$round.log] \
         && $round < $::env(ANTENNA_ROUTE_ROUNDS)} {
     incr round
     remove_fillers
-    repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    # One iteration on detailed routes (GRT-0121); congestion allowed, since
+    # the global routes may keep a few congested gcells (congestion.tcl) and
+    # the repair's own incremental route would otherwise mark every guide
+    # congested for the detailed router (DRT-0352).
+    repair_antennas -iterations 1 -ratio_margin $::env(ANTENNA_RATIO_MARGIN) \
+        -allow_congestion
     detailed_placement
     filler_placement $::env(TOP_FILL_CELLS)
     check_placement -verbose
