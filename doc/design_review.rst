@@ -195,3 +195,31 @@ and the design now carries the fix.
      - Such a descriptor is discarded, both stored descriptors stay, a status
        packet reports it, and the receive link never stalls for it.
      - ``malformed``
+
+Found in layout
+===============
+
+Faults found by the layout and sign-off runs, after RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - The peak unit recomputed the viewed entries' metrics from their I and Q
+       in the view cycle: window select, ten-way selection of 40 bits and the
+       metric's two negations and adder in one cycle. The top's sign-off read
+       setup -0.477 ns at ``held_best_metric``, and an ECO on the routed top
+       left -0.542 ns (9.1 ns of data path).
+     - high
+     - Each entry stores the metric computed once in the rank stage; the view
+       selects 21 stored bits. The stored metric is always the metric of the
+       entry's stored I and Q, so the ranking is unchanged (argued from the
+       RTL; no formal equivalence was run).
+     - all bench runs (results bit-exact against the model); the top's
+       sign-off slack check

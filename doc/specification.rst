@@ -275,6 +275,15 @@ new running sum of a window in its last millisecond and, in slot 28, writes one
 result packet per finished window into the result FIFO in window order, each
 only when the whole packet fits.
 
+The ranking metric is \|I\| + \|Q\| of the running sum (21 bits). It is
+computed once, for the new sum in the rank stage, and stored with the entry
+that takes the sum, so the metrics of the viewed window's two entries come
+from registers through the one-hot window select alone. A sum arriving in
+cycle X is viewed in X+1, ranked in X+2 and written at edge X+3; the next sum
+of the same window arrives two or more cycles later and is viewed after the
+update. Each window's best and second entries (cell, I, Q and metric, 70
+flops each) run on clock gates enabled by the rank result.
+
 Tile
 ====
 
@@ -572,10 +581,11 @@ design are listed in the table below.
 Chain    Clock           Flops                             Length
 =======  ==============  ================================  ==============
 0 to 7   ``clk_core``    586 or 587 in each of four tiles  2,344 to 2,348
-8        ``clk_core``    top                               3,686
-9        ``clk_core``    top                               3,686
-10       ``clk_core``    top                               3,687
+8        ``clk_core``    top                               3,826
+9        ``clk_core``    top                               3,826
+10       ``clk_core``    top                               3,827
 11       ``clk_fabric``  top                               649
 =======  ==============  ================================  ==============
 
-The longest chain shifts in 3,687 cycles of the 25 MHz test clock.
+The longest chain shifts in 3,827 cycles of the 25 MHz test clock. (The top's
+chains grew by 420 flops with the peak unit's stored metrics.)

@@ -62,11 +62,12 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-# Macro clock pins behind a leaf buffer: leaves.tcl drives each far cluster
-# by an sg13g2_buf_4, which is too weak for an SRAM's clock pin (on this
-# build's global routes the nine SRAM clock pins behind one read 0.33 to
+# Macro clock pins behind a leaf buffer: leaves.tcl used to drive each far
+# cluster by an sg13g2_buf_4, which is too weak for an SRAM's clock pin (on
+# one build's global routes the nine SRAM clock pins behind one read 0.33 to
 # 0.51 ns of slew at slow, where the tree builder's buf_16 leaves had driven
-# them). Moving the buffers to the pins does not serve: the pins face the
+# them); it now gives such clusters LEAF_MACRO_BUF, and this step finds
+# nothing left to resize on a database built so. Moving the buffers to the pins does not serve: the pins face the
 # channels between stacked SRAMs, where no row is, and legalisation put them
 # back 130 to 380 um away. Each such buffer becomes the tree's buffer,
 # ECO_MACRO_LEAF_BUF, in place; as a resized cell it is legalised and its
@@ -110,6 +111,63 @@ foreach inst $held {
     $inst setDoNotTouch 0
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# repair_timing -hold stops with some endpoints left (RSZ-0064; on the last
+# build it gave up at -0.200 ns with a hold TNS of -31.9 ns, on entry
+# registers of the peak unit and SRAM address and data pins). Each endpoint
+# still under 0 ns, whose own setup slack covers a delay cell with margin,
+# gets one ECO_HOLD_MEND_CELL in front of its pin, for up to
+# ECO_HOLD_MEND_ROUNDS rounds. The path ends are read out before any slack is
+# asked of a pin, since a pin query renews the search and frees them.
+proc mend_hold {} {
+    set cell [lindex [get_lib_cells */$::env(ECO_HOLD_MEND_CELL)] 0]
+    if {$cell eq ""} {
+        error "eco: no cell $::env(ECO_HOLD_MEND_CELL)"
+    }
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set total 0
+    for {set round 1} {$round <= $::env(ECO_HOLD_MEND_ROUNDS)} {incr round} {
+        set names {}
+        foreach path_end [find_timing_paths -path_delay min -slack_max 0 \
+                              -group_path_count 100000 -endpoint_path_count 1] {
+            lappend names [get_full_name [get_property $path_end endpoint]]
+        }
+        set mended 0
+        set short 0
+        set ports 0
+        foreach name [lsort -unique $names] {
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] == 0} {
+                incr ports
+                continue
+            }
+            if {[get_property $pin slack_min] >= 0} {
+                continue
+            }
+            if {[get_property $pin slack_max] < $::env(ECO_HOLD_MEND_SETUP_NS)} {
+                incr short
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            set box [[$iterm getInst] getBBox]
+            set tag "eco_hold_${round}_$mended"
+            insert_buffer -buffer_cell $cell -load_pins $pin \
+                -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+                -buffer_name $tag -net_name ${tag}_net
+            incr mended
+        }
+        incr total $mended
+        puts [format "eco: hold mend round %d: %d endpoints, %d delay cells, %d without setup slack for one, %d ports" \
+            $round [llength [lsort -unique $names]] $mended $short $ports]
+        if {$mended == 0} {
+            break
+        }
+    }
+    return $total
+}
+mend_hold
+report_slacks "after hold repair and mending, scan_en free, both corners"
 foreach inst $held {
     if {[$block findInst [$inst getName]] ne "NULL"} {
         $inst setDoNotTouch 1

@@ -81,6 +81,28 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Gated clock branches in dense logic route without the tree's non-default
+# rule. With the peak unit's stored metrics (420 more flops and a wider
+# window view) the first global route overflowed there (x 1,600 to 1,800 um,
+# y 600 to 1,000 um), and the router took the rule off one of the peak
+# unit's 82 gated-branch clock nets per 50 extra iterations, about five
+# minutes each, without converging. The nets whose names match
+# GRT_PLAIN_CLOCK_NETS lose the rule here, all at once.
+set plain 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        continue
+    }
+    foreach pattern $::env(GRT_PLAIN_CLOCK_NETS) {
+        if {[string match $pattern [$net getName]]} {
+            $net setNonDefaultRule NULL
+            incr plain
+            break
+        }
+    }
+}
+puts "grt: $plain clock nets matching $::env(GRT_PLAIN_CLOCK_NETS) routed without their non-default rule"
+
 pin_access
 routed_with_bounded_overflow $report_dir/5_1_grt_congestion.rpt \
     -congestion_iterations 50 -verbose

@@ -9,6 +9,9 @@
 # the logic but carries the SRAMs' supply straps.
 export EDGE_DIODE_CELL       = sg13g2_antennanp
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+# Clock nets routed without the tree's non-default rule (grt.tcl): the peak
+# unit's gated branches, in the densest logic of the column
+export GRT_PLAIN_CLOCK_NETS  = *u_peak*
 # Congested gcells that a global route may leave to the detailed router
 export GRT_OVERFLOW_LIMIT    = 20
 export DROUTE_END_ITERATION  = 64
