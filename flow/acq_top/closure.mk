@@ -30,6 +30,8 @@ export LEAF_CLUSTER_UM   = 60
 export LEAF_CLUSTER_SIZE = 8
 export LEAF_BUF          = sg13g2_buf_4
 export LEAF_MACRO_BUF    = sg13g2_buf_16
+# Gated branch roots farther than this from their clock gate move beside it
+export ROOT_MOVE_UM      = 100
 export CTS_BUF_LIST         = sg13g2_buf_16
 export CTS_ROOT_BUF         = sg13g2_buf_16
 

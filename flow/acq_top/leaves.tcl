@@ -136,3 +136,49 @@ proc split_far_sinks {tag} {
     puts "leaves: $sinks_moved sinks beyond $::env(LEAF_REACH_UM) um of their driver on $nets_split clock nets now driven by $buffers $::env(LEAF_BUF) at their clusters ($macro_buffers of them $::env(LEAF_MACRO_BUF), for SRAM clock pins)"
     return $buffers
 }
+
+# ==============================================================================
+# Gated branch roots beside their clock gates
+# ==============================================================================
+# The tree builder puts a gated branch's root buffer at the centre of its
+# registers, and the clock gate (sg13g2_slgcp_1, the kit's only gate with a
+# test enable, and only in size 1) stays by its enable logic. The peak
+# unit's gates stood 250 to 290 um from their roots, and the weak gate drove
+# that wire with 1.5 ns of slew: entry registers at up to 6.98 ns on the
+# global routes, against a mean of 4.26, and every setup and hold miss of
+# the design at global route was in the peak unit. Each root more than
+# ROOT_MOVE_UM from its gate moves beside the gate, so that the root's
+# buf_16 drives the long wire. On that build's global routes a trial move of
+# 16 roots (15 of the peak unit) took the peak unit's latest register from
+# 6.983 to 5.714 ns (median 4.851 to 4.469 ns).
+proc move_gate_roots {} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+            continue
+        }
+        set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]}
+        }]
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set root [[lindex $loads 0] getInst]
+        if {![string match clkbuf_0_* [$root getName]]} {
+            continue
+        }
+        set gate_box [$inst getBBox]
+        set root_box [$root getBBox]
+        set distance [expr {(abs([$gate_box xMin] - [$root_box xMin]) + abs([$gate_box yMin] - [$root_box yMin]))
+                            / double($dbu)}]
+        if {$distance < $::env(ROOT_MOVE_UM)} {
+            continue
+        }
+        $root setLocation [$gate_box xMax] [$gate_box yMin]
+        incr moved
+    }
+    puts "leaves: $moved gated branch roots more than $::env(ROOT_MOVE_UM) um from their clock gate moved beside it"
+    return $moved
+}

@@ -137,6 +137,7 @@ clock_tree_synthesis \
 # Sinks far from their driver get local buffers (leaves.tcl) before the trunk
 # is built, so that the branch delay below counts them.
 source $::env(ACQ_ROOT)/flow/acq_top/leaves.tcl
+move_gate_roots
 split_far_sinks tree
 detailed_placement
 
