@@ -140,17 +140,20 @@ proc split_far_sinks {tag} {
 # ==============================================================================
 # Gated branch roots beside their clock gates
 # ==============================================================================
-# The tree builder puts a gated branch's root buffer at the centre of its
-# registers, and the clock gate (sg13g2_slgcp_1, the kit's only gate with a
-# test enable, and only in size 1) stays by its enable logic. The peak
-# unit's gates stood 250 to 290 um from their roots, and the weak gate drove
+# The tree builder leaves a gated branch's clock gate (sg13g2_slgcp_1, the
+# kit's only gate with a test enable, and only in size 1) about 90 um from
+# the branch's root buffer, and the legalisation after the leaf buffers then
+# moved the peak unit's gates up to 130 um further in that dense logic. The
+# gates then stood 250 to 290 um from their roots, and the weak gate drove
 # that wire with 1.5 ns of slew: entry registers at up to 6.98 ns on the
 # global routes, against a mean of 4.26, and every setup and hold miss of
 # the design at global route was in the peak unit. Each root more than
 # ROOT_MOVE_UM from its gate moves beside the gate, so that the root's
 # buf_16 drives the long wire. On that build's global routes a trial move of
 # 16 roots (15 of the peak unit) took the peak unit's latest register from
-# 6.983 to 5.714 ns (median 4.851 to 4.469 ns).
+# 6.983 to 5.714 ns (median 4.851 to 4.469 ns). tree.tcl calls this after
+# that legalisation; on a trial tree the roots then stood within 25 um of
+# their gates after the next legalisation.
 proc move_gate_roots {} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

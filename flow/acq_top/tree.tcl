@@ -137,9 +137,11 @@ clock_tree_synthesis \
 # Sinks far from their driver get local buffers (leaves.tcl) before the trunk
 # is built, so that the branch delay below counts them.
 source $::env(ACQ_ROOT)/flow/acq_top/leaves.tcl
-move_gate_roots
 split_far_sinks tree
 detailed_placement
+if {[move_gate_roots]} {
+    detailed_placement
+}
 
 set tree_roots [lmap iterm [$port_net getITerms] {
     expr {[$iterm isInputSignal] ? $iterm : [continue]}
