@@ -260,3 +260,48 @@ means the stage does not produce the figure.
      - 0 (router, before the antenna round)
      - --
      - top_closure
+   * - ``acq_top``, closure build
+     - the same ECO again with ``repair_antennas -allow_congestion``: two antenna rounds clean, then the session crashed (script edited while it ran), nothing saved
+     - -0.542 (repair's own figure)
+     - --
+     - -0.200 (repair's own figure)
+     - --
+     - --
+     - --
+     - top_metric_build
+   * - ``acq_top``, stored metrics
+     - placement
+     - -0.917 (``scan_out[6]``)
+     - -1.074
+     - --
+     - --
+     - --
+     - --
+     - top_metric_build
+   * - ``acq_top``, stored metrics
+     - clock tree with leaf buffers, hold repaired (placement estimate, the LEF's vias)
+     - -0.262
+     - -1.323
+     - -0.012
+     - --
+     - --
+     - 1,333,967
+     - top_metric_build
+   * - ``acq_top``, stored metrics
+     - global route of the balanced tree, before repair (peak unit's clocks without their rule)
+     - -1.526 (global-route parasitics)
+     - -47.147
+     - -1.677
+     - 0 congested gcells
+     - --
+     - --
+     - top_metric_build
+   * - ``acq_top``, stored metrics
+     - global route after setup repair; stopped in the antenna repair's incremental route
+     - -2.789 (global-route parasitics)
+     - -46.332
+     - -2.106
+     - congestion reported by the router (GRT-0115), not counted
+     - --
+     - --
+     - top_metric_build

@@ -9,61 +9,59 @@ dwell differentially in a grid SRAM per window and reports the best and second
 cell of each window over AXI4-Stream. The design, its interface and its review
 are in `doc/` (reStructuredText).
 
-![routed acq_top of the previous build (commit 494767d): SRAM field, logic column and four tiles](runs/acq_top_route.png)
+![routed acq_top of the previous build (commit 494767d, RTL before the stored-metric change): SRAM field, logic column and four tiles](runs/acq_top_route.png)
 
 ## Status
 
 The design is not signed off. The tile (`acq_tile`) is signed off: its whole
 sign-off run on commit 45c65ec ends in SIGNOFF PASS with 27 checks passed
-(`runs/acq_tile_signoff.txt`). The top (`acq_top`) is open: its last
-sign-off run, on the layout built on commit 494767d, failed slack,
-electrical and clocks (`runs/top_rebuild.rst`, rows in `signoff/pending`),
-and its gate-level failure of that run was a bench fault, now fixed (all 18
-top gate-level runs pass).
+(`runs/acq_tile_signoff.txt`). The top (`acq_top`) is open.
 
-This revision rebuilt the top from synthesis with flow changes that the
-findings called for (`runs/top_closure.rst`): timing with the technology
-LEF's via resistances, which sign-off uses and the platform's parasitics
-script cuts to a tenth; an ECO that repairs on an extraction equal to
-sign-off's; a clock tree within the fanout limit; local buffers for far
-clock sinks; slew repair with `scan_en` free. That build was routed
-(0 violations, antenna check clean) and extracted as sign-off extracts
-(figures below); its ECO repaired setup and hold and routed again, but the
-detailed route of its first antenna round stopped on congested guides
-(DRT-0352, from two to five congested gcells at the south edge that the
-global routes carry), so the stage saved no database. The ECO's antenna round,
-the final database and the top's sign-off run are the next steps. Setup at
-the peak unit's held-metric registers still misses. Open items are listed
-in `signoff/pending` and in the table below. The RTL is frozen (see below).
+Three top layouts are named below. The *previous build* (commit 494767d) went
+to GDS, and its sign-off run failed slack, electrical and clocks
+(`runs/top_rebuild.rst`, rows in `signoff/pending`). The *closure build*
+(commit af43d7a) was routed and extracted as sign-off extracts; its ECO's
+antenna round now passes with congestion allowed, but no final database of
+it was written (`runs/top_closure.rst`, `runs/top_metric_build.rst`). Both
+carry the peak unit as it stood at the RTL freeze, whose setup misses at the
+held-metric registers.
 
-Tile figures come from its sign-off run on commit 45c65ec. Top figures
-marked "previous build" come from the layout built on commit 494767d and its
-sign-off run; those marked "this build" from the top built on commit af43d7a.
-The bench figures come from the CI dry runs on commits cdbfbd3 and 6b3b2f8
-(14 of 14 passed), and the project's scripts ran on the databases named in
-their rows.
+The RTL changed once after the freeze, with that sign-off slack report as
+its reason (commit 41b8bfc, design review L1): each peak-unit entry stores
+its metric. The *stored-metric build* of that RTL is under way: synthesis,
+placement and clock tree are done, and its global routes showed that every
+setup and hold miss sat in the peak unit's gated clock branches, whose clock
+gates stood 250 to 290 um from their roots; the tree now moves the roots
+beside the gates (`runs/top_metric_build.rst`). That build has no routed
+database, final database or sign-off run yet. Open items are listed in
+`signoff/pending` and in the table below.
+
+Tile figures come from its sign-off run on commit 45c65ec. Top figures name
+their build. The bench figures come from sign-off's function checks on
+commit 41b8bfc and the clean-clone CI dry run on commit 1329d28 (14 of 14
+passed), and the project's scripts ran on the databases named in their rows.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Windows in real time (`bench_windows_realtime`) | at least 14 | 10, every window of the three-lane build (pending) | bench `workload` |
 | `clk_core` 8.427 ns, acq_tile | setup at slow, hold at slow and fast | setup +0.333 ns, hold +0.043 ns (fast), sign-off extraction | tile sign-off |
-| `clk_core` 8.427 ns, acq_top | setup at slow, hold at slow and fast | previous build at sign-off: setup -0.477 ns (5 held-metric registers of the peak unit), hold -0.348 ns slow, -0.248 ns fast (miss). This build, routed and extracted as sign-off extracts: setup -1.542 ns, hold -0.862 ns; the ECO's repairs on that extraction reached setup -0.542 ns (50 endpoints) and hold -0.200 ns (RSZ-0064), read in its session before its wires were routed again; the stage then stopped in an antenna round (DRT-0352) and kept nothing (miss) | `runs/top_closure.rst` |
+| `clk_core` 8.427 ns, acq_top | setup at slow, hold at slow and fast | previous build at sign-off: setup -0.477 ns (5 held-metric registers of the peak unit), hold -0.348 ns slow, -0.248 ns fast (miss). Closure build, routed and extracted as sign-off extracts: setup -1.542 ns, hold -0.862 ns; the ECO's repairs reached setup -0.542 ns and hold -0.200 ns in its own estimate, and no final database was written (miss). Stored-metric build: clock tree -0.262 / -0.012 ns (placement estimate); not routed | `runs/top_closure.rst`, `runs/top_metric_build.rst` |
 | `clk_fabric` 13.333 ns | setup at slow | met on the same report (the worst setup endpoint is a `clk_core` one) | `runs/top_rebuild.rst` |
 | Tile utilization | 58% | 57.8% placed, before the clock tree | `runs/tile_placement.rst` |
 | Channels between tiles | at most 20 um | 19.68 um | `runs/top_placement.rst` |
 | Die aspect ratio | 4.5:1 | 6,107.04 x 1,357.02 um, 4.500:1 | `runs/top_placement.rst` |
 | Lanes per tile | 3 or 4, nearest 18,500 cells | 3 (24,594 cells; 32,357 at four) | `runs/first_synthesis.rst` |
-| Insertion delay, flat | at most 5.1 ns | previous build on sign-off's parasitics: 3.395 to 4.697 ns at slow, 1.446 to 2.127 ns at fast; this build on the global routes: top registers 3.623 to 5.346 ns, tile sinks about 3.839 to 4.174 ns (slow) | `make flat-timing`; `runs/top_closure.rst` |
-| Skew over all sinks, flat | at most 0.7 ns | previous build on sign-off's parasitics: 1.301 ns slow, 0.681 ns fast over 29,861 sinks (miss at slow; tile 3 lane register to a peak-unit entry register); this build: registers spread 1.72 ns on the global routes (miss) | `make flat-timing`; `runs/top_closure.rst` |
-| Tile clock pins | within 30 ps at each corner | this build: 2.186 to 2.194 ns (8 ps, slow, global-route parasitics) | `runs/top_closure.rst` |
+| Insertion delay, flat | at most 5.1 ns | previous build on sign-off's parasitics: 3.395 to 4.697 ns at slow, 1.446 to 2.127 ns at fast; closure build on the global routes: top registers 3.623 to 5.346 ns, tile sinks about 3.839 to 4.174 ns (slow); stored-metric build on the global routes before the root moves: registers 3.812 to 6.650 ns (miss) | `make flat-timing`; `runs/top_closure.rst` |
+| Skew over all sinks, flat | at most 0.7 ns | previous build on sign-off's parasitics: 1.301 ns slow, 0.681 ns fast over 29,861 sinks (miss at slow; tile 3 lane register to a peak-unit entry register); closure build: registers spread 1.72 ns on the global routes (miss) | `make flat-timing`; `runs/top_closure.rst` |
+| Tile clock pins | within 30 ps at each corner | closure build: 2.186 to 2.194 ns (8 ps); stored-metric build: 2.292 to 2.301 ns (9 ps); slow, global-route parasitics | `runs/top_closure.rst`, `runs/top_metric_build.rst` |
 | Neighbour crossings, flat | setup and hold at slow and fast | previous build on sign-off's parasitics: every crossing meets in both modes; worst hold +0.127 ns (fast, tile 0 dump to the combiner) | `make flat-timing` |
-| Hold buffers | under 10% of cell area | tile 0.33%; top 6.40% on the previous build's final top (4,060 repair cells and 874 SRAM delay cells, 80,563 um2 of 1,258,183 um2); this build 3.91% after the tree (3,102 cells, 50,654 um2 of 1,294,059 um2, placement) | `make hold-share`; `runs/top_closure.rst` |
+| Hold buffers | under 10% of cell area | tile 0.33%; top 6.40% on the previous build's final top (4,060 repair cells and 874 SRAM delay cells, 80,563 um2 of 1,258,183 um2); closure build 3.91% after the tree (3,102 cells, 50,654 um2 of 1,294,059 um2); stored-metric build 4.17% after the tree (3,405 cells, 55,602 um2 of 1,333,967 um2) | `make hold-share`; `runs/top_closure.rst` |
 | Static IR drop | 1.5% in each level | tile 0.11%; top within its limit (sign-off `ir` passes, 2 of 2 items, on the rebuilt layout) | tile and top sign-off runs |
-| Scan chains | every chain shifts | 12 of 12 shift at their traced length (2,344 to 3,687) on the placed top and routed tile of the previous build; not rerun on this build's final netlists | `make scan-shift` |
-| Control outputs after reset | never unknown | `s_axis_tready`, `m_axis_tvalid`, `m_axis_tlast` known after both resets (placed top of the previous build; not rerun on this build) | `make reset-xcheck` |
+| Scan chains | every chain shifts | 12 of 12 shift at their traced length (2,344 to 3,687) on the placed top and routed tile of the previous build; the stored-metric build's top chains are 3,826, 3,826, 3,827 and 649 flops long (placement); not run on a final netlist of it | `make scan-shift` |
+| Control outputs after reset | never unknown | `s_axis_tready`, `m_axis_tvalid`, `m_axis_tlast` known after both resets (placed top of the previous build; not run on a later build) | `make reset-xcheck` |
 | Lane to combiner | at most 9 cycles | 3, 5, 7 and 9 cycles from tiles 0 to 3, every sum of the workload | `make dump-latency` |
 | Gate-level simulation | every run passes | tile 4 of 4 items (tile sign-off, commit 45c65ec); top 18 of 18 runs on the synthesised and the previous build's final netlist (`signoff run --only gatesim`) | sign-off |
-| Bench run time | 12 runs under 40 s | 9 runs, 74 s of simulation summed (sign-off's bench note, 4 jobs) (miss) | `signoff run --only bench` |
+| Bench run time | 12 runs under 40 s | 9 runs, 61 s of simulation summed (sign-off's bench note, commit 41b8bfc) (miss) | `signoff run --only bench` |
 | Coverage | 90% of lines and branches | top 98.4% and 96.7%, tile 99.0% and 98.9% | CI |
 | Mutants | 85% of 30, 70% of 20 | top 83% (25 of 30, pending) and 100%; tile 87% and 95% | CI |
 
@@ -73,10 +71,12 @@ accept, and that build has 10 windows, so the locked goal of 14 stands open.
 
 ## RTL freeze
 
-The RTL under `rtl/` is frozen at commit 7b487e7, the last commit that
-changed it, on which the tile was signed off and the top built. From here on
-an RTL change names in its commit the report, review finding or failing test
-that calls for it.
+The RTL under `rtl/` was frozen at commit 7b487e7, on which the tile was
+signed off. From there on an RTL change names in its commit the report,
+review finding or failing test that calls for it. One change has been made
+since: commit 41b8bfc (`acq_peak.sv`, stored entry metrics; reason: the
+top's sign-off slack report, setup -0.477 ns at `u_peak/held_best_metric`;
+design review L1). The tile's RTL is unchanged since the freeze.
 
 ## Layout of the repository
 
@@ -108,9 +108,9 @@ lock,design,bench,coverage,mutants` on both levels, takes `acq_tile` through
 placement and `acq_top` through its power grid, checks both floorplans and
 shows each check failing on a bad input, runs `signoff run --early` on each
 level and ends with a line `N passed, N failed`. The last dry run on a clean
-clone (commit 6b3b2f8; later commits change only the top's late flow stages,
-which CI does not run, and the records) passed 14 of 14 in about 26 minutes
-beside a flow run.
+clone (commit 1329d28; later commits change only the top's flow stages
+from the clock tree on, which CI does not run, and the records) passed 14 of
+14.
 
 ## Building and signing off
 
