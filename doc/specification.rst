@@ -541,7 +541,14 @@ gated branches have few registers far apart, and every register clock pin must
 stay within 150 ps of slew at the typical corner, so each clock sink farther
 than 100 um from its driver joins a cluster of at most eight sinks within
 60 um, driven by one ``sg13g2_buf_4`` at the cluster's centre from the same
-net; the same is done again after the balancing moves on the global routes. A
+net (``sg13g2_buf_16`` where the cluster holds an SRAM clock pin); the same
+is done again after the balancing moves on the global routes. A clock gate
+(``sg13g2_slgcp_1``, the kit's only gate with a test enable, in size 1
+only) cannot drive a long wire, so after these buffers are legalised each
+gated branch's root buffer farther than 100 um from its gate moves beside
+the gate, and the root's ``sg13g2_buf_16`` drives the wire to the branch.
+The peak unit's gated branches are routed without the tree's non-default
+rule, since its logic is the densest of the column. A
 trunk of ``sg13g2_buf_16`` repeaters 800 um apart runs from the port along the
 centre band, down the logic column into the service strip and along it to an
 H-tree whose four ends are the tile clock pins, so every tile pin sees the
@@ -553,7 +560,9 @@ corner on placement estimates, and set again on the global routes'
 parasitics, where the trunk on the upper layers arrives earlier than
 estimated.
 
-On the global routes the register tree is balanced as well. A clock gate's
+On the global routes the register tree may be balanced as well (the moves
+below are switched off in the current flow, because on one build they made
+the latest registers later, 6.12 to 11.0 ns). A clock gate's
 own tree comes on top of the gate's place in the register tree, so the
 registers behind a gate arrive later than the others. Each clock gate whose
 registers lie on average more than 0.08 ns from the median moves its clock

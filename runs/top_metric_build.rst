@@ -121,11 +121,22 @@ for about 30 minutes on one thread; the run was stopped there.
 Weakness found: congestion count of incremental routes
 ------------------------------------------------------
 
-``congestion.tcl`` counts congested gcells in the router's congestion
-report. After the repair's incremental route the router warned GRT-0115
-(finished with congestion) and the count read 0: the incremental route
-seems not to write the report, so the count cannot see its congestion and
-reads 0 where it should fail. This is open.
+``congestion.tcl`` counted congested gcells in the router's congestion
+report file. After the repair's incremental route the router warned
+GRT-0115 (finished with congestion) and the count read 0: the report file
+named for that route did not exist, and the one named for the first route
+was written at that time instead, with 14 congested gcells in it. The count
+could not see the incremental routes' congestion and read 0 where it should
+have counted. Since commit decef25 the count reads the database's
+"Global route" markers, which the router renews at the end of every route,
+and a route that leaves none stops the stage. On the database of a short
+trial route (3,733 markers) the new count stopped as it should:
+
+.. code-block:: text
+
+   FAILED as it should: congestion: 3733 congested gcells after global_route -congestion_iterations 5 (at most 20)
+
+It has not yet run inside a stage.
 
 State at the end of the session
 ===============================
