@@ -305,3 +305,12 @@ means the stage does not produce the figure.
      - --
      - --
      - top_metric_build
+   * - ``acq_top``, stored metrics, roots beside their gates
+     - clock tree with leaf buffers and the gated-branch roots moved, hold repaired (placement estimate, the LEF's vias)
+     - -0.289
+     - -3.051
+     - -0.001
+     - --
+     - --
+     - 1,333,453
+     - top_metric_build

@@ -138,9 +138,22 @@ trial route (3,733 markers) the new count stopped as it should:
 
 It has not yet run inside a stage.
 
+Clock tree with the roots moved
+-------------------------------
+
+On commit decef25 the tree stage moved 16 gated-branch roots (after the leaf
+buffers' legalisation) and repaired:
+
+.. code-block:: text
+
+   leaves: 16 gated branch roots more than 100 um from their clock gate moved beside it
+   tree: 12 chain stages; tile pins 2.695, 2.692, 2.700, 2.698 ns (spread 0.009 ns), registers 4.706 ns, target 4.704 ns
+   hold buffers: 3375 cells, 55112.4 um2, 4.13% of 1333453.4 um2 of cells
+   after repair, func mode: worst slack max -0.289, tns max -3.051, worst slack min -0.001
+
 State at the end of the session
 ===============================
 
-The top is being rebuilt from the clock tree on commit 4ff468a. The tile
+The top is being rebuilt from its global route on commit decef25. The tile
 (signed off on commit 45c65ec) is unchanged. No routed database, ECO, final
 database or sign-off run of the stored-metric RTL exists yet.
