@@ -94,10 +94,14 @@ Balanced tree on the global routes: the peak unit's gated branches
    grt: register sinks at 3.812 to 6.650 ns (mean 4.262 ns)
    global route of the balanced tree, func mode, both corners: setup -1.526 ns, hold -1.677 ns
 
-On the balanced database every setup and hold miss of the 15 worst
-endpoints was in the peak unit: setup at ``entry_second_i`` D pins and
-clock-gate enables (-1.51 ns), hold at the entries' D and SCD pins
-(-1.66 ns). The entries were clocked up to 6.98 ns: the clock gate
+On the balanced database the 15 worst setup and the 15 worst hold
+endpoints of ``clk_core`` were all in the peak unit: setup at
+``entry_second_i`` D pins and clock-gate enables (-1.51 ns), hold at the
+entries' D and SCD pins (-1.66 ns). ``clk_fabric`` had no setup miss; the
+asynchronous group had removal misses of up to -0.33 ns at reset pins of
+the window table, replay and capture units. (The message of commit 47bc780
+calls these every miss of the design; only the worst 15 of each group were
+read.) The entries were clocked up to 6.98 ns: the clock gate
 (``sg13g2_slgcp_1``) drove 0.24 pF to its branch's root buffer, 250 to
 290 um away, at 1.5 ns of slew (1.225 ns of gate delay on one path).
 Moving each root beside its gate on the global routes (a trial on that

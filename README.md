@@ -30,8 +30,9 @@ The RTL changed once after the freeze, with that sign-off slack report as
 its reason (commit 41b8bfc, design review L1): each peak-unit entry stores
 its metric. The *stored-metric build* of that RTL is under way: synthesis,
 placement and clock tree are done, and its global routes showed that every
-setup and hold miss sat in the peak unit's gated clock branches, whose clock
-gates stood 250 to 290 um from their roots; the tree now moves the roots
+setup and hold miss among the 15 worst of each clock group sat in the peak
+unit's gated clock branches (besides removal misses of up to -0.33 ns at
+reset pins), whose clock gates stood 250 to 290 um from their roots; the tree now moves the roots
 beside the gates (`runs/top_metric_build.rst`). That build has no routed
 database, final database or sign-off run yet. Open items are listed in
 `signoff/pending` and in the table below.
