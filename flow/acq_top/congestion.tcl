@@ -8,19 +8,23 @@
 # with at most GRT_OVERFLOW_LIMIT congested gcells; more stop the stage.
 #
 # The gcells are counted in the database's "Global route" markers, which the
-# router renews at the end of every route, incremental ones included. (The
-# count used to read the congestion report file: after an incremental route
-# that the router said had ended with congestion (GRT-0115) the file named
-# for it did not exist, and the count read 0.) A route that leaves no such
-# marker category stops the stage, since its congestion cannot be counted.
+# router writes at the end of a route that leaves congestion, incremental
+# ones included; a route without congestion writes none (on the stored-metric
+# build's first route: total overflow 0 and no such markers). Any earlier
+# markers are removed before each route, so that the count is this route's.
+# (The count used to read the congestion report file: after an incremental
+# route that the router said had ended with congestion (GRT-0115) the file
+# named for it did not exist, and the count read 0.)
 proc routed_with_bounded_overflow {report args} {
     file delete $report
-    global_route {*}$args -allow_congestion -congestion_report_file $report
-    set category [[ord::get_db_block] findMarkerCategory "Global route"]
-    if {$category eq "NULL"} {
-        error "congestion: global_route $args left no 'Global route' markers, so its congested gcells cannot be counted"
+    set block [ord::get_db_block]
+    set category [$block findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
     }
-    set count [$category getMarkerCount]
+    global_route {*}$args -allow_congestion -congestion_report_file $report
+    set category [$block findMarkerCategory "Global route"]
+    set count [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
     if {$count > $::env(GRT_OVERFLOW_LIMIT)} {
         error "congestion: $count congested gcells after global_route $args (at most $::env(GRT_OVERFLOW_LIMIT)); see $report"
     }
