@@ -131,16 +131,22 @@ GRT-0115 (finished with congestion) and the count read 0: the report file
 named for that route did not exist, and the one named for the first route
 was written at that time instead, with 14 congested gcells in it. The count
 could not see the incremental routes' congestion and read 0 where it should
-have counted. Since commit decef25 the count reads the database's
-"Global route" markers, which the router renews at the end of every route,
-and a route that leaves none stops the stage. On the database of a short
-trial route (3,733 markers) the new count stopped as it should:
+have counted. The count now reads the database's "Global route" markers,
+which the router writes at the end of a route that leaves congestion.
+A first version (commit decef25) stopped the stage when a route left no
+markers; the next first global route ended with a total overflow of 0 and
+no markers, and the stage stopped there. Since commit c425777 earlier
+markers are removed before each route and a route that leaves none counts
+as 0. Run on saved databases with the router replaced, the count stopped as
+it should on 3,733 markers (the database of a short trial route) and on 21
+markers written by the stand-in, and passed with 0 where the stand-in wrote
+none:
 
 .. code-block:: text
 
    FAILED as it should: congestion: 3733 congested gcells after global_route -congestion_iterations 5 (at most 20)
-
-It has not yet run inside a stage.
+   FAILED as it should: congestion: 21 congested gcells after global_route -congestion_iterations 5 (at most 20)
+   congestion: 0 congested gcells after global_route -congestion_iterations 5 (at most 20)
 
 Clock tree with the roots moved
 -------------------------------
@@ -158,6 +164,6 @@ buffers' legalisation) and repaired:
 State at the end of the session
 ===============================
 
-The top is being rebuilt from its global route on commit decef25. The tile
+The top is being rebuilt from its global route on commit c425777. The tile
 (signed off on commit 45c65ec) is unchanged. No routed database, ECO, final
 database or sign-off run of the stored-metric RTL exists yet.
