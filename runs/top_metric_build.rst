@@ -151,7 +151,7 @@ none:
 Clock tree with the roots moved
 -------------------------------
 
-On commit decef25 the tree stage moved 16 gated-branch roots (after the leaf
+On commit 4ff468a the tree stage moved 16 gated-branch roots (after the leaf
 buffers' legalisation) and repaired:
 
 .. code-block:: text
