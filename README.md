@@ -39,8 +39,8 @@ database, final database or sign-off run yet. Open items are listed in
 
 Tile figures come from its sign-off run on commit 45c65ec. Top figures name
 their build. The bench figures come from sign-off's function checks on
-commit 41b8bfc and the clean-clone CI dry run on commit 1329d28 (14 of 14
-passed), and the project's scripts ran on the databases named in their rows.
+commit 41b8bfc and the clean-clone CI dry runs on commits 1329d28 and
+7adb10d (14 of 14 passed each), and the project's scripts ran on the databases named in their rows.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -109,7 +109,7 @@ lock,design,bench,coverage,mutants` on both levels, takes `acq_tile` through
 placement and `acq_top` through its power grid, checks both floorplans and
 shows each check failing on a bad input, runs `signoff run --early` on each
 level and ends with a line `N passed, N failed`. The last dry run on a clean
-clone (commit 1329d28; later commits change only the top's flow stages
+clone (commit 7adb10d; later commits change only the top's flow stages
 from the clock tree on, which CI does not run, and the records) passed 14 of
 14.
 
