@@ -314,3 +314,12 @@ means the stage does not produce the figure.
      - --
      - 1,333,453
      - top_metric_build
+   * - ``acq_top``, stored metrics, roots beside their gates
+     - global route of the balanced tree, before repair
+     - -1.284 (global-route parasitics)
+     - --
+     - -0.995
+     - 0 congested gcells
+     - --
+     - --
+     - top_metric_build

@@ -161,6 +161,23 @@ buffers' legalisation) and repaired:
    hold buffers: 3375 cells, 55112.4 um2, 4.13% of 1333453.4 um2 of cells
    after repair, func mode: worst slack max -0.289, tns max -3.051, worst slack min -0.001
 
+Its first global route ended with no congested gcell, and balanced on the
+global routes (commit c425777):
+
+.. code-block:: text
+
+   congestion: 0 congested gcells after global_route -congestion_iterations 50 -verbose (at most 20)
+   global route, func mode, both corners: worst slack max -1.284, worst slack min -0.995
+   grt: after the moves: clock-pin slew at slow worst 0.308 ns, 7 of 12196 pins over 0.200 ns
+   grt: chain of 8 stages; tile pins 2.303, 2.302, 2.311, 2.308 ns, registers 4.211 ns, target 4.221 ns
+   grt: register sinks at 3.817 to 5.650 ns (mean 4.211 ns); tile pins 2.306 ns, so tile sinks at about 3.955 to 4.290 ns
+
+Against the attempt with the roots far from their gates, the latest register
+came 1.0 ns earlier (5.650 against 6.650 ns), the worst clock-pin slew
+halved (0.308 against 0.642 ns), and setup and hold before repair improved
+(-1.284 against -1.526 ns, -0.995 against -1.677 ns). The worst paths of
+this database were not read.
+
 State at the end of the session
 ===============================
 
