@@ -33,8 +33,10 @@ placement and clock tree are done, and its global routes showed that every
 setup and hold miss among the 15 worst of each clock group sat in the peak
 unit's gated clock branches (besides removal misses of up to -0.33 ns at
 reset pins), whose clock gates stood 250 to 290 um from their roots; the tree now moves the roots
-beside the gates (`runs/top_metric_build.rst`). That build has no routed
-database, final database or sign-off run yet. Open items are listed in
+beside the gates, and on the global routes the latest register came 1.0 ns
+earlier (`runs/top_metric_build.rst`). That build has no routed database,
+final database or sign-off run yet: its global-route stage was running when
+the session ended. Open items are listed in
 `signoff/pending` and in the table below.
 
 Tile figures come from its sign-off run on commit 45c65ec. Top figures name
@@ -52,9 +54,9 @@ commit 41b8bfc and the clean-clone CI dry runs on commits 1329d28 and
 | Channels between tiles | at most 20 um | 19.68 um | `runs/top_placement.rst` |
 | Die aspect ratio | 4.5:1 | 6,107.04 x 1,357.02 um, 4.500:1 | `runs/top_placement.rst` |
 | Lanes per tile | 3 or 4, nearest 18,500 cells | 3 (24,594 cells; 32,357 at four) | `runs/first_synthesis.rst` |
-| Insertion delay, flat | at most 5.1 ns | previous build on sign-off's parasitics: 3.395 to 4.697 ns at slow, 1.446 to 2.127 ns at fast; closure build on the global routes: top registers 3.623 to 5.346 ns, tile sinks about 3.839 to 4.174 ns (slow); stored-metric build on the global routes before the root moves: registers 3.812 to 6.650 ns (miss) | `make flat-timing`; `runs/top_closure.rst` |
+| Insertion delay, flat | at most 5.1 ns | previous build on sign-off's parasitics: 3.395 to 4.697 ns at slow, 1.446 to 2.127 ns at fast; closure build on the global routes: top registers 3.623 to 5.346 ns, tile sinks about 3.839 to 4.174 ns (slow); stored-metric build on the global routes: registers 3.812 to 6.650 ns before the gated-branch roots were moved, 3.817 to 5.650 ns after (miss) | `make flat-timing`; `runs/top_closure.rst` |
 | Skew over all sinks, flat | at most 0.7 ns | previous build on sign-off's parasitics: 1.301 ns slow, 0.681 ns fast over 29,861 sinks (miss at slow; tile 3 lane register to a peak-unit entry register); closure build: registers spread 1.72 ns on the global routes (miss) | `make flat-timing`; `runs/top_closure.rst` |
-| Tile clock pins | within 30 ps at each corner | closure build: 2.186 to 2.194 ns (8 ps); stored-metric build: 2.292 to 2.301 ns (9 ps); slow, global-route parasitics | `runs/top_closure.rst`, `runs/top_metric_build.rst` |
+| Tile clock pins | within 30 ps at each corner | closure build: 2.186 to 2.194 ns (8 ps); stored-metric build: 2.302 to 2.311 ns (9 ps, roots moved); slow, global-route parasitics | `runs/top_closure.rst`, `runs/top_metric_build.rst` |
 | Neighbour crossings, flat | setup and hold at slow and fast | previous build on sign-off's parasitics: every crossing meets in both modes; worst hold +0.127 ns (fast, tile 0 dump to the combiner) | `make flat-timing` |
 | Hold buffers | under 10% of cell area | tile 0.33%; top 6.40% on the previous build's final top (4,060 repair cells and 874 SRAM delay cells, 80,563 um2 of 1,258,183 um2); closure build 3.91% after the tree (3,102 cells, 50,654 um2 of 1,294,059 um2); stored-metric build 4.17% after the tree (3,405 cells, 55,602 um2 of 1,333,967 um2) | `make hold-share`; `runs/top_closure.rst` |
 | Static IR drop | 1.5% in each level | tile 0.11%; top within its limit (sign-off `ir` passes, 2 of 2 items, on the rebuilt layout) | tile and top sign-off runs |
