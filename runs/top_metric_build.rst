@@ -176,11 +176,22 @@ Against the attempt with the roots far from their gates, the latest register
 came 1.0 ns earlier (5.650 against 6.650 ns), the worst clock-pin slew
 halved (0.308 against 0.642 ns), and setup and hold before repair improved
 (-1.284 against -1.526 ns, -0.995 against -1.677 ns). The worst paths of
-this database were not read.
+this database were not read. The repair session's own global route of that
+balanced database read:
+
+.. code-block:: text
+
+   congestion: 0 congested gcells after global_route -congestion_iterations 50 -verbose (at most 20)
+   global route of the balanced tree, func mode, both corners: worst slack max -0.844, worst slack min -1.543
+   congestion: 0 congested gcells after global_route -end_incremental (at most 20)
+
+The stage was stopped during its setup repair at the end of the session.
 
 State at the end of the session
 ===============================
 
-The top is being rebuilt from its global route on commit c425777. The tile
+The top's global-route stage on commit c425777 was stopped during its
+setup repair, so it saved nothing; the next run starts from the stamped clock
+tree. The tile
 (signed off on commit 45c65ec) is unchanged. No routed database, ECO, final
 database or sign-off run of the stored-metric RTL exists yet.

@@ -35,8 +35,8 @@ unit's gated clock branches (besides removal misses of up to -0.33 ns at
 reset pins), whose clock gates stood 250 to 290 um from their roots; the tree now moves the roots
 beside the gates, and on the global routes the latest register came 1.0 ns
 earlier (`runs/top_metric_build.rst`). That build has no routed database,
-final database or sign-off run yet: its global-route stage was running when
-the session ended. Open items are listed in
+final database or sign-off run yet: its global-route stage was stopped
+during its setup repair at the end of the session and saved nothing. Open items are listed in
 `signoff/pending` and in the table below.
 
 Tile figures come from its sign-off run on commit 45c65ec. Top figures name
