@@ -73,7 +73,13 @@ report_tns -min -digits 3
 # ==============================================================================
 # Antenna diodes
 # ==============================================================================
-repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+# One round with congestion allowed, as in the routing stage: an earlier
+# build's antenna repair here (five rounds, congestion not allowed) took the
+# non-default rule off two register-tree nets in its incremental route and ran
+# 30 minutes without output. What one round leaves is repaired after detailed
+# routing.
+repair_antennas -iterations 1 -ratio_margin $::env(ANTENNA_RATIO_MARGIN) \
+    -allow_congestion
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
