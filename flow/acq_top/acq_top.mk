@@ -112,7 +112,7 @@ top-place: top-pdn
 	  -- $(MAKE) --no-print-directory do-top-place
 
 do-top-place:
-	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/acq_top/place.tcl RUN_LOG_NAME_STEM=4_place run
+	$(TOP_ORFS) NUM_CORES=$(TOP_THREADS) RUN_SCRIPT=$(CURDIR)/flow/acq_top/place.tcl RUN_LOG_NAME_STEM=4_place run
 	$(MAKE) --no-print-directory top-timing-place
 
 # Timing of the func mode at the slow corner alone, as sign-off reads it,
@@ -154,7 +154,7 @@ top-image: top-place
 TOP_CLOSURE  := flow/acq_top/closure.mk
 TOP_ROUTING  := flow/acq_top/routing.mk
 TOP_LATE     := $(TOP_COMMON) $(TOP_CLOSURE)
-TOP_THREADS  := 8
+TOP_THREADS  := 6
 TOP_LATE_ORFS := STAGE_DIR=$(TOP_ABS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(CURDIR)/$(TOP_CLOSURE) WORK_HOME=$(TOP_ABS)/orfs \
                  RTL_DIR=$(RTL_DIR) TILE_VIEW_DIR=$(VIEW_ABS) NUM_CORES=$(TOP_THREADS)

@@ -60,5 +60,9 @@ export PLACE_DENSITY = 0.60
 export TIE_MAX_LOADS = 8
 export TIE_BIN_UM    = 20.0
 
+# Units of the logic column, held there during global placement
+export COLUMN_UNITS     = u_combiner u_peak u_sched u_window_table
+export COLUMN_MARGIN_UM = 10.0
+
 # SRAM data and address pins carry one delay cell each for hold
 export SRAM_HOLD_CELL = sg13g2_dlygate4sd3_1

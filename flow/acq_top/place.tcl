@@ -34,7 +34,45 @@ puts "clock gates: [llength $gates]"
 # ==============================================================================
 # Global placement
 # ==============================================================================
+# Logic column
+# Left free, the placer spread the peak unit over the SRAM field's channels
+# (7,970 of its 7,994 cells on one build), and its gated clock branches then
+# crossed SRAM rows, which the global router passed round the field's ends:
+# 3.4 to 4.4 mm of route for nets of 300 um, 1.0 to 1.2 ns of wire delay and
+# hold misses down to -1.57 ns. The column's units are held between the SRAM
+# field and tile 0 while the placer runs; the region goes afterwards, so that
+# legalisation, the clock tree and repair stay unconstrained.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set margin [expr {round($::env(COLUMN_MARGIN_UM) * $dbu)}]
+set field_east 0
+set tiles_west [[$block getCoreArea] xMax]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in [list $::env(SRAM_GRID) $::env(SRAM_SNAPSHOT)]} {
+        set field_east [expr {max($field_east, [[$inst getBBox] xMax])}]
+    } elseif {$master eq $::env(TILE_MASTER)} {
+        set tiles_west [expr {min($tiles_west, [[$inst getBBox] xMin])}]
+    }
+}
+set core [$block getCoreArea]
+set column [odb::dbRegion_create $block logic_column]
+odb::dbBox_create $column [expr {$field_east + $margin}] [$core yMin] \
+    [expr {$tiles_west - $margin}] [$core yMax]
+set column_group [odb::dbGroup_create $column logic_column]
+set column_cells 0
+foreach inst [$block getInsts] {
+    set unit [lindex [split [$inst getName] /.] 0]
+    if {$unit in $::env(COLUMN_UNITS)} {
+        $column_group addInst $inst
+        incr column_cells
+    }
+}
+puts [format "logic column: %d cells between x = %.2f and %.2f um" $column_cells \
+    [expr {double($field_east + $margin) / $dbu}] [expr {double($tiles_west - $margin) / $dbu}]]
+
 global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven
+odb::dbGroup_destroy $column_group
+odb::dbRegion_destroy $column
 save_stage $::env(STAGE_DIR)/4_2_global.odb
 
 # ==============================================================================
