@@ -323,3 +323,57 @@ means the stage does not produce the figure.
      - --
      - --
      - top_metric_build
+   * - ``acq_top``, stored metrics, roots beside their gates
+     - global route after slew and setup repair, diodes and fill
+     - -0.821 (global-route parasitics)
+     - -38.664
+     - -1.571
+     - 0 congested gcells
+     - --
+     - --
+     - top_column_build
+   * - ``acq_top``, stored metrics, roots beside their gates
+     - detailed route and two antenna rounds, extracted; ECO stopped
+     - -1.891 (extracted)
+     - -113.065
+     - -1.612
+     - --
+     - 0
+     - --
+     - top_column_build
+   * - ``acq_top``, logic column
+     - placement
+     - -1.582 (``scan_out[6]``)
+     - -1.723
+     - --
+     - --
+     - --
+     - --
+     - top_column_build
+   * - ``acq_top``, logic column
+     - clock tree with leaf buffers, hold repaired (placement estimate, the LEF's vias)
+     - -1.450 (``scan_out[7]``)
+     - -2.045
+     - 0.000
+     - --
+     - --
+     - 1,307,121
+     - top_column_build
+   * - ``acq_top``, logic column
+     - global route of the balanced tree, before repair
+     - +0.104 (global-route parasitics)
+     - 0.000
+     - -0.283
+     - 0 congested gcells
+     - --
+     - --
+     - top_column_build
+   * - ``acq_top``, logic column
+     - global route after slew and setup repair, diodes and fill
+     - +0.104 (global-route parasitics)
+     - 0.000
+     - -0.283
+     - 0 congested gcells
+     - --
+     - --
+     - top_column_build

@@ -64,7 +64,7 @@ commit 41b8bfc and the clean-clone CI dry runs on commits 1329d28 and
 | Control outputs after reset | never unknown | `s_axis_tready`, `m_axis_tvalid`, `m_axis_tlast` known after both resets (placed top of the previous build; not run on a later build) | `make reset-xcheck` |
 | Lane to combiner | at most 9 cycles | 3, 5, 7 and 9 cycles from tiles 0 to 3, every sum of the workload | `make dump-latency` |
 | Gate-level simulation | every run passes | tile 4 of 4 items (tile sign-off, commit 45c65ec); top 18 of 18 runs on the synthesised and the previous build's final netlist (`signoff run --only gatesim`) | sign-off |
-| Bench run time | 12 runs under 40 s | 9 runs, 61 s of simulation summed (sign-off's bench note, commit 41b8bfc) (miss) | `signoff run --only bench` |
+| Bench run time | 12 runs under 40 s | 9 runs, 61 s of simulation summed (sign-off's bench note, commit 41b8bfc); 79 s on commit 9f66271 with place-and-route running beside it (miss). A profile of the nine runs (Verilator `--prof-cfuncs` and `perf`) put 71% of the time in the design's code (28% of the whole in the kit's clock-gate cell model behind the 99 gates, 21% in the lane), 23% in the simulator's scheduler, whose triggers are mostly the gated clocks, and under 8% in the testbench, so the miss needs RTL work and was left after the freeze | `signoff run --only bench` |
 | Coverage | 90% of lines and branches | top 98.4% and 96.7%, tile 99.0% and 98.9% | CI |
 | Mutants | 85% of 30, 70% of 20 | top 83% (25 of 30, pending) and 100%; tile 87% and 95% | CI |
 
