@@ -72,6 +72,21 @@ def main():
         else:
             print(f"{name}: command, settings or tool versions changed")
 
+    # Outputs built elsewhere
+    # With ACQ_STAGE_ADOPT=1 a stage whose outputs are present is stamped as
+    # done without running. This serves outputs that the same stage commands
+    # wrote in another checkout of the same commit and that were copied here;
+    # the caller answers for that.
+    if os.environ.get("ACQ_STAGE_ADOPT") == "1":
+        if not outputs_present:
+            sys.exit(f"{name}: ACQ_STAGE_ADOPT set, but outputs are missing")
+        print(f"{name}: adopting {' '.join(args.output)} without running")
+        os.makedirs(os.path.dirname(os.path.abspath(args.stamp)), exist_ok=True)
+        with open(args.stamp, "w") as handle:
+            json.dump({"hash": current, "inputs": inputs, "values": args.value,
+                       "command": command, "adopted": True}, handle, indent=1)
+        return 0
+
     # Run
     if os.path.isfile(args.stamp):
         os.remove(args.stamp)

@@ -14,7 +14,7 @@ import sys
 import odb
 
 KINDS = ("repair", "edge", "sram")
-REPAIR_NAME = re.compile(r"hold\d+")
+REPAIR_NAME = re.compile(r"hold\d+|eco_hold_\d+_\d+")
 SRAM_PIN = re.compile(r"A_(ADDR|DIN)\[\d+\]")
 DELAY_MASTER = re.compile(r"^sg13g2_dlygate")
 REPEATER_MASTER = re.compile(r"^sg13g2_(buf|dlygate)")
@@ -32,7 +32,8 @@ def area_um2(master, dbu):
 # ==============================================================================
 # Database queries
 # ==============================================================================
-# Cells named by repair_timing -hold, which names each of its cells hold<N>
+# Cells named by repair_timing -hold (hold<N>) and by the top ECO's hold
+# mending (eco_hold_<round>_<n>)
 def repair_cells(block):
     return {inst.getName() for inst in block.getInsts() if REPAIR_NAME.fullmatch(leaf_name(inst))}
 

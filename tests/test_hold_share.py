@@ -40,7 +40,7 @@ def run(arguments, level, expect, odb_file):
 # Each changes one database and gives the line that must fail.
 def repair_renamed(tile, top, patterns):
     for inst in tile.getInsts():
-        if re.fullmatch(r"hold\d+", inst.getName().split("/")[-1]):
+        if re.fullmatch(r"hold\d+|eco_hold_\d+_\d+", inst.getName().split("/")[-1]):
             inst.rename(inst.getName().replace("hold", "spare"))
     return "tile", "FAIL acq_tile repair"
 
