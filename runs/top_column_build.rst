@@ -108,33 +108,95 @@ The trial ran in a second checkout of the same flow at 6 threads (placement,
 tree and global route), the count that the flow now pins. Unit cells by zone
 on its placed database:
 
-=================  ==========  ======
-Unit               SRAM field  Column
-=================  ==========  ======
-``u_peak``         17          7,572
-``u_combiner``     4           8,061
-``u_sched``        2           4,000
-``u_window_table`` 150         8,299
-=================  ==========  ======
+====================  ==========  ======
+Unit                  SRAM field  Column
+====================  ==========  ======
+``u_peak``            17          7,572
+``u_combiner``        4           8,061
+``u_sched``           2           4,000
+``u_window_table``    150         8,299
+====================  ==========  ======
 
 The table below compares the two placements at each stage (slow corner, 5%
 derate; hold over both corners).
 
-===========================================  ==========================  ==========================
-Figure                                       Peak in the SRAM field      Peak in the column
-===========================================  ==========================  ==========================
-Placement, worst setup (ideal clocks)        -0.917 ns (``scan_out[6]``)  -1.582 ns (``scan_out[6]``)
-Tree, hold buffers                           3,375 cells, 4.13%          2,580 cells, 3.22%
-Tree, after repair, setup / hold             -0.289 / -0.001 ns          -1.450 / 0.000 ns
-Tree, latest register clock                  4.098 ns                    3.805 ns
-Global route, registers clocked              3.817 to 5.650 ns           3.915 to 4.628 ns
-Global route, tile pins                      2.302 to 2.311 ns           2.209 to 2.218 ns
-Global route, setup / hold before repair     -1.284 / -0.995 ns          +0.104 / -0.283 ns
-Global route, congested gcells               0                           0
-===========================================  ==========================  ==========================
+===========================================  ============================  ============================
+Figure                                       Peak in the SRAM field        Peak in the column
+===========================================  ============================  ============================
+Placement, worst setup (ideal clocks)        -0.917 ns (``scan_out[6]``)   -1.582 ns (``scan_out[6]``)
+Tree, hold buffers                           3,375 cells, 4.13%            2,580 cells, 3.22%
+Tree, after repair, setup / hold             -0.289 / -0.001 ns            -1.450 / 0.000 ns
+Tree, latest register clock                  4.098 ns                      3.805 ns
+Global route, registers clocked              3.817 to 5.650 ns             3.915 to 4.628 ns
+Global route, tile pins                      2.302 to 2.311 ns             2.209 to 2.218 ns
+Global route, setup / hold before repair     -1.284 / -0.995 ns            +0.104 / -0.283 ns
+Global route, congested gcells               0                             0
+===========================================  ============================  ============================
 
 The tree's setup miss in the column build is the tile 3 scan returns to
 ``scan_out[7]`` and ``scan_out[6]`` (-1.386 and -0.531 ns on the placement
 estimate). On the global routes of the balanced tree the worst setup slack
 of the whole design was +0.104 ns; which step made up those two ports was
 not read.
+
+Routing, ECO and final database
+===============================
+
+The column build was routed, repaired and finished in the same second
+checkout, on commit 9753320's flow (14 threads for routing and the ECO, 6
+for the final stage), and its databases were then copied into this
+checkout's build folder and stamped there without a rerun
+(``ACQ_STAGE_ADOPT=1``). The floorplan and power-grid databases of that
+build are the stored-metric build's, since neither stage reads the new
+settings.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   route: 1 antenna rounds, no violation
+   routed, extracted, func mode, both corners
+   worst slack max 0.207
+   tns max 0.000
+   worst slack min -0.264
+   tns min -2.583
+   setup violations 0
+   hold violations 79
+
+The ECO found no setup miss in the func mode, resized 194 cells and added
+39 buffers for slew with ``scan_en`` free, and repaired hold to +0.030 ns
+over both corners with ``scan_en`` free. The hold mending found no endpoint
+left to mend.
+
+.. code-block:: text
+
+   eco: hold mend round 1: 0 endpoints, 0 delay cells, 0 without setup slack for one, 0 ports
+   eco: 427 cells inserted or resized, 1100 nets routed again
+   eco: 9255.3 um2 of new or resized cells
+   eco: 2 antenna rounds, no violation
+   final: antenna check is clean
+   final: 54452 cells, 1314153.6 um2, utilization 16.2%, fill 1398247.4 um2
+
+The final stage's own timing report (extracted with the nominal rules, one
+corner a session, func mode) read:
+
+=========================  ==========  ==========
+Figure                     Slow        Fast
+=========================  ==========  ==========
+Worst setup slack          +0.242 ns   +2.701 ns
+Worst hold slack           +0.075 ns   -0.006 ns
+Hold violations            0           1
+Latest register clock      4.215 ns    1.949 ns
+=========================  ==========  ==========
+
+The one hold miss is ``A_DIN[53]`` of the grid SRAM of column 0, row 0, at
+fast. The report also lists three drivers over the fanout limit of 8: the
+gated-branch roots ``clkbuf_0_u_combiner/clk_data`` and
+``clkbuf_0_u_peak/clk_report`` (16 loads each) and the repair buffer
+``u_pkt_rx/place9542`` (14).
+
+The project's own checks on the final database:
+
+.. code-block:: text
+
+   PASS acq_top share: 3648 hold cells, 59570.4 um2, 4.53% of 1314153.6 um2 of standard cells (fill and 16 macros left out) against under 10%
+   reset_xcheck: 3 control outputs, 409 samples, 0 failures
