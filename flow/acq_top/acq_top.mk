@@ -222,7 +222,8 @@ do-top-route:
 # via resistances and sign-off's corner scaling of capacitance), and eco.tcl
 # repairs on that extraction. Its settings are part of the stage's stamp.
 TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=0.05 ECO_MACRO_LEAF_BUF=sg13g2_buf_16 \
-                    ECO_HOLD_MEND_CELL=sg13g2_dlygate4sd3_1 ECO_HOLD_MEND_ROUNDS=3 ECO_HOLD_MEND_SETUP_NS=1.0
+                    ECO_HOLD_MEND_CELL=sg13g2_dlygate4sd3_1 ECO_HOLD_MEND_ROUNDS=3 ECO_HOLD_MEND_SETUP_NS=1.0 \
+                    ECO_CLOCK_MAX_FANOUT=8
 TOP_ECO_SPEF     := ECO_SPEF_DIR=$(TOP_ABS)/reports/eco_spef ECO_CAP_SCALES=slow:1.12,fast:0.88
 
 .PHONY: top-eco do-top-eco

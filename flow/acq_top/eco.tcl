@@ -91,6 +91,65 @@ foreach inst [$block getInsts] {
     incr resized_leaves
 }
 puts "eco: $resized_leaves leaf buffers of macro clock pins now $::env(ECO_MACRO_LEAF_BUF)"
+
+# Clock drivers over the fanout limit
+# The tree builder left two gated-branch roots with 16 loads each on the
+# logic-column build (clkbuf_0_u_combiner/clk_data, clkbuf_0_u_peak/clk_report),
+# against Liberty's limit of 8, and repair_design leaves clock nets alone.
+# Such a buffer gets a twin of its own size on the same input, placed among
+# the half of its loads that it takes over, split along their wider spread.
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set touched {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match sg13g2_buf_* [$master getName]]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set loads [lmap iterm [$net getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]}
+        }]
+        if {[llength $loads] <= $limit} {
+            continue
+        }
+
+        set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+        set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lsort -command [list apply {{axis a b} {
+            expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+        }} $axis] $loads]
+        set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+
+        set name "[$inst getName]_split"
+        set twin [odb::dbInst_create $block $master $name]
+        set twin_net [odb::dbNet_create $block ${name}_net]
+        $twin_net setSigType CLOCK
+        [$twin findITerm A] connect [[$inst findITerm A] getNet]
+        [$twin findITerm X] connect $twin_net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $twin_net
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+        $twin setPlacementStatus PLACED
+        lappend touched $inst
+        puts "eco: [$inst getName] drove [llength $loads] clock loads; [llength $moved] moved to $name"
+    }
+    return $touched
+}
+set split_drivers [split_clock_fanout $::env(ECO_CLOCK_MAX_FANOUT)]
+puts "eco: [llength $split_drivers] clock drivers over a fanout of $::env(ECO_CLOCK_MAX_FANOUT) split"
 global_route -start_incremental
 
 # Setup in the func mode, as sign-off times it: on the last build the routed
@@ -193,9 +252,10 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# The nets of changed cells are routed again.
+# The nets of changed cells, and of the split clock drivers, are routed
+# again.
 set nets {}
-foreach inst $changed {
+foreach inst [concat $changed $split_drivers] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
