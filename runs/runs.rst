@@ -377,3 +377,39 @@ means the stage does not produce the figure.
      - --
      - --
      - top_column_build
+   * - ``acq_top``, logic column
+     - detailed route and one antenna round, extracted
+     - +0.207 (extracted)
+     - 0.000
+     - -0.264
+     - --
+     - 0
+     - --
+     - top_column_build
+   * - ``acq_top``, logic column
+     - ECO and final database, the flow's report (one corner a session)
+     - +0.242 (extracted)
+     - 0.000
+     - -0.006 (fast)
+     - --
+     - 0
+     - 1,314,154
+     - top_column_build
+   * - ``acq_top``, logic column
+     - sign-off run (commit e846548), both modes; electrical and rtl fail, drc not reported
+     - +0.203 (sign-off)
+     - 0.000
+     - +0.013 (fast)
+     - --
+     - --
+     - 1,314,154
+     - top_column_build
+   * - ``acq_top``, logic column
+     - ECO with the clock-fanout split: stopped with nets unrouted, nothing saved
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - top_column_build

@@ -200,3 +200,120 @@ The project's own checks on the final database:
 
    PASS acq_top share: 3648 hold cells, 59570.4 um2, 4.53% of 1314153.6 um2 of standard cells (fill and 16 macros left out) against under 10%
    reset_xcheck: 3 control outputs, 409 samples, 0 failures
+
+Sign-off run
+============
+
+The whole sign-off run of the logic-column build
+(``signoff run signoff/acq_top.toml -j 8 --record``, commit e846548) gave
+these lines up to the landing:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 20 s
+   PASS  bench        13 of 13 items passed, 67 s
+   PASS  placement    3 of 3 items passed, 127 s
+   PASS  structure    6 of 6 items passed, 168 s
+   PASS  antenna      1 of 1 items passed, 228 s
+   PASS  grid         7 of 7 items passed, 343 s
+   PASS  coverage     3 of 3 items passed, 357 s
+   PASS  crossings    7 of 7 items passed, 413 s
+   PASS  equiv        6 of 6 items passed, 414 s
+   OPEN  electrical   13 of 19 items passed, 441 s
+           fail fanout/func/slow_1p08V_125C: 2 pins over; worst clkbuf_0_u_combiner/clk_data/X 16 (at most 8), clkbuf_0_u_peak/clk_report/X 16 (at most 8)
+   PASS  parasitics   3 of 3 items passed, 443 s
+   PASS  corners      12 of 12 items passed, 457 s
+   FAIL  slack        39 of 40 items passed, 457 s
+           fail pending/*: nothing fails under the pending row acq_top:slack:*: remove the row
+   PASS  macros       15 of 15 items passed, 460 s
+   PASS  exceptions   3 of 3 items passed, 686 s
+   PASS  constrained  19 of 19 items passed, 688 s
+   FAIL  clocks       16 of 17 items passed, 688 s
+           fail pending/*: nothing fails under the pending row acq_top:clocks:*: remove the row
+   PASS  sdc          21 of 21 items passed, 690 s
+   PASS  gatesim      18 of 18 items passed, 1277 s
+   PASS  power        4 of 4 items passed, 1301 s
+   PASS  routing      6 of 6 items passed, 1359 s
+   PASS  ir           2 of 2 items passed, 1929 s
+   PASS  lvs          12 of 12 items passed, 2258 s
+   OPEN  mutants      1 of 2 items passed, 2937 s
+   FAIL  rtl          5 of 6 items passed, 3332 s
+           fail registers: 585 of 12159 registers' next states differ from the RTL: u_window_table.m_next[0], ...
+
+The electrical item fails the same way in both modes and at every corner.
+Slack and clocks fail only on their pending rows, which no longer name a
+miss and are removed. The worst slacks of sign-off's timing, read from its
+reports:
+
+===========  ==================  ================  ================
+Mode         Setup, slow         Hold, slow        Hold, fast
+===========  ==================  ================  ================
+func         +0.203 ns           +0.084 ns         +0.013 ns
+shift        +18.295 ns          +0.084 ns         +0.013 ns
+===========  ==================  ================  ================
+
+The setup end is a grid port's capture register
+(``g_column[0].g_row[0].g_port.u_grid_port/capture_data[2]``); both hold
+ends are grid SRAM data pins. The mutants item is the pending 25 of 30 with
+the same five survivors.
+
+The ``rtl`` item compares the final netlist with the RTL register by
+register. Its ``points.txt`` lists 421 RTL registers without a partner (380
+of them the window entries' ``entry_code_frac`` and ``entry_code_index``,
+which the synthesised netlist holds under those names), 164 registers of the
+window table that differ (``m_next``, ``mul_distance``, ``mul_product``,
+``select_*``, ``read_select``, ``seq*``), 15 undecided registers in the
+combiner and the peak unit's ``next_seq``, and the netlist's
+``u_window_table.edge_remainder`` without a partner in the RTL. ``equiv``
+(final against synthesised netlist) and ``gatesim`` (every bench run on
+both netlists) pass. The cause was not found in this session.
+
+Flat timing
+-----------
+
+``make flat-timing`` linked both netlists with each tile copy's parasitics
+from sign-off's extraction:
+
+.. code-block:: text
+
+   PASS func slow clock insertion: min 3.314 mean 3.654 max 4.316 ns (latest late arrival 4.532 ns) against 5.1 ns, latest g_column[0].g_row[0].g_port.u_grid_port/u_sram/u_macro/A_CLK
+   FAIL func slow clock skew: 1.002 ns against 0.7 ns, u_tile3/g_lane[0].u_lane/acc_q[0][0]$_DFF_P_/CLK to g_column[0].g_row[0].g_port.u_grid_port/u_sram/u_macro/A_CLK
+   PASS func fast clock skew: 0.439 ns against 0.7 ns, u_tile3/g_lane[0].u_lane/acc_q[0][0]$_DFF_P_/CLK to g_column[0].g_row[0].g_port.u_grid_port/u_sram/u_macro/A_CLK
+   flat timing: 171 passed, 2 failed
+
+The two misses are the skew items of both modes at slow. Every neighbour
+crossing, the tile positions and the design's own setup and hold pass in
+both modes at both corners. The insertion delay meets its limit for the
+first time; the latest sink is a grid SRAM clock pin, not a register.
+
+Clock fanout split, first run
+=============================
+
+The ECO with the clock-fanout split (commit 14071ef) ran in the second
+checkout on the same ``6_route.odb``. It split both roots and repaired as
+before, then stopped after its antenna rounds:
+
+.. code-block:: text
+
+   eco: clkbuf_0_u_peak\/clk_report drove 16 clock loads; 8 moved to clkbuf_0_u_peak\/clk_report_split
+   eco: clkbuf_0_u_combiner\/clk_data drove 16 clock loads; 8 moved to clkbuf_0_u_combiner\/clk_data_split
+   eco: 2 antenna rounds, no violation
+   Error: eco.tcl, 316 eco: some nets are not routed
+
+The split ran before ``global_route -start_incremental``, so the
+incremental route did not see the nets it created or changed; the step now
+follows that command. The changed stage has not run again, and no database
+of it was kept.
+
+State at the end of the session
+===============================
+
+The logic-column build's databases up to ``6_final`` are in the build folder,
+stamped on commit e846548; the ECO's change since makes the ECO and final
+stages run again. Its sign-off run had not ended when the records were
+written (``drc``, ``levels``, ``goals``, ``faults`` and ``record`` had not
+reported), so ``runs/signoff.csv`` holds no figures of it. The hand-off views
+(``make views``) were not written for this build, and ``make dump-latency``
+was not run again (the RTL is unchanged since its last run).

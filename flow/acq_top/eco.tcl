@@ -148,9 +148,14 @@ proc split_clock_fanout {limit} {
     }
     return $touched
 }
+
+# The split comes after the incremental route has started, so that the
+# router sees its new and changed nets. On its first run the split came
+# first, and the stage stopped after detailed routing with some nets
+# unrouted.
+global_route -start_incremental
 set split_drivers [split_clock_fanout $::env(ECO_CLOCK_MAX_FANOUT)]
 puts "eco: [llength $split_drivers] clock drivers over a fanout of $::env(ECO_CLOCK_MAX_FANOUT) split"
-global_route -start_incremental
 
 # Setup in the func mode, as sign-off times it: on the last build the routed
 # top missed by 0.455 ns at five held-metric registers of the peak unit.

@@ -9,7 +9,7 @@ dwell differentially in a grid SRAM per window and reports the best and second
 cell of each window over AXI4-Stream. The design, its interface and its review
 are in `doc/` (reStructuredText).
 
-![routed acq_top of the previous build (commit 494767d, RTL before the stored-metric change): SRAM field, logic column and four tiles](runs/acq_top_route.png)
+![routed acq_top, logic-column build (commit e846548): SRAM field, logic column and four tiles](runs/acq_top_route.png)
 
 ## Status
 
@@ -17,53 +17,56 @@ The design is not signed off. The tile (`acq_tile`) is signed off: its whole
 sign-off run on commit 45c65ec ends in SIGNOFF PASS with 27 checks passed
 (`runs/acq_tile_signoff.txt`). The top (`acq_top`) is open.
 
-Three top layouts are named below. The *previous build* (commit 494767d) went
-to GDS, and its sign-off run failed slack, electrical and clocks
-(`runs/top_rebuild.rst`, rows in `signoff/pending`). The *closure build*
-(commit af43d7a) was routed and extracted as sign-off extracts; its ECO's
-antenna round now passes with congestion allowed, but no final database of
-it was written (`runs/top_closure.rst`, `runs/top_metric_build.rst`). Both
-carry the peak unit as it stood at the RTL freeze, whose setup misses at the
-held-metric registers.
+The current top is the *logic-column build* (RTL of commit 41b8bfc, flow of
+commit 9753320): the placer holds the combiner, peak unit, scheduler and
+window table in the logic column, where the placer had put the peak unit in
+the SRAM field's channels before and the global router took its clock nets
+round the SRAM rows (`runs/top_column_build.rst`). It was routed with no
+violation, repaired by the ECO and written to GDS, and its whole sign-off
+run (commit e846548) passes slack at slow and fast in both modes, clocks,
+LVS, IR drop, power, routing, gate-level simulation and the rest, with these
+exceptions: `electrical` (two gated-branch clock roots at a fanout of 16,
+against 8), `rtl` (the register comparison with the RTL, cause not yet
+found), `mutants` (25 of 30) and the locked goal of 14 windows. Its `drc`,
+`levels`, `goals`, `faults` and `record` checks had not reported when these
+records were written. The ECO now splits clock drivers over the fanout
+limit (commit 14071ef); its first run stopped with some nets unrouted, and
+the step now follows the start of the incremental route (not yet run
+again). Flat timing across the levels passes 171 of 173 items: insertion
+meets its limit (4.316 ns at slow), and skew misses at slow (1.002 ns).
 
-The RTL changed once after the freeze, with that sign-off slack report as
-its reason (commit 41b8bfc, design review L1): each peak-unit entry stores
-its metric. The *stored-metric build* of that RTL is under way: synthesis,
-placement and clock tree are done, and its global routes showed that every
-setup and hold miss among the 15 worst of each clock group sat in the peak
-unit's gated clock branches (besides removal misses of up to -0.33 ns at
-reset pins), whose clock gates stood 250 to 290 um from their roots; the tree now moves the roots
-beside the gates, and on the global routes the latest register came 1.0 ns
-earlier (`runs/top_metric_build.rst`). That build has no routed database,
-final database or sign-off run yet: its global-route stage was stopped
-during its setup repair at the end of the session and saved nothing. Open items are listed in
-`signoff/pending` and in the table below.
+Earlier top layouts are recorded in `runs/top_rebuild.rst` (previous build,
+commit 494767d), `runs/top_closure.rst` (closure build) and
+`runs/top_metric_build.rst` (stored-metric build, whose peak unit stood in
+the SRAM field). Open items are listed in `signoff/pending` and in the table
+below.
 
 Tile figures come from its sign-off run on commit 45c65ec. Top figures name
 their build. The bench figures come from sign-off's function checks on
-commit 41b8bfc and the clean-clone CI dry runs on commits 1329d28 and
-7adb10d (14 of 14 passed each), and the project's scripts ran on the databases named in their rows.
+commit 41b8bfc, the top sign-off run on commit e846548 and the clean-clone
+CI dry run on commit 6428c58 (14 of 14 passed), and the project's scripts
+ran on the databases named in their rows.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Windows in real time (`bench_windows_realtime`) | at least 14 | 10, every window of the three-lane build (pending) | bench `workload` |
 | `clk_core` 8.427 ns, acq_tile | setup at slow, hold at slow and fast | setup +0.333 ns, hold +0.043 ns (fast), sign-off extraction | tile sign-off |
-| `clk_core` 8.427 ns, acq_top | setup at slow, hold at slow and fast | previous build at sign-off: setup -0.477 ns (5 held-metric registers of the peak unit), hold -0.348 ns slow, -0.248 ns fast (miss). Closure build, routed and extracted as sign-off extracts: setup -1.542 ns, hold -0.862 ns; the ECO's repairs reached setup -0.542 ns and hold -0.200 ns in its own estimate, and no final database was written (miss). Stored-metric build: clock tree -0.262 / -0.012 ns (placement estimate); not routed | `runs/top_closure.rst`, `runs/top_metric_build.rst` |
-| `clk_fabric` 13.333 ns | setup at slow | met on the same report (the worst setup endpoint is a `clk_core` one) | `runs/top_rebuild.rst` |
+| `clk_core` 8.427 ns, acq_top | setup at slow, hold at slow and fast | logic-column build at sign-off (commit e846548), both modes: setup +0.203 ns (slow, a grid port's capture register), hold +0.084 ns slow and +0.013 ns fast (grid SRAM data pins) (met). Earlier builds missed: previous build setup -0.477 ns; stored-metric build, routed and extracted, setup -1.891 ns and hold -1.612 ns | sign-off `slack`; `runs/top_column_build.rst` |
+| `clk_fabric` 13.333 ns | setup at slow | met on the same run (the worst setup endpoint of the func mode is a `clk_core` one) | sign-off `slack` |
 | Tile utilization | 58% | 57.8% placed, before the clock tree | `runs/tile_placement.rst` |
 | Channels between tiles | at most 20 um | 19.68 um | `runs/top_placement.rst` |
 | Die aspect ratio | 4.5:1 | 6,107.04 x 1,357.02 um, 4.500:1 | `runs/top_placement.rst` |
 | Lanes per tile | 3 or 4, nearest 18,500 cells | 3 (24,594 cells; 32,357 at four) | `runs/first_synthesis.rst` |
-| Insertion delay, flat | at most 5.1 ns | previous build on sign-off's parasitics: 3.395 to 4.697 ns at slow, 1.446 to 2.127 ns at fast; closure build on the global routes: top registers 3.623 to 5.346 ns, tile sinks about 3.839 to 4.174 ns (slow); stored-metric build on the global routes: registers 3.812 to 6.650 ns before the gated-branch roots were moved, 3.817 to 5.650 ns after (miss) | `make flat-timing`; `runs/top_closure.rst` |
-| Skew over all sinks, flat | at most 0.7 ns | previous build on sign-off's parasitics: 1.301 ns slow, 0.681 ns fast over 29,861 sinks (miss at slow; tile 3 lane register to a peak-unit entry register); closure build: registers spread 1.72 ns on the global routes (miss) | `make flat-timing`; `runs/top_closure.rst` |
-| Tile clock pins | within 30 ps at each corner | closure build: 2.186 to 2.194 ns (8 ps); stored-metric build: 2.302 to 2.311 ns (9 ps, roots moved); slow, global-route parasitics | `runs/top_closure.rst`, `runs/top_metric_build.rst` |
-| Neighbour crossings, flat | setup and hold at slow and fast | previous build on sign-off's parasitics: every crossing meets in both modes; worst hold +0.127 ns (fast, tile 0 dump to the combiner) | `make flat-timing` |
-| Hold buffers | under 10% of cell area | tile 0.33%; top 6.40% on the previous build's final top (4,060 repair cells and 874 SRAM delay cells, 80,563 um2 of 1,258,183 um2); closure build 3.91% after the tree (3,102 cells, 50,654 um2 of 1,294,059 um2); stored-metric build 4.17% after the tree (3,405 cells, 55,602 um2 of 1,333,967 um2) | `make hold-share`; `runs/top_closure.rst` |
-| Static IR drop | 1.5% in each level | tile 0.11%; top within its limit (sign-off `ir` passes, 2 of 2 items, on the rebuilt layout) | tile and top sign-off runs |
-| Scan chains | every chain shifts | 12 of 12 shift at their traced length (2,344 to 3,687) on the placed top and routed tile of the previous build; the stored-metric build's top chains are 3,826, 3,826, 3,827 and 649 flops long (placement); not run on a final netlist of it | `make scan-shift` |
-| Control outputs after reset | never unknown | `s_axis_tready`, `m_axis_tvalid`, `m_axis_tlast` known after both resets (placed top of the previous build; not run on a later build) | `make reset-xcheck` |
+| Insertion delay, flat | at most 5.1 ns | logic-column build on sign-off's parasitics: 3.314 to 4.316 ns at slow, 1.454 to 1.894 ns at fast over 30,281 sinks (met); earlier builds reached 4.697 ns (previous build) and 6.650 ns on global routes (stored-metric build) | `make flat-timing`; `runs/top_column_build.rst` |
+| Skew over all sinks, flat | at most 0.7 ns | logic-column build on sign-off's parasitics: 1.002 ns at slow (miss), 0.439 ns at fast, from tile 3's lane registers to the latest grid SRAM clock pin; previous build 1.301 ns slow | `make flat-timing` |
+| Tile clock pins | within 30 ps at each corner | logic-column build: 2.209 to 2.218 ns (9 ps) at slow on the global routes; sign-off's `clocks` check passes on the final layout | `runs/top_column_build.rst` |
+| Neighbour crossings, flat | setup and hold at slow and fast | logic-column build on sign-off's parasitics: every crossing meets in both modes at both corners (171 of 173 flat items pass; the two misses are the skew items) | `make flat-timing` |
+| Hold buffers | under 10% of cell area | tile 0.33%; top 4.53% on the logic-column build's final database (2,774 repair cells and 874 SRAM delay cells, 59,570 um2 of 1,314,154 um2) | `make hold-share` |
+| Static IR drop | 1.5% in each level | tile 0.11%; top within its limit (sign-off `ir` passes, 2 of 2 items, logic-column build) | tile and top sign-off runs |
+| Scan chains | every chain shifts | 12 of 12 shift at their traced and specified length (top chains 3,826, 3,826, 3,827 and 649 flops) on the final netlists of the logic-column build and the tile | `make scan-shift` |
+| Control outputs after reset | never unknown | `s_axis_tready`, `m_axis_tvalid`, `m_axis_tlast` known after both resets, 409 samples (final netlist of the logic-column build) | `make reset-xcheck` |
 | Lane to combiner | at most 9 cycles | 3, 5, 7 and 9 cycles from tiles 0 to 3, every sum of the workload | `make dump-latency` |
-| Gate-level simulation | every run passes | tile 4 of 4 items (tile sign-off, commit 45c65ec); top 18 of 18 runs on the synthesised and the previous build's final netlist (`signoff run --only gatesim`) | sign-off |
+| Gate-level simulation | every run passes | tile 4 of 4 items (tile sign-off, commit 45c65ec); top 18 of 18 runs on the synthesised and the logic-column build's final netlist | sign-off `gatesim` |
 | Bench run time | 12 runs under 40 s | 9 runs, 61 s of simulation summed (sign-off's bench note, commit 41b8bfc); 79 s on commit 9f66271 with place-and-route running beside it (miss). A profile of the nine runs (Verilator `--prof-cfuncs` and `perf`) put 71% of the time in the design's code (28% of the whole in the kit's clock-gate cell model behind the 99 gates, 21% in the lane), 23% in the simulator's scheduler, whose triggers are mostly the gated clocks, and under 8% in the testbench, so the miss needs RTL work and was left after the freeze | `signoff run --only bench` |
 | Coverage | 90% of lines and branches | top 98.4% and 96.7%, tile 99.0% and 98.9% | CI |
 | Mutants | 85% of 30, 70% of 20 | top 83% (25 of 30, pending) and 100%; tile 87% and 95% | CI |
@@ -111,9 +114,8 @@ lock,design,bench,coverage,mutants` on both levels, takes `acq_tile` through
 placement and `acq_top` through its power grid, checks both floorplans and
 shows each check failing on a bad input, runs `signoff run --early` on each
 level and ends with a line `N passed, N failed`. The last dry run on a clean
-clone (commit 7adb10d; later commits change only the top's flow stages
-from the clock tree on, which CI does not run, and the records) passed 14 of
-14.
+clone (commit 6428c58; later commits change the top's ECO stage, which CI
+does not run, the pending list and the records) passed 14 of 14.
 
 ## Building and signing off
 
