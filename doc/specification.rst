@@ -447,6 +447,12 @@ At 4.5:1 that width gives a height of 1,208.75 um, but the tile row needs
 becomes 917.76 um wide. The top's own logic is about 2.5 times the plan's
 estimate, and the placed cells fill 33% of the core outside the macros.
 
+The combiner, peak unit, scheduler and window table are held in the logic
+column during global placement, between 10 um east of the SRAM field and
+10 um west of tile 0. They hold about 642,000 um2 of cells, 52% of the
+column. Left free, the placer put the peak unit in the SRAM field's
+channels, and its gated clock nets were then routed round the SRAM rows.
+
 SRAM field
 ----------
 
