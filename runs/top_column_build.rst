@@ -314,6 +314,9 @@ The logic-column build's databases up to ``6_final`` are in the build folder,
 stamped on commit e846548; the ECO's change since makes the ECO and final
 stages run again. Its sign-off run had not ended when the records were
 written (``drc``, ``levels``, ``goals``, ``faults`` and ``record`` had not
-reported), so ``runs/signoff.csv`` holds no figures of it. The hand-off views
+reported), so ``runs/signoff.csv`` holds no figures of it. Of the DRC
+decks, seven had written their reports by then (``back``, ``front``,
+``wells`` and four of the six ``extra`` decks), each with no marker; the
+other two were still running. The hand-off views
 (``make views``) were not written for this build, and ``make dump-latency``
 was not run again (the RTL is unchanged since its last run).

@@ -29,7 +29,8 @@ exceptions: `electrical` (two gated-branch clock roots at a fanout of 16,
 against 8), `rtl` (the register comparison with the RTL, cause not yet
 found), `mutants` (25 of 30) and the locked goal of 14 windows. Its `drc`,
 `levels`, `goals`, `faults` and `record` checks had not reported when these
-records were written. The ECO now splits clock drivers over the fanout
+records were written (seven of the nine DRC decks had finished, with no
+marker). The ECO now splits clock drivers over the fanout
 limit (commit 14071ef); its first run stopped with some nets unrouted, and
 the step now follows the start of the incremental route (not yet run
 again). Flat timing across the levels passes 171 of 173 items: insertion
