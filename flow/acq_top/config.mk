@@ -68,3 +68,4 @@ export SYNTH_MINIMUM_KEEP_SIZE = 400
 # Layout stages
 # ------------------------------------------------------------------------------
 include $(ACQ_ROOT)/flow/acq_top/layout.mk
+export SYNTH_CANONICALIZE_TCL = $(ACQ_ROOT)/flow/common/synth_canonicalize.tcl
