@@ -223,14 +223,14 @@ do-top-route:
 # repairs on that extraction. Its settings are part of the stage's stamp.
 TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=0.05 ECO_MACRO_LEAF_BUF=sg13g2_buf_16 \
                     ECO_HOLD_MEND_CELL=sg13g2_dlygate4sd3_1 ECO_HOLD_MEND_ROUNDS=3 ECO_HOLD_MEND_SETUP_NS=1.0 \
-                    ECO_CLOCK_MAX_FANOUT=8
+                    ECO_CLOCK_MAX_FANOUT=8 ECO_CLOCK_EARLY_NS=0.2
 TOP_ECO_SPEF     := ECO_SPEF_DIR=$(TOP_ABS)/reports/eco_spef ECO_CAP_SCALES=slow:1.12,fast:0.88
 
 .PHONY: top-eco do-top-eco
 top-eco: top-route
 	$(STAGE) --stamp $(TOP_DIR)/6_1_eco.stamp \
 	  $(addprefix --input ,$(TOP_DIR)/6_route.odb flow/acq_top/eco.tcl flow/acq_top/cells.tcl \
-	    flow/acq_top/extract.tcl flow/acq_top/vias.tcl $(TOP_LATE) $(TOP_ROUTING)) \
+	    flow/acq_top/extract.tcl flow/acq_top/vias.tcl $(TILE_TIMING_SLOW) $(TOP_LATE) $(TOP_ROUTING)) \
 	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
 	  --value "eco=$(TOP_ECO_SETTINGS) $(TOP_ECO_SPEF)" \
 	  --output $(TOP_DIR)/6_1_eco.odb \
@@ -240,6 +240,7 @@ do-top-eco:
 	$(TOP_LATE_ORFS) CORNERS=slow EXTRACT_STAGE=6_route $(TOP_ECO_SPEF) \
 	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/extract.tcl RUN_LOG_NAME_STEM=6_route_extract run > /dev/null
 	$(TOP_LATE_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) $(TOP_ECO_SETTINGS) $(TOP_ECO_SPEF) \
+	  TILE_TIMING_REPORT=$(abspath $(TILE_TIMING_SLOW)) \
 	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/eco.tcl RUN_LOG_NAME_STEM=6_1_eco run
 
 # The GDS takes the cells', the SRAMs' and the routed tile's layouts. The

@@ -149,6 +149,320 @@ proc split_clock_fanout {limit} {
     return $touched
 }
 
+# Late clock branches behind the tree builder's delay buffers
+# The tree builder balanced the SRAM clock pins and the clock gates on the
+# macro tree with delay buffers (delaybuf_*), and the later stages moved the
+# register tree earlier: on the logic-column build the grid SRAM of column 0,
+# row 0 was clocked 4.316 ns after the port at slow, the latest of all 30,281
+# sinks and 0.56 ns after the top's mean register, and result FIFO entries
+# behind their gates 0.37 ns after it, which set the flat skew of 1.002 ns.
+# The plan (design review R10) has the SRAM branch at most 0.4 ns early and
+# never late. A delay buffer is taken out, its loads joined to its input net,
+# when every sink behind it (through buffers and clock gates) then still
+# arrives no earlier than the top's mean register arrival less
+# ECO_CLOCK_EARLY_NS for a register or less 0.4 ns for a macro, and one of
+# them arrives after that mean. Buffers nearest the root go first; arrivals
+# are read again after each removal.
+proc iterm_pin {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "eco: no timing pin $name"
+    }
+    return $pin
+}
+
+# Clock arrivals here are the slow corner's without the timing derate: with
+# both corners loaded, a pin's early arrival is the fast corner's, so the
+# late arrival (slow) is divided by the SDC's late derate, on cells and nets
+# alike. That is the mean of early and late arrival at the slow corner, as
+# the tree stage and the flat timing script count insertion.
+set sdc_handle [open $::env(ACQ_SDC_FILE)]
+set sdc_text [read $sdc_handle]
+close $sdc_handle
+if {![regexp {set_timing_derate\s+-late\s+([0-9.]+)\s+-cell_delay} $sdc_text -> ::late_derate] ||
+    ![regexp {set_timing_derate\s+-late\s+([0-9.]+)\s+-net_delay} $sdc_text -> net_derate] ||
+    $net_derate != $::late_derate} {
+    error "eco: no single late derate on cells and nets in $::env(ACQ_SDC_FILE)"
+}
+
+proc pin_mid_arrival {pin} {
+    set late [get_property $pin arrival_max_rise]
+    if {$late eq ""} {
+        error "eco: [get_full_name $pin] has no clock arrival"
+    }
+    return [expr {$late / $::late_derate}]
+}
+
+proc top_register_mean {clock_name} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^sg13g2_s?lgcp} [$master getName]]} {
+            continue
+        }
+        set sum [expr {$sum + [pin_mid_arrival $pin]}]
+        incr count
+    }
+    if {$count == 0} {
+        error "eco: no register on $clock_name"
+    }
+    return [expr {$sum / $count}]
+}
+
+proc net_loads {net} {
+    return [lmap t [$net getITerms] {expr {[$t isInputSignal] ? $t : [continue]}}]
+}
+
+# Clock sinks behind a net, through buffers and clock gates; a hardened tile
+# behind it returns "tile"
+proc clock_sinks_behind {net} {
+    set sinks {}
+    foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq $::env(TILE_MASTER)} {
+            return tile
+        }
+        if {[regexp {^sg13g2_(buf|s?lgcp)_} $master]} {
+            set out [expr {[string match *lgcp* $master] ? "GCLK" : "X"}]
+            if {[[$iterm getMTerm] getName] ni {A CLK}} {
+                continue
+            }
+            set next [[$inst findITerm $out] getNet]
+            if {$next eq "NULL"} {
+                continue
+            }
+            set more [clock_sinks_behind $next]
+            if {$more eq "tile"} {
+                return tile
+            }
+            lappend sinks {*}$more
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc trim_late_clock_branches {clock_name early_ns} {
+    set block [ord::get_db_block]
+    set mean [top_register_mean $clock_name]
+    puts [format "eco: top registers' mean clock arrival %.3f ns; registers kept from %.3f ns, macros from %.3f ns" \
+        $mean [expr {$mean - $early_ns}] [expr {$mean - 0.4}]]
+    set touched {}
+    set removed 0
+    while 1 {
+        set candidates {}
+        foreach inst [$block getInsts] {
+            if {[string match delaybuf_* [$inst getName]] || [string match */delaybuf_* [$inst getName]]} {
+                lappend candidates [list [pin_mid_arrival [iterm_pin [$inst findITerm A]]] $inst]
+            }
+        }
+        set taken 0
+        foreach candidate [lsort -real -index 0 $candidates] {
+            set buffer [lindex $candidate 1]
+            set in_net  [[$buffer findITerm A] getNet]
+            set out_net [[$buffer findITerm X] getNet]
+            set sinks [clock_sinks_behind $out_net]
+            if {$sinks eq "tile" || [llength $sinks] == 0} {
+                continue
+            }
+            set step [expr {[pin_mid_arrival [iterm_pin [$buffer findITerm X]]] -
+                            [pin_mid_arrival [iterm_pin [$buffer findITerm A]]]}]
+            set fits 1
+            set latest -1e9
+            foreach sink $sinks {
+                set arrival [pin_mid_arrival [iterm_pin $sink]]
+                set floor [expr {[[[$sink getInst] getMaster] isBlock] ? $mean - 0.4 : $mean - $early_ns}]
+                if {$arrival - $step < $floor} {
+                    set fits 0
+                    break
+                }
+                set latest [expr {max($latest, $arrival)}]
+            }
+            if {!$fits || $latest <= $mean} {
+                continue
+            }
+            set name [$buffer getName]
+            foreach load [net_loads $out_net] {
+                $load disconnect
+                $load connect $in_net
+            }
+            dict set touched [$in_net getName] 1
+            dict unset touched [$out_net getName]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $out_net
+            incr removed
+            set taken 1
+            puts [format "eco: %s removed (%.3f ns), %d sinks behind it, latest of them %.3f ns before" \
+                $name $step [llength $sinks] $latest]
+            break
+        }
+        if {!$taken} {
+            break
+        }
+    }
+    puts "eco: $removed delay buffers removed from late clock branches"
+    return [dict keys $touched]
+}
+
+# Late clock gates
+# Behind some clock gates every register is late, through the gate and its
+# own branch: the result FIFO's entry gates and the peak unit's second-entry
+# gates were clocked 0.25 to 0.47 ns after the top's mean register on the
+# logic-column build's routed wires. Such a gate's clock pin moves up one
+# level, to the input net of the buffer that drives it, when every register
+# behind the gate then still arrives no earlier than the mean less
+# ECO_CLOCK_EARLY_NS and the new net stays within Liberty's fanout limit
+# (ECO_CLOCK_MAX_FANOUT); a buffer left without a load goes. Latest gates go
+# first; arrivals are read again after each move.
+proc lift_late_gates {clock_name early_ns limit} {
+    set block [ord::get_db_block]
+    set mean [top_register_mean $clock_name]
+    set floor [expr {$mean - $early_ns}]
+    set touched {}
+    set moved 0
+    set tried {}
+    while 1 {
+        set candidates {}
+        foreach inst [$block getInsts] {
+            if {![regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]] || [dict exists $tried [$inst getName]]} {
+                continue
+            }
+            set sinks [clock_sinks_behind [[$inst findITerm GCLK] getNet]]
+            if {$sinks eq "tile" || [llength $sinks] == 0} {
+                continue
+            }
+            set arrivals [lmap sink $sinks {pin_mid_arrival [iterm_pin $sink]}]
+            set earliest [tcl::mathfunc::min {*}$arrivals]
+            set latest [tcl::mathfunc::max {*}$arrivals]
+            if {$earliest > $mean} {
+                lappend candidates [list $latest $earliest $inst]
+            }
+        }
+        set taken 0
+        foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+            lassign $candidate latest earliest gate
+            set clk [$gate findITerm CLK]
+            set net [$clk getNet]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set buffer [$driver getInst]
+            if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+                dict set tried [$gate getName] 1
+                continue
+            }
+            set alone [expr {[llength [net_loads $net]] == 1}]
+            set parent [[$buffer findITerm A] getNet]
+            if {$parent eq "NULL" || [$parent getSigType] ne "CLOCK" || [$parent getBTerms] ne "" ||
+                (!$alone && [llength [net_loads $parent]] >= $limit)} {
+                dict set tried [$gate getName] 1
+                continue
+            }
+            set gain [expr {[pin_mid_arrival [iterm_pin $clk]] - [pin_mid_arrival [iterm_pin [$buffer findITerm A]]]}]
+            if {$earliest - $gain < $floor} {
+                dict set tried [$gate getName] 1
+                continue
+            }
+            set from [$net getName]
+            $clk disconnect
+            $clk connect $parent
+            dict set touched [$parent getName] 1
+            if {$alone} {
+                # The gate was the buffer's only load: the buffer goes.
+                set buffer_name [$buffer getName]
+                [$buffer findITerm A] disconnect
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $net
+                dict unset touched $from
+                set from "$from (buffer $buffer_name removed)"
+            } else {
+                dict set touched $from 1
+            }
+            incr moved
+            set taken 1
+            puts [format "eco: %s clock moved from %s to %s (%.3f ns earlier), its registers %.3f to %.3f ns before" \
+                [$gate getName] $from [$parent getName] $gain $earliest $latest]
+            break
+        }
+        if {!$taken} {
+            break
+        }
+    }
+    puts "eco: $moved clock gates moved up one level"
+    return [dict keys $touched]
+}
+
+# Register branch chain on extracted wires
+# The tree stage sets the chain of clk_branch_delay_* buffers at the port so
+# that the top's registers are clocked at the tile pins' latency plus the
+# tile's internal mean latency, and the global-route stage sets it again on
+# global-route parasitics. On the logic-column build's extracted wires the
+# top's registers came out 0.16 ns later than that target (mean 3.755 ns
+# against 3.595 ns at slow). Here whole stages come out of the chain, nearest
+# the port first, while that brings the registers' mean nearer the target.
+proc tile_internal_mean {} {
+    set handle [open $::env(TILE_TIMING_REPORT)]
+    set text [read $handle]
+    close $handle
+    if {![regexp {insertion delay min \S+ ns\s+mean (\S+) ns} $text -> value]} {
+        error "eco: no insertion delay in $::env(TILE_TIMING_REPORT)"
+    }
+    return $value
+}
+
+proc rebalance_branch_chain {clock_name} {
+    set block [ord::get_db_block]
+    set tile_values {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $::env(TILE_MASTER)} {
+            lappend tile_values [pin_mid_arrival [iterm_pin [$inst findITerm $clock_name]]]
+        }
+    }
+    if {[llength $tile_values] == 0} {
+        error "eco: no tile clocked by $clock_name"
+    }
+    set tile_pins [expr {[tcl::mathop::+ {*}$tile_values] / double([llength $tile_values])}]
+    set target [expr {$tile_pins + [tile_internal_mean]}]
+    set touched {}
+    set removed 0
+    while 1 {
+        set mean [top_register_mean $clock_name]
+        set stages [lsort -dictionary [lmap inst [$block getInsts] {
+            expr {[string match clk_branch_delay_* [$inst getName]] ? [$inst getName] : [continue]}
+        }]]
+        if {[llength $stages] == 0} {
+            break
+        }
+        set stage [$block findInst [lindex $stages 0]]
+        set step [expr {[pin_mid_arrival [iterm_pin [$stage findITerm X]]] -
+                        [pin_mid_arrival [iterm_pin [$stage findITerm A]]]}]
+        puts [format "eco: tile pins %.3f ns, tile internal mean %.3f ns, target %.3f ns; registers %.3f ns; %d chain stages of about %.3f ns" \
+            $tile_pins [tile_internal_mean] $target $mean [llength $stages] $step]
+        if {abs($mean - $step - $target) >= abs($mean - $target)} {
+            break
+        }
+        set in_net  [[$stage findITerm A] getNet]
+        set out_net [[$stage findITerm X] getNet]
+        foreach load [net_loads $out_net] {
+            $load disconnect
+            $load connect $in_net
+        }
+        dict set touched [$in_net getName] 1
+        dict unset touched [$out_net getName]
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $out_net
+        incr removed
+    }
+    puts "eco: $removed register branch chain stages removed"
+    return [dict keys $touched]
+}
+
 # The split comes after the incremental route has started, so that the
 # router sees its new and changed nets. On its first run the split came
 # first, and the stage stopped after detailed routing with some nets
@@ -156,6 +470,13 @@ proc split_clock_fanout {limit} {
 global_route -start_incremental
 set split_drivers [split_clock_fanout $::env(ECO_CLOCK_MAX_FANOUT)]
 puts "eco: [llength $split_drivers] clock drivers over a fanout of $::env(ECO_CLOCK_MAX_FANOUT) split"
+
+# Clock balance on the extracted wires: the register branch chain first,
+# then the late branches against the new mean.
+set clock_nets [concat \
+    [rebalance_branch_chain $::env(CLOCK_PORT)] \
+    [trim_late_clock_branches $::env(CLOCK_PORT) $::env(ECO_CLOCK_EARLY_NS)] \
+    [lift_late_gates $::env(CLOCK_PORT) $::env(ECO_CLOCK_EARLY_NS) $::env(ECO_CLOCK_MAX_FANOUT)]]
 
 # Setup in the func mode, as sign-off times it: on the last build the routed
 # top missed by 0.455 ns at five held-metric registers of the peak unit.
@@ -257,9 +578,15 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# The nets of changed cells, and of the split clock drivers, are routed
-# again.
+# The nets of changed cells, of the split clock drivers and of the clock
+# balance are routed again.
 set nets {}
+foreach name $clock_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set nets $name $net
+    }
+}
 foreach inst [concat $changed $split_drivers] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
