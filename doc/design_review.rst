@@ -96,8 +96,11 @@ run that covers it. Bench runs are named by their ``+test`` value.
        counted.
      - high
      - The early branch is at most 0.4 ns, and one delay cell sits at each SRAM
-       data and address pin, counted as hold buffering.
-     - Sign-off timing at slow and fast, hold-buffer area script
+       data and address pin, counted as hold buffering. The routed top's ECO
+       takes out the tree builder's delay buffers that held SRAM clock pins
+       late, down to 0.4 ns before the top's mean register arrival.
+     - Sign-off timing at slow and fast, hold-buffer area script, flat timing
+       script (SRAM clock arrivals against the registers')
    * - R11
      - A tile of 630 x 1,290 um at 58% holds 471,000 um2, but its scan flops
        alone take 352,000 um2.

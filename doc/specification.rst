@@ -402,6 +402,12 @@ Level         Cells (plan)          Cells (synthesis)  Routing         Supply
                                                                        over the SRAMs
 ============  ====================  =================  ==============  =====================================
 
+The top's synthesis keeps every state register in the RTL's own encoding
+(Yosys's state-machine recoding is switched off by an ``fsm_encoding`` of
+``none`` on every wire before synthesis). Recoded one-hot, the window table's
+four-bit sequencer state became ten flops under the RTL's bit names, and the
+final netlist could no longer be compared with the RTL register by register.
+
 Tile outline
 ------------
 
@@ -576,6 +582,20 @@ input to a net of its parent tree, within 1,000 um, that arrives earlier or
 later by about that much; then each register outside a 0.5 ns window round
 the median moves to a leaf nearby, behind the same gate, whose registers lie
 inside it. No move puts more than eight loads on a net.
+
+The routed top's ECO balances the clock once more on the extracted wires,
+before its timing repair, with arrivals taken at the slow corner as the mean
+of early and late. First, whole stages of the register branch chain come out
+while that brings the mean of the top's registers nearer the tile pins'
+latency plus the tile's mean internal latency. Then the tree builder's delay
+buffers come out, one at a time from the root down, wherever every sink behind
+one (through buffers and clock gates) then still arrives no earlier than that
+mean less 0.2 ns for a register, or less 0.4 ns for an SRAM clock pin, and one
+of them arrives after the mean; this takes the SRAM branch to the early side
+that design review R10 asks for. Last, a clock gate all of whose registers
+arrive after the mean moves its clock input up one level, to the input net of
+the buffer that drives it, within the same limits and within the fanout limit
+of 8; a buffer left without a load is removed.
 
 The SRAM clock pins are balanced with the registers around them. Each SRAM
 data and address input carries one ``sg13g2_dlygate4sd3_1`` at the pin (874
