@@ -224,6 +224,8 @@ do-top-route:
 TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=0.05 ECO_MACRO_LEAF_BUF=sg13g2_buf_16 \
                     ECO_HOLD_MEND_CELL=sg13g2_dlygate4sd3_1 ECO_HOLD_MEND_ROUNDS=3 ECO_HOLD_MEND_SETUP_NS=1.0 \
                     ECO_CLOCK_MAX_FANOUT=8 ECO_CLOCK_EARLY_NS=0.2
+# The second round runs beside sign-off's runs of the first.
+TOP_MEND_THREADS := 6
 TOP_ECO_SPEF     := ECO_SPEF_DIR=$(TOP_ABS)/reports/eco_spef ECO_CAP_SCALES=slow:1.12,fast:0.88
 
 .PHONY: top-eco do-top-eco
@@ -254,10 +256,27 @@ TOP_GDS_IN := $(TILE_PLATFORM)/gds/sg13g2_stdcell.gds \
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(sram).gds) \
               $(TILE_ABS)/6_final.gds
 
+# Second ECO round on the first round's extracted wires
+.PHONY: top-mend do-top-mend
+top-mend: top-eco
+	$(STAGE) --stamp $(TOP_DIR)/6_2_mend.stamp \
+	  $(addprefix --input ,$(TOP_DIR)/6_1_eco.odb flow/acq_top/eco_mend.tcl flow/acq_top/cells.tcl \
+	    flow/acq_top/extract.tcl flow/acq_top/vias.tcl $(TOP_LATE) $(TOP_ROUTING)) \
+	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
+	  --value "eco=$(TOP_ECO_SETTINGS) $(TOP_ECO_SPEF)" \
+	  --output $(TOP_DIR)/6_2_mend.odb \
+	  -- $(MAKE) --no-print-directory do-top-mend
+
+do-top-mend:
+	$(TOP_LATE_ORFS) CORNERS=slow EXTRACT_STAGE=6_1_eco $(TOP_ECO_SPEF) \
+	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/extract.tcl RUN_LOG_NAME_STEM=6_1_eco_extract run > /dev/null
+	$(TOP_LATE_ORFS) NUM_CORES=$(TOP_MEND_THREADS) $(TOP_ECO_SETTINGS) $(TOP_ECO_SPEF) \
+	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/eco_mend.tcl RUN_LOG_NAME_STEM=6_2_mend run
+
 .PHONY: top-final do-top-final
-top-final: top-eco
+top-final: top-mend
 	$(STAGE) --stamp $(TOP_DIR)/6_final.stamp \
-	  $(addprefix --input ,$(TOP_DIR)/6_1_eco.odb flow/acq_top/final.tcl flow/acq_top/cells.tcl \
+	  $(addprefix --input ,$(TOP_DIR)/6_2_mend.odb flow/acq_top/final.tcl flow/acq_top/cells.tcl \
 	    flow/common/report_timing.tcl scripts/check_stream_log.py $(TILE_DIR)/6_final.gds \
 	    $(TOP_LATE) $(TOP_ROUTING)) \
 	  --value "tools=$(TOOLS) $(shell klayout -v 2>/dev/null)" --value "overrides=$(MAKEOVERRIDES)" \
