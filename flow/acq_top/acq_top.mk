@@ -273,10 +273,31 @@ do-top-mend:
 	$(TOP_LATE_ORFS) NUM_CORES=$(TOP_MEND_THREADS) $(TOP_ECO_SETTINGS) $(TOP_ECO_SPEF) \
 	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/eco_mend.tcl RUN_LOG_NAME_STEM=6_2_mend run
 
+# Third round on the second round's extracted wires: setup by sizing and
+# buffering, and hold, without the slew repair, whose cells are timed on
+# wire-load models until routed (the second round's added a weak buffer on
+# the core reset's tree).
+.PHONY: top-mend3 do-top-mend3
+top-mend3: top-mend
+	$(STAGE) --stamp $(TOP_DIR)/6_3_mend.stamp \
+	  $(addprefix --input ,$(TOP_DIR)/6_2_mend.odb flow/acq_top/eco_mend.tcl flow/acq_top/cells.tcl \
+	    flow/acq_top/extract.tcl flow/acq_top/vias.tcl $(TOP_LATE) $(TOP_ROUTING)) \
+	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
+	  --value "eco=$(TOP_ECO_SETTINGS) $(TOP_ECO_SPEF)" \
+	  --output $(TOP_DIR)/6_3_mend.odb \
+	  -- $(MAKE) --no-print-directory do-top-mend3
+
+do-top-mend3:
+	$(TOP_LATE_ORFS) CORNERS=slow EXTRACT_STAGE=6_2_mend $(TOP_ECO_SPEF) \
+	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/extract.tcl RUN_LOG_NAME_STEM=6_2_mend_extract run > /dev/null
+	$(TOP_LATE_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) $(TOP_ECO_SETTINGS) $(TOP_ECO_SPEF) \
+	  MEND_SOURCE=6_2_mend MEND_OUTPUT=6_3_mend MEND_DESIGN=0 \
+	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/eco_mend.tcl RUN_LOG_NAME_STEM=6_3_mend run
+
 .PHONY: top-final do-top-final
-top-final: top-mend
+top-final: top-mend3
 	$(STAGE) --stamp $(TOP_DIR)/6_final.stamp \
-	  $(addprefix --input ,$(TOP_DIR)/6_2_mend.odb flow/acq_top/final.tcl flow/acq_top/cells.tcl \
+	  $(addprefix --input ,$(TOP_DIR)/6_3_mend.odb flow/acq_top/final.tcl flow/acq_top/cells.tcl \
 	    flow/common/report_timing.tcl scripts/check_stream_log.py $(TILE_DIR)/6_final.gds \
 	    $(TOP_LATE) $(TOP_ROUTING)) \
 	  --value "tools=$(TOOLS) $(shell klayout -v 2>/dev/null)" --value "overrides=$(MAKEOVERRIDES)" \

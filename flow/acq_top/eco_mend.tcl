@@ -18,7 +18,17 @@ source $::env(ACQ_ROOT)/flow/common/open.tcl
 source $::env(ACQ_ROOT)/flow/acq_top/cells.tcl
 source $::env(ACQ_ROOT)/flow/acq_top/vias.tcl
 set ::env(SIGNOFF_MODE) func
-open_stage $::env(STAGE_DIR)/6_1_eco.odb
+# MEND_SOURCE and MEND_OUTPUT name the stages read and written (6_1_eco and
+# 6_2_mend by default); MEND_DESIGN 0 leaves the slew repair out, so that a
+# later round only resizes and buffers for setup and hold.
+foreach {name value} {MEND_SOURCE 6_1_eco MEND_OUTPUT 6_2_mend MEND_DESIGN 1} {
+    if {![info exists ::env($name)]} {
+        set ::env($name) $value
+    }
+}
+set source_stage $::env(MEND_SOURCE)
+set output_stage $::env(MEND_OUTPUT)
+open_stage $::env(STAGE_DIR)/$source_stage.odb
 use_lef_via_resistances
 set block [ord::get_db_block]
 set report_dir $::env(STAGE_DIR)/reports
@@ -31,12 +41,12 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 if {![grt::have_routes]} {
-    puts "mend: 6_1_eco.odb has no global routes; routing globally again"
+    puts "mend: $source_stage.odb has no global routes; routing globally again"
     global_route -congestion_iterations 50 -verbose
 }
 
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_SPEF_DIR)/6_1_eco_$corner.spef
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/${source_stage}_$corner.spef
 }
 read_sdc $::env(ACQ_SDC_FILE)
 
@@ -62,9 +72,11 @@ global_route -start_incremental
 # Slew, load and fanout first, with scan_en free, then setup in the func
 # mode, so that the setup repair sees every buffer that the slew repair adds.
 set_max_transition $::env(REPAIR_MAX_SLEW_NS) [current_design]
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+if {$::env(MEND_DESIGN)} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 report_slacks "after slew and setup repair, func mode, both corners"
 
@@ -116,7 +128,7 @@ foreach net [dict values $nets] {
     }
 }
 puts [format "mend: %d cells inserted or resized, %d nets routed again" [llength $changed] [dict size $nets]]
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/6_2_mend_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${output_stage}_congestion.rpt
 
 # ==============================================================================
 # Detailed route, antennas and fill
@@ -125,13 +137,13 @@ filler_placement $::env(TOP_FILL_CELLS)
 check_placement -verbose
 connect_supplies
 set route_args [list \
-    -output_drc           $report_dir/6_2_mend_drc.rpt \
+    -output_drc           $report_dir/${output_stage}_drc.rpt \
     -droute_end_iter      $::env(DROUTE_END_ITERATION) \
     -verbose 1]
 detailed_route {*}$route_args
 
 set round 0
-while {[check_antennas -report_file $report_dir/6_2_mend_antennas_$round.log] \
+while {[check_antennas -report_file $report_dir/${output_stage}_antennas_$round.log] \
         && $round < $::env(ANTENNA_ROUTE_ROUNDS)} {
     incr round
     remove_fillers
@@ -143,11 +155,11 @@ while {[check_antennas -report_file $report_dir/6_2_mend_antennas_$round.log] \
     connect_supplies
     detailed_route {*}$route_args
 }
-set antenna_violations [check_antennas -report_file $report_dir/6_2_mend_antennas.log]
+set antenna_violations [check_antennas -report_file $report_dir/${output_stage}_antennas.log]
 puts "mend: $round antenna rounds, [expr {$antenna_violations ? "violations remain" : "no violation"}]"
 if {![design_is_routed]} {
     error "mend: some nets are not routed"
 }
 
 report_design_area
-save_stage $::env(STAGE_DIR)/6_2_mend.odb
+save_stage $::env(STAGE_DIR)/$output_stage.odb
