@@ -616,11 +616,12 @@ design are listed in the table below.
 Chain    Clock           Flops                             Length
 =======  ==============  ================================  ==============
 0 to 7   ``clk_core``    586 or 587 in each of four tiles  2,344 to 2,348
-8        ``clk_core``    top                               3,826
-9        ``clk_core``    top                               3,826
-10       ``clk_core``    top                               3,827
+8        ``clk_core``    top                               3,823
+9        ``clk_core``    top                               3,824
+10       ``clk_core``    top                               3,824
 11       ``clk_fabric``  top                               649
 =======  ==============  ================================  ==============
 
-The longest chain shifts in 3,827 cycles of the 25 MHz test clock. (The top's
-chains grew by 420 flops with the peak unit's stored metrics.)
+The longest chain shifts in 3,824 cycles of the 25 MHz test clock. (The top's
+chains grew by 420 flops with the peak unit's stored metrics, and lost 8 when
+synthesis kept the state registers' own encoding.)

@@ -413,3 +413,102 @@ means the stage does not produce the figure.
      - --
      - --
      - top_column_build
+   * - ``acq_top``, kept encoding
+     - placement
+     - -0.122 (``scan_out[5]``)
+     - -0.218
+     - --
+     - --
+     - --
+     - --
+     - top_encoding_build
+   * - ``acq_top``, kept encoding
+     - clock tree with leaf buffers, hold repaired (placement estimate, the LEF's vias)
+     - -1.194
+     - -2.337
+     - +0.007
+     - --
+     - --
+     - 1,316,447
+     - top_encoding_build
+   * - ``acq_top``, kept encoding
+     - global route of the balanced tree, before repair
+     - -0.152 (global-route parasitics)
+     - -5.410
+     - -0.459
+     - 0 congested gcells
+     - --
+     - --
+     - top_encoding_build
+   * - ``acq_top``, kept encoding
+     - global route after slew and setup repair, diodes and fill
+     - -0.118 (global-route parasitics)
+     - -3.264
+     - -0.506
+     - 0 congested gcells
+     - --
+     - --
+     - top_encoding_build
+   * - ``acq_top``, kept encoding
+     - detailed route and one antenna round, extracted
+     - -0.291 (extracted)
+     - -9.007
+     - -0.398
+     - --
+     - 0
+     - --
+     - top_encoding_build
+   * - ``acq_top``, kept encoding
+     - ECO with clock balance, final database, the flow's report (one corner a session)
+     - -0.379 (recovery, extracted)
+     - -2.513
+     - -0.034 (fast)
+     - --
+     - 0
+     - 1,326,221
+     - top_encoding_build
+   * - ``acq_top``, kept encoding
+     - sign-off run on that database (second checkout, flow of 6a10e40); slack and electrical fail
+     - -0.950 (recovery, sign-off)
+     - -19.538
+     - -0.016 (fast)
+     - --
+     - --
+     - 1,326,221
+     - top_encoding_build
+   * - ``acq_top``, kept encoding
+     - second ECO round, final database, the flow's report
+     - +0.008 (extracted)
+     - 0.000
+     - +0.012 (fast)
+     - --
+     - 0
+     - 1,327,250
+     - top_encoding_build
+   * - ``acq_top``, kept encoding
+     - sign-off slack, electrical and others on it; recovery fails
+     - -0.508 (recovery, sign-off)
+     - -3.623
+     - met (sign-off)
+     - --
+     - --
+     - 1,327,250
+     - top_encoding_build
+   * - ``acq_top``, kept encoding
+     - third ECO round, final database, the flow's report
+     - +0.529 (extracted)
+     - 0.000
+     - +0.012 (fast)
+     - --
+     - 0
+     - 1,327,350
+     - top_encoding_build
+   * - ``acq_top``, kept encoding
+     - sign-off slack, electrical and clocks on it (commit cf1786d), all pass
+     - +0.068 (sign-off)
+     - 0.000
+     - +0.030 (fast)
+     - --
+     - --
+     - 1,327,350
+     - top_encoding_build

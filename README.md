@@ -17,57 +17,69 @@ The design is not signed off. The tile (`acq_tile`) is signed off: its whole
 sign-off run on commit 45c65ec ends in SIGNOFF PASS with 27 checks passed
 (`runs/acq_tile_signoff.txt`). The top (`acq_top`) is open.
 
-The current top is the *logic-column build* (RTL of commit 41b8bfc, flow of
-commit 9753320): the placer holds the combiner, peak unit, scheduler and
-window table in the logic column, where the placer had put the peak unit in
-the SRAM field's channels before and the global router took its clock nets
-round the SRAM rows (`runs/top_column_build.rst`). It was routed with no
-violation, repaired by the ECO and written to GDS, and its whole sign-off
-run (commit e846548) passes slack at slow and fast in both modes, clocks,
-LVS, IR drop, power, routing, gate-level simulation and the rest, with these
-exceptions: `electrical` (two gated-branch clock roots at a fanout of 16,
-against 8), `rtl` (the register comparison with the RTL, cause not yet
-found), `mutants` (25 of 30) and the locked goal of 14 windows. Its `drc`,
-`levels`, `goals`, `faults` and `record` checks had not reported when these
-records were written (seven of the nine DRC decks had finished, with no
-marker). The ECO now splits clock drivers over the fanout
-limit (commit 14071ef); its first run stopped with some nets unrouted, and
-the step now follows the start of the incremental route (not yet run
-again). Flat timing across the levels passes 171 of 173 items: insertion
-meets its limit (4.316 ns at slow), and skew misses at slow (1.002 ns).
+The current top is the *kept-encoding build* (`runs/top_encoding_build.rst`;
+RTL of commit 41b8bfc, flow of commit cf1786d). It differs from the
+logic-column build before it (`runs/top_column_build.rst`) in three ways:
+synthesis keeps every state register in the RTL's encoding, since the
+window table's sequencer recoded one-hot had made sign-off's register
+comparison with the RTL fail (585 registers); the ECO balances the clock on
+the extracted wires before its repair (register branch chain, the tree
+builder's delay buffers on late branches, late clock gates); and a second
+and third ECO round (`make top-mend`, `make top-mend3`) repair slew,
+fanout, setup and hold on the extracted wires of the round before.
 
-Earlier top layouts are recorded in `runs/top_rebuild.rst` (previous build,
-commit 494767d), `runs/top_closure.rst` (closure build) and
-`runs/top_metric_build.rst` (stored-metric build, whose peak unit stood in
-the SRAM field). Open items are listed in `signoff/pending` and in the table
-below.
+A whole sign-off run of the first ECO round's final database (in a second
+checkout of the same repository, flow of commit 6a10e40, where `lock` had
+nothing to compare) passed `rtl` (its pending row is removed), `equiv`,
+`gatesim` 18 of 18, `lvs`, `ir`, `power`, `routing`, `clocks`,
+`crossings`, `structure` and the rest that reported, and failed `slack`
+(recovery -0.950 ns at slow on 93 window-entry resets, hold -0.016 ns at
+fast) and `electrical` (one buffer at 328 fF against 300); the clock-fanout
+items passed. It was ended while `drc` ran (five decks finished, no
+marker). Those misses came from the first round's slew repair, timed on
+wire-load models. A second ECO round left recovery at -0.508 ns (a weak
+buffer that its own slew repair added), and a third round without slew
+repair closed it: on the final database (flow of commit cf1786d) sign-off's
+`slack` (39 of 39), `electrical` (19 of 19) and `clocks` (16 of 16) pass,
+with setup +0.068 ns at slow and hold +0.035 ns slow and +0.030 ns fast.
+Only those three checks have run on it; the whole sign-off run of it from
+this checkout is still to be made.
+
+Flat timing on the first round's final database: insertion 4.383 ns at
+slow (met), skew 1.020 ns at slow (miss, pending), 0.465 ns at fast; the
+top's registers' mean now sits within 0.05 ns of the tiles'.
+
+Earlier top layouts are recorded in `runs/top_column_build.rst`
+(logic-column build, commit e846548), `runs/top_rebuild.rst`,
+`runs/top_closure.rst` and `runs/top_metric_build.rst`. Open items are
+listed in `signoff/pending` and in the table below.
 
 Tile figures come from its sign-off run on commit 45c65ec. Top figures name
-their build. The bench figures come from sign-off's function checks on
-commit 41b8bfc, the top sign-off run on commit e846548 and the clean-clone
-CI dry run on commit 6428c58 (14 of 14 passed), and the project's scripts
-ran on the databases named in their rows.
+their build and run. The bench figures come from sign-off's function checks
+of the kept-encoding run and the clean-clone CI dry runs on commits 6a10e40
+and f46cf63 (14 of 14 passed each), and the project's scripts ran on the databases named in their
+rows.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Windows in real time (`bench_windows_realtime`) | at least 14 | 10, every window of the three-lane build (pending) | bench `workload` |
 | `clk_core` 8.427 ns, acq_tile | setup at slow, hold at slow and fast | setup +0.333 ns, hold +0.043 ns (fast), sign-off extraction | tile sign-off |
-| `clk_core` 8.427 ns, acq_top | setup at slow, hold at slow and fast | logic-column build at sign-off (commit e846548), both modes: setup +0.203 ns (slow, a grid port's capture register), hold +0.084 ns slow and +0.013 ns fast (grid SRAM data pins) (met). Earlier builds missed: previous build setup -0.477 ns; stored-metric build, routed and extracted, setup -1.891 ns and hold -1.612 ns | sign-off `slack`; `runs/top_column_build.rst` |
-| `clk_fabric` 13.333 ns | setup at slow | met on the same run (the worst setup endpoint of the func mode is a `clk_core` one) | sign-off `slack` |
+| `clk_core` 8.427 ns, acq_top | setup at slow, hold at slow and fast | kept-encoding build after the third ECO round, sign-off's `slack` alone (flow of commit cf1786d): 39 of 39 items pass, both modes: setup +0.068 ns at slow (a window entry's reset recovery), hold +0.035 ns slow and +0.030 ns fast (met). First round: recovery -0.950 ns; second round: -0.508 ns. Logic-column build: setup +0.203 ns, hold +0.013 ns fast (commit e846548) | sign-off `slack`; `runs/top_encoding_build.rst` |
+| `clk_fabric` 13.333 ns | setup at slow | met on the same run (no `clk_fabric` item fails) | sign-off `slack` |
 | Tile utilization | 58% | 57.8% placed, before the clock tree | `runs/tile_placement.rst` |
 | Channels between tiles | at most 20 um | 19.68 um | `runs/top_placement.rst` |
 | Die aspect ratio | 4.5:1 | 6,107.04 x 1,357.02 um, 4.500:1 | `runs/top_placement.rst` |
 | Lanes per tile | 3 or 4, nearest 18,500 cells | 3 (24,594 cells; 32,357 at four) | `runs/first_synthesis.rst` |
-| Insertion delay, flat | at most 5.1 ns | logic-column build on sign-off's parasitics: 3.314 to 4.316 ns at slow, 1.454 to 1.894 ns at fast over 30,281 sinks (met); earlier builds reached 4.697 ns (previous build) and 6.650 ns on global routes (stored-metric build) | `make flat-timing`; `runs/top_column_build.rst` |
-| Skew over all sinks, flat | at most 0.7 ns | logic-column build on sign-off's parasitics: 1.002 ns at slow (miss), 0.439 ns at fast, from tile 3's lane registers to the latest grid SRAM clock pin; previous build 1.301 ns slow | `make flat-timing` |
-| Tile clock pins | within 30 ps at each corner | logic-column build: 2.209 to 2.218 ns (9 ps) at slow on the global routes; sign-off's `clocks` check passes on the final layout | `runs/top_column_build.rst` |
-| Neighbour crossings, flat | setup and hold at slow and fast | logic-column build on sign-off's parasitics: every crossing meets in both modes at both corners (171 of 173 flat items pass; the two misses are the skew items) | `make flat-timing` |
-| Hold buffers | under 10% of cell area | tile 0.33%; top 4.53% on the logic-column build's final database (2,774 repair cells and 874 SRAM delay cells, 59,570 um2 of 1,314,154 um2) | `make hold-share` |
-| Static IR drop | 1.5% in each level | tile 0.11%; top within its limit (sign-off `ir` passes, 2 of 2 items, logic-column build) | tile and top sign-off runs |
-| Scan chains | every chain shifts | 12 of 12 shift at their traced and specified length (top chains 3,826, 3,826, 3,827 and 649 flops) on the final netlists of the logic-column build and the tile | `make scan-shift` |
-| Control outputs after reset | never unknown | `s_axis_tready`, `m_axis_tvalid`, `m_axis_tlast` known after both resets, 409 samples (final netlist of the logic-column build) | `make reset-xcheck` |
+| Insertion delay, flat | at most 5.1 ns | kept-encoding build's first ECO round on sign-off's parasitics: 3.363 to 4.383 ns at slow, 1.446 to 1.911 ns at fast over 30,273 sinks (met; the second round touched no clock net); logic-column build 4.316 ns | `make flat-timing`; `runs/top_encoding_build.rst` |
+| Skew over all sinks, flat | at most 0.7 ns | kept-encoding build's first ECO round: 1.020 ns at slow (miss, pending), 0.465 ns at fast, from tile 3's lane registers to the result FIFO's entry registers behind their gates; logic-column build 1.002 ns, previous build 1.301 ns | `make flat-timing` |
+| Tile clock pins | within 30 ps at each corner | kept-encoding build: 2.254 to 2.262 ns (8 ps) at slow on the global routes; sign-off's `clocks` check passes on the first round's final layout | `runs/top_encoding_build.rst` |
+| Neighbour crossings, flat | setup and hold at slow and fast | kept-encoding build's first ECO round, func mode: every crossing meets at both corners (84 of 87 flat items pass; the misses are the recovery and fast-hold items that the second round took on, and skew); logic-column build: every crossing in both modes | `make flat-timing` |
+| Hold buffers | under 10% of cell area | tile 0.33%; top 4.99% on the kept-encoding build's second-round database (4,056 cells, 66,226 um2 of 1,327,250 um2, 874 of them SRAM delay cells); the third round added 6 hold buffers | `make hold-share` |
+| Static IR drop | 1.5% in each level | tile 0.11%; top within its limit (sign-off `ir` passes, 2 of 2 items, kept-encoding build's first ECO round) | tile and top sign-off runs |
+| Scan chains | every chain shifts | 12 of 12 shift at their traced and specified length (top chains 3,823, 3,824, 3,824 and 649 flops) on the final netlist of the kept-encoding build's second ECO round and the tile's; the third round added no flop | `make scan-shift` |
+| Control outputs after reset | never unknown | `s_axis_tready`, `m_axis_tvalid`, `m_axis_tlast` known after both resets, 409 samples (final netlist of the kept-encoding build's second ECO round) | `make reset-xcheck` |
 | Lane to combiner | at most 9 cycles | 3, 5, 7 and 9 cycles from tiles 0 to 3, every sum of the workload | `make dump-latency` |
-| Gate-level simulation | every run passes | tile 4 of 4 items (tile sign-off, commit 45c65ec); top 18 of 18 runs on the synthesised and the logic-column build's final netlist | sign-off `gatesim` |
+| Gate-level simulation | every run passes | tile 4 of 4 items (tile sign-off, commit 45c65ec); top 18 of 18 runs on the synthesised and the final netlist of the kept-encoding build's first ECO round | sign-off `gatesim` |
 | Bench run time | 12 runs under 40 s | 9 runs, 61 s of simulation summed (sign-off's bench note, commit 41b8bfc); 79 s on commit 9f66271 with place-and-route running beside it (miss). A profile of the nine runs (Verilator `--prof-cfuncs` and `perf`) put 71% of the time in the design's code (28% of the whole in the kit's clock-gate cell model behind the 99 gates, 21% in the lane), 23% in the simulator's scheduler, whose triggers are mostly the gated clocks, and under 8% in the testbench, so the miss needs RTL work and was left after the freeze | `signoff run --only bench` |
 | Coverage | 90% of lines and branches | top 98.4% and 96.7%, tile 99.0% and 98.9% | CI |
 | Mutants | 85% of 30, 70% of 20 | top 83% (25 of 30, pending) and 100%; tile 87% and 95% | CI |
@@ -115,8 +127,9 @@ lock,design,bench,coverage,mutants` on both levels, takes `acq_tile` through
 placement and `acq_top` through its power grid, checks both floorplans and
 shows each check failing on a bad input, runs `signoff run --early` on each
 level and ends with a line `N passed, N failed`. The last dry run on a clean
-clone (commit 6428c58; later commits change the top's ECO stage, which CI
-does not run, the pending list and the records) passed 14 of 14.
+clone (commit f46cf63; later commits change the top's late ECO and final
+stages, which CI does not run, the pending list and the records) passed 14
+of 14.
 
 ## Building and signing off
 
