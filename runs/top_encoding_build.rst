@@ -317,8 +317,13 @@ shift        +17.573 ns          +0.035 ns         +0.030 ns
 
 The setup end is the window entry reset's recovery check that failed
 before. Scan shift passed 12 of 12 chains on the second round's final
-netlist (the third round added no flop); the reset X check, hold share and
-flat timing were not run on the third round's database.
+netlist (the third round added no flop). On the final database,
+``make flat-timing`` with the parasitics of that sign-off run gave 171 of
+173 items passed, the misses being skew at slow in both modes (1.020 ns;
+insertion 3.363 to 4.383 ns at slow, skew 0.465 ns at fast; every
+neighbour crossing, the tile positions and the design's own setup and hold
+pass), and ``make reset-xcheck`` found no unknown control output (409
+samples).
 
 State at the end of the session
 ===============================
@@ -332,4 +337,4 @@ second round's values as defaults) and the third round and final stage (run
 by their own commands in the copy). ``make top-final`` then keeps all twelve
 stages. The whole sign-off run of this final database, with ``drc``,
 ``levels``, ``goals``, ``faults`` and ``record``, has not been made, nor
-flat timing, the reset X check or the hand-off views on it.
+the hand-off views (``make views``) or the hold share on it.

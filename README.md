@@ -45,9 +45,11 @@ with setup +0.068 ns at slow and hold +0.035 ns slow and +0.030 ns fast.
 Only those three checks have run on it; the whole sign-off run of it from
 this checkout is still to be made.
 
-Flat timing on the first round's final database: insertion 4.383 ns at
-slow (met), skew 1.020 ns at slow (miss, pending), 0.465 ns at fast; the
-top's registers' mean now sits within 0.05 ns of the tiles'.
+Flat timing on the final database (sign-off's parasitics of the run above):
+171 of 173 items pass, every neighbour crossing meets in both modes at both
+corners, insertion 4.383 ns at slow (met), skew 1.020 ns at slow (miss,
+pending) and 0.465 ns at fast; the top's registers' mean now sits within
+0.05 ns of the tiles'.
 
 Earlier top layouts are recorded in `runs/top_column_build.rst`
 (logic-column build, commit e846548), `runs/top_rebuild.rst`,
@@ -70,14 +72,14 @@ rows.
 | Channels between tiles | at most 20 um | 19.68 um | `runs/top_placement.rst` |
 | Die aspect ratio | 4.5:1 | 6,107.04 x 1,357.02 um, 4.500:1 | `runs/top_placement.rst` |
 | Lanes per tile | 3 or 4, nearest 18,500 cells | 3 (24,594 cells; 32,357 at four) | `runs/first_synthesis.rst` |
-| Insertion delay, flat | at most 5.1 ns | kept-encoding build's first ECO round on sign-off's parasitics: 3.363 to 4.383 ns at slow, 1.446 to 1.911 ns at fast over 30,273 sinks (met; the second round touched no clock net); logic-column build 4.316 ns | `make flat-timing`; `runs/top_encoding_build.rst` |
-| Skew over all sinks, flat | at most 0.7 ns | kept-encoding build's first ECO round: 1.020 ns at slow (miss, pending), 0.465 ns at fast, from tile 3's lane registers to the result FIFO's entry registers behind their gates; logic-column build 1.002 ns, previous build 1.301 ns | `make flat-timing` |
+| Insertion delay, flat | at most 5.1 ns | kept-encoding build's final database (third ECO round, commit cf1786d) on sign-off's parasitics: 3.363 to 4.383 ns at slow, 1.446 to 1.911 ns at fast over 30,273 sinks (met); logic-column build 4.316 ns | `make flat-timing`; `runs/top_encoding_build.rst` |
+| Skew over all sinks, flat | at most 0.7 ns | kept-encoding build's final database: 1.020 ns at slow in both modes (miss, pending), 0.465 ns at fast, from tile 3's lane registers to the result FIFO's entry registers behind their gates; logic-column build 1.002 ns, previous build 1.301 ns | `make flat-timing` |
 | Tile clock pins | within 30 ps at each corner | kept-encoding build: 2.254 to 2.262 ns (8 ps) at slow on the global routes; sign-off's `clocks` check passes on the first round's final layout | `runs/top_encoding_build.rst` |
-| Neighbour crossings, flat | setup and hold at slow and fast | kept-encoding build's first ECO round, func mode: every crossing meets at both corners (84 of 87 flat items pass; the misses are the recovery and fast-hold items that the second round took on, and skew); logic-column build: every crossing in both modes | `make flat-timing` |
+| Neighbour crossings, flat | setup and hold at slow and fast | kept-encoding build's final database on sign-off's parasitics: every crossing meets in both modes at both corners (171 of 173 flat items pass; the two misses are the skew items) | `make flat-timing` |
 | Hold buffers | under 10% of cell area | tile 0.33%; top 4.99% on the kept-encoding build's second-round database (4,056 cells, 66,226 um2 of 1,327,250 um2, 874 of them SRAM delay cells); the third round added 6 hold buffers | `make hold-share` |
 | Static IR drop | 1.5% in each level | tile 0.11%; top within its limit (sign-off `ir` passes, 2 of 2 items, kept-encoding build's first ECO round) | tile and top sign-off runs |
 | Scan chains | every chain shifts | 12 of 12 shift at their traced and specified length (top chains 3,823, 3,824, 3,824 and 649 flops) on the final netlist of the kept-encoding build's second ECO round and the tile's; the third round added no flop | `make scan-shift` |
-| Control outputs after reset | never unknown | `s_axis_tready`, `m_axis_tvalid`, `m_axis_tlast` known after both resets, 409 samples (final netlist of the kept-encoding build's second ECO round) | `make reset-xcheck` |
+| Control outputs after reset | never unknown | `s_axis_tready`, `m_axis_tvalid`, `m_axis_tlast` known after both resets, 409 samples (final netlist of the kept-encoding build) | `make reset-xcheck` |
 | Lane to combiner | at most 9 cycles | 3, 5, 7 and 9 cycles from tiles 0 to 3, every sum of the workload | `make dump-latency` |
 | Gate-level simulation | every run passes | tile 4 of 4 items (tile sign-off, commit 45c65ec); top 18 of 18 runs on the synthesised and the final netlist of the kept-encoding build's first ECO round | sign-off `gatesim` |
 | Bench run time | 12 runs under 40 s | 9 runs, 61 s of simulation summed (sign-off's bench note, commit 41b8bfc); 79 s on commit 9f66271 with place-and-route running beside it (miss). A profile of the nine runs (Verilator `--prof-cfuncs` and `perf`) put 71% of the time in the design's code (28% of the whole in the kit's clock-gate cell model behind the 99 gates, 21% in the lane), 23% in the simulator's scheduler, whose triggers are mostly the gated clocks, and under 8% in the testbench, so the miss needs RTL work and was left after the freeze | `signoff run --only bench` |
