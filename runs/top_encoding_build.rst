@@ -337,4 +337,5 @@ second round's values as defaults) and the third round and final stage (run
 by their own commands in the copy). ``make top-final`` then keeps all twelve
 stages. The whole sign-off run of this final database, with ``drc``,
 ``levels``, ``goals``, ``faults`` and ``record``, has not been made, nor
-the hand-off views (``make views``) or the hold share on it.
+the hand-off views (``make views``) of it. Hold share on it: 4,062 cells,
+66,324 um2, 5.00% of 1,327,350 um2 (``make hold-share``).

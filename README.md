@@ -76,7 +76,7 @@ rows.
 | Skew over all sinks, flat | at most 0.7 ns | kept-encoding build's final database: 1.020 ns at slow in both modes (miss, pending), 0.465 ns at fast, from tile 3's lane registers to the result FIFO's entry registers behind their gates; logic-column build 1.002 ns, previous build 1.301 ns | `make flat-timing` |
 | Tile clock pins | within 30 ps at each corner | kept-encoding build: 2.254 to 2.262 ns (8 ps) at slow on the global routes; sign-off's `clocks` check passes on the first round's final layout | `runs/top_encoding_build.rst` |
 | Neighbour crossings, flat | setup and hold at slow and fast | kept-encoding build's final database on sign-off's parasitics: every crossing meets in both modes at both corners (171 of 173 flat items pass; the two misses are the skew items) | `make flat-timing` |
-| Hold buffers | under 10% of cell area | tile 0.33%; top 4.99% on the kept-encoding build's second-round database (4,056 cells, 66,226 um2 of 1,327,250 um2, 874 of them SRAM delay cells); the third round added 6 hold buffers | `make hold-share` |
+| Hold buffers | under 10% of cell area | tile 0.33%; top 5.00% on the kept-encoding build's final database (4,062 cells, 66,324 um2 of 1,327,350 um2, 874 of them SRAM delay cells) | `make hold-share` |
 | Static IR drop | 1.5% in each level | tile 0.11%; top within its limit (sign-off `ir` passes, 2 of 2 items, kept-encoding build's first ECO round) | tile and top sign-off runs |
 | Scan chains | every chain shifts | 12 of 12 shift at their traced and specified length (top chains 3,823, 3,824, 3,824 and 649 flops) on the final netlist of the kept-encoding build's second ECO round and the tile's; the third round added no flop | `make scan-shift` |
 | Control outputs after reset | never unknown | `s_axis_tready`, `m_axis_tvalid`, `m_axis_tlast` known after both resets, 409 samples (final netlist of the kept-encoding build) | `make reset-xcheck` |
