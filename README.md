@@ -9,7 +9,7 @@ dwell differentially in a grid SRAM per window and reports the best and second
 cell of each window over AXI4-Stream. The design, its interface and its review
 are in `doc/` (reStructuredText).
 
-![routed acq_top, logic-column build (commit e846548): SRAM field, logic column and four tiles](runs/acq_top_route.png)
+![routed acq_top, kept-encoding build after the third ECO round (flow of commit cf1786d): SRAM field, logic column and four tiles](runs/acq_top_route.png)
 
 ## Status
 
