@@ -58,8 +58,8 @@ listed in `signoff/pending` and in the table below.
 
 Tile figures come from its sign-off run on commit 45c65ec. Top figures name
 their build and run. The bench figures come from sign-off's function checks
-of the kept-encoding run and the clean-clone CI dry runs on commits 6a10e40
-and f46cf63 (14 of 14 passed each), and the project's scripts ran on the databases named in their
+of the kept-encoding run and the clean-clone CI dry runs on commits 6a10e40,
+f46cf63 and bc8dde0 (14 of 14 passed each), and the project's scripts ran on the databases named in their
 rows.
 
 | Target | Specification | Measured | Run |
@@ -129,9 +129,8 @@ lock,design,bench,coverage,mutants` on both levels, takes `acq_tile` through
 placement and `acq_top` through its power grid, checks both floorplans and
 shows each check failing on a bad input, runs `signoff run --early` on each
 level and ends with a line `N passed, N failed`. The last dry run on a clean
-clone (commit f46cf63; later commits change the top's late ECO and final
-stages, which CI does not run, the pending list and the records) passed 14
-of 14.
+clone (commit bc8dde0; later commits change only the records) passed 14 of
+14.
 
 ## Building and signing off
 
