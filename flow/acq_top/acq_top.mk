@@ -294,10 +294,53 @@ do-top-mend3:
 	  MEND_SOURCE=6_2_mend MEND_OUTPUT=6_3_mend MEND_DESIGN=0 \
 	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/eco_mend.tcl RUN_LOG_NAME_STEM=6_3_mend run
 
+# Clock round on the third round's extracted wires: the late clock gates get
+# new buffers higher in the tree (eco_skew.tcl, clock_balance.tcl); it
+# repairs nothing else, since its new nets have no parasitics in its session.
+TOP_SKEW_SETTINGS := SKEW_LATE_NS=0.25 SKEW_BUFFER_NS=0.18 SKEW_BUFFER=sg13g2_buf_16
+# Runs beside a sign-off run: the thread count is pinned.
+TOP_SKEW_THREADS  := 6
+
+.PHONY: top-skew do-top-skew
+top-skew: top-mend3
+	$(STAGE) --stamp $(TOP_DIR)/6_4_skew.stamp \
+	  $(addprefix --input ,$(TOP_DIR)/6_3_mend.odb flow/acq_top/eco_skew.tcl flow/acq_top/clock_balance.tcl flow/acq_top/eco_route.tcl \
+	    flow/acq_top/cells.tcl flow/acq_top/extract.tcl flow/acq_top/vias.tcl $(TOP_LATE) $(TOP_ROUTING)) \
+	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
+	  --value "eco=$(TOP_ECO_SETTINGS) $(TOP_SKEW_SETTINGS) $(TOP_ECO_SPEF)" \
+	  --output $(TOP_DIR)/6_4_skew.odb \
+	  -- $(MAKE) --no-print-directory do-top-skew
+
+do-top-skew:
+	$(TOP_LATE_ORFS) CORNERS=slow EXTRACT_STAGE=6_3_mend $(TOP_ECO_SPEF) \
+	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/extract.tcl RUN_LOG_NAME_STEM=6_3_mend_extract run > /dev/null
+	$(TOP_LATE_ORFS) NUM_CORES=$(TOP_SKEW_THREADS) $(TOP_ECO_SETTINGS) $(TOP_SKEW_SETTINGS) $(TOP_ECO_SPEF) \
+	  SKEW_SOURCE=6_3_mend SKEW_OUTPUT=6_4_skew \
+	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/eco_skew.tcl RUN_LOG_NAME_STEM=6_4_skew run
+
+# Fifth round: setup and hold on the clock round's extracted wires, as the
+# third round, without the slew repair.
+.PHONY: top-mend5 do-top-mend5
+top-mend5: top-skew
+	$(STAGE) --stamp $(TOP_DIR)/6_5_mend.stamp \
+	  $(addprefix --input ,$(TOP_DIR)/6_4_skew.odb flow/acq_top/eco_mend.tcl flow/acq_top/cells.tcl \
+	    flow/acq_top/extract.tcl flow/acq_top/vias.tcl $(TOP_LATE) $(TOP_ROUTING)) \
+	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
+	  --value "eco=$(TOP_ECO_SETTINGS) $(TOP_ECO_SPEF)" \
+	  --output $(TOP_DIR)/6_5_mend.odb \
+	  -- $(MAKE) --no-print-directory do-top-mend5
+
+do-top-mend5:
+	$(TOP_LATE_ORFS) CORNERS=slow EXTRACT_STAGE=6_4_skew $(TOP_ECO_SPEF) \
+	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/extract.tcl RUN_LOG_NAME_STEM=6_4_skew_extract run > /dev/null
+	$(TOP_LATE_ORFS) NUM_CORES=$(TOP_SKEW_THREADS) $(TOP_ECO_SETTINGS) $(TOP_ECO_SPEF) \
+	  MEND_SOURCE=6_4_skew MEND_OUTPUT=6_5_mend MEND_DESIGN=0 \
+	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/eco_mend.tcl RUN_LOG_NAME_STEM=6_5_mend run
+
 .PHONY: top-final do-top-final
-top-final: top-mend3
+top-final: top-mend5
 	$(STAGE) --stamp $(TOP_DIR)/6_final.stamp \
-	  $(addprefix --input ,$(TOP_DIR)/6_3_mend.odb flow/acq_top/final.tcl flow/acq_top/cells.tcl \
+	  $(addprefix --input ,$(TOP_DIR)/6_5_mend.odb flow/acq_top/final.tcl flow/acq_top/cells.tcl \
 	    flow/common/report_timing.tcl scripts/check_stream_log.py $(TILE_DIR)/6_final.gds \
 	    $(TOP_LATE) $(TOP_ROUTING)) \
 	  --value "tools=$(TOOLS) $(shell klayout -v 2>/dev/null)" --value "overrides=$(MAKEOVERRIDES)" \

@@ -5,7 +5,7 @@
 source $::env(ACQ_ROOT)/flow/common/open.tcl
 source $::env(ACQ_ROOT)/flow/acq_top/cells.tcl
 set ::env(SIGNOFF_MODE) func
-open_stage $::env(STAGE_DIR)/6_3_mend.odb
+open_stage $::env(STAGE_DIR)/6_5_mend.odb
 set block [ord::get_db_block]
 
 # Checks

@@ -1,0 +1,259 @@
+# ==============================================================================
+# clock_balance.tcl : clock arrival queries and the late-gate regrouping
+# ==============================================================================
+# Procedures for a session that has the routed top open with its extracted
+# wires and the SDC read, both corners loaded. The queries are those of the
+# first ECO round (eco.tcl keeps its own copies until that round runs again).
+
+# Clock arrivals are the slow corner's without the timing derate: with both
+# corners loaded, a pin's early arrival is the fast corner's, so the late
+# arrival (slow) is divided by the SDC's late derate, on cells and nets alike.
+# That is the mean of early and late arrival at the slow corner, as the tree
+# stage and the flat timing script count insertion.
+proc read_late_derate {sdc_file} {
+    set handle [open $sdc_file]
+    set text [read $handle]
+    close $handle
+    if {![regexp {set_timing_derate\s+-late\s+([0-9.]+)\s+-cell_delay} $text -> cell] ||
+        ![regexp {set_timing_derate\s+-late\s+([0-9.]+)\s+-net_delay} $text -> net] ||
+        $net != $cell} {
+        error "clock_balance: no single late derate on cells and nets in $sdc_file"
+    }
+    set ::late_derate $cell
+}
+
+proc iterm_pin {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "clock_balance: no timing pin $name"
+    }
+    return $pin
+}
+
+proc pin_mid_arrival {pin} {
+    set late [get_property $pin arrival_max_rise]
+    if {$late eq ""} {
+        error "clock_balance: [get_full_name $pin] has no clock arrival"
+    }
+    return [expr {$late / $::late_derate}]
+}
+
+proc is_clock_gate {master_name} {
+    return [regexp {^sg13g2_s?lgcp} $master_name]
+}
+
+proc top_register_mean {clock_name} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+        set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+        if {[$master isBlock] || [is_clock_gate [$master getName]]} {
+            continue
+        }
+        set sum [expr {$sum + [pin_mid_arrival $pin]}]
+        incr count
+    }
+    if {$count == 0} {
+        error "clock_balance: no register on $clock_name"
+    }
+    return [expr {$sum / $count}]
+}
+
+proc net_loads {net} {
+    return [lmap t [$net getITerms] {expr {[$t isInputSignal] ? $t : [continue]}}]
+}
+
+# Clock sinks behind a net, through buffers and clock gates; a hardened tile
+# behind it returns "tile"
+proc clock_sinks_behind {net} {
+    set sinks {}
+    foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq $::env(TILE_MASTER)} {
+            return tile
+        }
+        if {[regexp {^sg13g2_(buf|s?lgcp)_} $master]} {
+            if {[[$iterm getMTerm] getName] ni {A CLK}} {
+                continue
+            }
+            set next [[$inst findITerm [expr {[is_clock_gate $master] ? "GCLK" : "X"}]] getNet]
+            if {$next eq "NULL"} {
+                continue
+            }
+            set more [clock_sinks_behind $next]
+            if {$more eq "tile"} {
+                return tile
+            }
+            lappend sinks {*}$more
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# The clock nets above a pin, nearest first, as {net arrival} pairs: each net
+# through the buffers that drive it, with the arrival at the driving buffer's
+# output, up to a net without a buffer driver.
+proc clock_ancestors {iterm} {
+    set ancestors {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            break
+        }
+        lappend ancestors [list $net [pin_mid_arrival [iterm_pin $driver]]]
+        set net [[$inst findITerm A] getNet]
+    }
+    return $ancestors
+}
+
+# Late clock gates
+# Behind some clock gates every register is late: the gate hangs at the end of
+# a chain of the tree builder's delay buffers, and its own branch (the tree
+# that the builder grew below the gate, three levels for 33 registers in the
+# result FIFO) adds 0.6 to 0.8 ns. The first ECO round moved such gates up one
+# level at a time, but only onto nets below the fanout limit, which left ten
+# of the result FIFO's sixteen entry gates, 330 registers, up to 0.68 ns after
+# the top's mean register and set the flat skew.
+#
+# Here each gate whose registers' mean arrives more than late_ns after the
+# top's mean register gets a new driver: a buffer (master) on the clock net
+# above it whose arrival, plus the buffer's own delay (buffer_ns, an estimate
+# before routing), brings the gate's registers nearest the top's mean without
+# bringing its earliest register before the mean less early_ns. Gates that
+# choose the same net share buffers, up to limit gates each (Liberty's fanout
+# limit), each buffer placed at the centre of its gates; the chosen net must
+# stay within the limit too. The procedure returns the nets whose pins
+# changed.
+proc regroup_late_gates {clock_name late_ns early_ns buffer_ns limit master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "clock_balance: no master $master_name"
+    }
+    set mean [top_register_mean $clock_name]
+    puts [format "clock_balance: top registers' mean clock arrival %.3f ns; gates regrouped whose registers' mean is after %.3f ns" \
+        $mean [expr {$mean + $late_ns}]]
+
+    # Choices: tap net name -> list of gates
+    set choices {}
+    set taps {}
+    foreach inst [$block getInsts] {
+        if {![is_clock_gate [[$inst getMaster] getName]]} {
+            continue
+        }
+        set sinks [clock_sinks_behind [[$inst findITerm GCLK] getNet]]
+        if {$sinks eq "tile" || [llength $sinks] == 0} {
+            continue
+        }
+        set arrivals [lmap sink $sinks {pin_mid_arrival [iterm_pin $sink]}]
+        set sinks_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set earliest [tcl::mathfunc::min {*}$arrivals]
+        if {$sinks_mean <= $mean + $late_ns} {
+            continue
+        }
+        set clk [$inst findITerm CLK]
+        set clk_arrival [pin_mid_arrival [iterm_pin $clk]]
+        # The gate's CLK pin arrival that would put its registers' mean on
+        # the top's mean
+        set wanted [expr {$clk_arrival - ($sinks_mean - $mean)}]
+        set floor [expr {$clk_arrival - ($earliest - ($mean - $early_ns))}]
+        set best ""
+        set best_gap 1e9
+        foreach ancestor [lrange [clock_ancestors $clk] 1 end] {
+            lassign $ancestor net arrival
+            set reached [expr {$arrival + $buffer_ns}]
+            if {$reached < $floor} {
+                continue
+            }
+            set gap [expr {abs($reached - $wanted)}]
+            if {$gap < $best_gap} {
+                set best $net
+                set best_gap $gap
+                set best_arrival $reached
+            }
+        }
+        if {$best eq ""} {
+            puts [format "clock_balance: %s (registers %.3f to mean %.3f ns) has no net above it to take" \
+                [$inst getName] $earliest $sinks_mean]
+            continue
+        }
+        dict lappend choices [$best getName] $inst
+        dict set taps [$best getName] $best
+        puts [format "clock_balance: %s registers from %.3f, mean %.3f ns; clock pin %.3f ns, wanted %.3f, tap %s gives about %.3f" \
+            [$inst getName] $earliest $sinks_mean $clk_arrival $wanted [$best getName] $best_arrival]
+    }
+
+    set touched {}
+    set created 0
+    set moved 0
+    set serial 0
+    dict for {tap_name gates} $choices {
+        set tap [dict get $taps $tap_name]
+        set groups [expr {([llength $gates] + $limit - 1) / $limit}]
+        if {[llength [net_loads $tap]] + $groups > $limit} {
+            puts "clock_balance: $tap_name has [llength [net_loads $tap]] loads; $groups more would pass the fanout limit of $limit, [llength $gates] gates left"
+            continue
+        }
+        # Gates sorted along x, then cut into groups of at most limit
+        set sorted [lsort -command [list apply {{a b} {
+            expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+        }}] $gates]
+        set size [expr {([llength $sorted] + $groups - 1) / $groups}]
+        for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+            set group [lrange $sorted $first [expr {$first + $size - 1}]]
+            set name "clkgate_tap_$serial"
+            incr serial
+            set buffer [odb::dbInst_create $block $master $name]
+            set out [odb::dbNet_create $block ${name}_net]
+            $out setSigType CLOCK
+            [$buffer findITerm A] connect $tap
+            [$buffer findITerm X] connect $out
+            set sum_x 0
+            set sum_y 0
+            foreach gate $group {
+                set clk [$gate findITerm CLK]
+                set old [$clk getNet]
+                $clk disconnect
+                $clk connect $out
+                dict set touched [$old getName] 1
+                lassign [$gate getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr moved
+                # A buffer left without a load goes, with its net.
+                set driver [$old getFirstOutput]
+                if {[llength [net_loads $old]] == 0 && $driver ne "NULL" && $driver ne ""} {
+                    set lone [$driver getInst]
+                    if {[string match sg13g2_buf_* [[$lone getMaster] getName]]} {
+                        set parent [[$lone findITerm A] getNet]
+                        puts "clock_balance: [$lone getName] left without a load, removed"
+                        [$lone findITerm A] disconnect
+                        odb::dbInst_destroy $lone
+                        dict unset touched [$old getName]
+                        odb::dbNet_destroy $old
+                        if {$parent ne "NULL"} {
+                            dict set touched [$parent getName] 1
+                        }
+                    }
+                }
+            }
+            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            dict set touched [$tap getName] 1
+            dict set touched [$out getName] 1
+            incr created
+            puts "clock_balance: $name on $tap_name drives [llength $group] gates: [join [lmap g $group {$g getName}] {, }]"
+        }
+    }
+    puts "clock_balance: $moved late clock gates moved behind $created new buffers"
+    return [dict keys $touched]
+}
