@@ -47,7 +47,7 @@ TILE_ORFS := STAGE_DIR=$(TILE_ABS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/
 tile-synth:
 	@mkdir -p $(TILE_DIR)
 	$(STAGE) --stamp $(TILE_DIR)/1_synth.stamp \
-	  $(addprefix --input ,$(TILE_RTL) $(TILE_CONFIG) $(TILE_SDC)) \
+	  $(addprefix --input ,$(patsubst $(CURDIR)/%,%,$(TILE_RTL)) $(TILE_CONFIG) $(TILE_SDC)) \
 	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
 	  --output $(TILE_DIR)/1_synth.odb \
 	  -- $(MAKE) --no-print-directory do-tile-synth

@@ -62,7 +62,7 @@ do-tile-views:
 top-synth: tile-views
 	@mkdir -p $(TOP_REPORTS)
 	$(STAGE) --stamp $(TOP_DIR)/1_synth.stamp \
-	  $(addprefix --input ,$(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(VIEWS) flow/acq_top/cells.tcl) \
+	  $(addprefix --input ,$(patsubst $(CURDIR)/%,%,$(TOP_RTL)) $(TOP_CONFIG) $(TOP_SDC) $(VIEWS) flow/acq_top/cells.tcl) \
 	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
 	  --output $(TOP_DIR)/1_synth.odb --output $(TOP_DIR)/1_synth.v \
 	  -- $(MAKE) --no-print-directory do-top-synth
@@ -226,7 +226,11 @@ TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=0.05 ECO_MACRO_LEAF_BUF=sg13g2_buf_16 \
                     ECO_CLOCK_MAX_FANOUT=8 ECO_CLOCK_EARLY_NS=0.2
 # The second round runs beside sign-off's runs of the first.
 TOP_MEND_THREADS := 6
-TOP_ECO_SPEF     := ECO_SPEF_DIR=$(TOP_ABS)/reports/eco_spef ECO_CAP_SCALES=slow:1.12,fast:0.88
+# The stamps name the extraction's scaling but not its folder, which lies
+# under the stage folder, so that a stamp holds no absolute path and stays
+# valid in a new checkout.
+TOP_ECO_CAPS     := ECO_CAP_SCALES=slow:1.12,fast:0.88
+TOP_ECO_SPEF     := ECO_SPEF_DIR=$(TOP_ABS)/reports/eco_spef $(TOP_ECO_CAPS)
 
 .PHONY: top-eco do-top-eco
 top-eco: top-route
@@ -234,7 +238,7 @@ top-eco: top-route
 	  $(addprefix --input ,$(TOP_DIR)/6_route.odb flow/acq_top/eco.tcl flow/acq_top/cells.tcl \
 	    flow/acq_top/extract.tcl flow/acq_top/vias.tcl $(TILE_TIMING_SLOW) $(TOP_LATE) $(TOP_ROUTING)) \
 	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
-	  --value "eco=$(TOP_ECO_SETTINGS) $(TOP_ECO_SPEF)" \
+	  --value "eco=$(TOP_ECO_SETTINGS) $(TOP_ECO_CAPS)" \
 	  --output $(TOP_DIR)/6_1_eco.odb \
 	  -- $(MAKE) --no-print-directory do-top-eco
 
@@ -260,10 +264,10 @@ TOP_GDS_IN := $(TILE_PLATFORM)/gds/sg13g2_stdcell.gds \
 .PHONY: top-mend do-top-mend
 top-mend: top-eco
 	$(STAGE) --stamp $(TOP_DIR)/6_2_mend.stamp \
-	  $(addprefix --input ,$(TOP_DIR)/6_1_eco.odb flow/acq_top/eco_mend.tcl flow/acq_top/cells.tcl \
+	  $(addprefix --input ,$(TOP_DIR)/6_1_eco.odb flow/acq_top/eco_mend.tcl flow/acq_top/eco_route.tcl flow/acq_top/cells.tcl \
 	    flow/acq_top/extract.tcl flow/acq_top/vias.tcl $(TOP_LATE) $(TOP_ROUTING)) \
 	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
-	  --value "eco=$(TOP_ECO_SETTINGS) $(TOP_ECO_SPEF)" \
+	  --value "eco=$(TOP_ECO_SETTINGS) $(TOP_ECO_CAPS)" \
 	  --output $(TOP_DIR)/6_2_mend.odb \
 	  -- $(MAKE) --no-print-directory do-top-mend
 
@@ -280,10 +284,10 @@ do-top-mend:
 .PHONY: top-mend3 do-top-mend3
 top-mend3: top-mend
 	$(STAGE) --stamp $(TOP_DIR)/6_3_mend.stamp \
-	  $(addprefix --input ,$(TOP_DIR)/6_2_mend.odb flow/acq_top/eco_mend.tcl flow/acq_top/cells.tcl \
+	  $(addprefix --input ,$(TOP_DIR)/6_2_mend.odb flow/acq_top/eco_mend.tcl flow/acq_top/eco_route.tcl flow/acq_top/cells.tcl \
 	    flow/acq_top/extract.tcl flow/acq_top/vias.tcl $(TOP_LATE) $(TOP_ROUTING)) \
 	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
-	  --value "eco=$(TOP_ECO_SETTINGS) $(TOP_ECO_SPEF)" \
+	  --value "eco=$(TOP_ECO_SETTINGS) $(TOP_ECO_CAPS)" \
 	  --output $(TOP_DIR)/6_3_mend.odb \
 	  -- $(MAKE) --no-print-directory do-top-mend3
 
@@ -307,7 +311,7 @@ top-skew: top-mend3
 	  $(addprefix --input ,$(TOP_DIR)/6_3_mend.odb flow/acq_top/eco_skew.tcl flow/acq_top/clock_balance.tcl flow/acq_top/eco_route.tcl \
 	    flow/acq_top/cells.tcl flow/acq_top/extract.tcl flow/acq_top/vias.tcl $(TOP_LATE) $(TOP_ROUTING)) \
 	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
-	  --value "eco=$(TOP_ECO_SETTINGS) $(TOP_SKEW_SETTINGS) $(TOP_ECO_SPEF)" \
+	  --value "eco=$(TOP_ECO_SETTINGS) $(TOP_SKEW_SETTINGS) $(TOP_ECO_CAPS)" \
 	  --output $(TOP_DIR)/6_4_skew.odb \
 	  -- $(MAKE) --no-print-directory do-top-skew
 
@@ -323,10 +327,10 @@ do-top-skew:
 .PHONY: top-mend5 do-top-mend5
 top-mend5: top-skew
 	$(STAGE) --stamp $(TOP_DIR)/6_5_mend.stamp \
-	  $(addprefix --input ,$(TOP_DIR)/6_4_skew.odb flow/acq_top/eco_mend.tcl flow/acq_top/cells.tcl \
+	  $(addprefix --input ,$(TOP_DIR)/6_4_skew.odb flow/acq_top/eco_mend.tcl flow/acq_top/eco_route.tcl flow/acq_top/cells.tcl \
 	    flow/acq_top/extract.tcl flow/acq_top/vias.tcl $(TOP_LATE) $(TOP_ROUTING)) \
 	  --value "tools=$(TOOLS)" --value "overrides=$(MAKEOVERRIDES)" \
-	  --value "eco=$(TOP_ECO_SETTINGS) $(TOP_ECO_SPEF)" \
+	  --value "eco=$(TOP_ECO_SETTINGS) $(TOP_ECO_CAPS)" \
 	  --output $(TOP_DIR)/6_5_mend.odb \
 	  -- $(MAKE) --no-print-directory do-top-mend5
 

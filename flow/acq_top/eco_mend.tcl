@@ -17,6 +17,7 @@
 source $::env(ACQ_ROOT)/flow/common/open.tcl
 source $::env(ACQ_ROOT)/flow/acq_top/cells.tcl
 source $::env(ACQ_ROOT)/flow/acq_top/vias.tcl
+source $::env(ACQ_ROOT)/flow/acq_top/eco_route.tcl
 set ::env(SIGNOFF_MODE) func
 # MEND_SOURCE and MEND_OUTPUT name the stages read and written (6_1_eco and
 # 6_2_mend by default); MEND_DESIGN 0 leaves the slew repair out, so that a
@@ -50,22 +51,10 @@ foreach corner $::env(CORNERS) {
 }
 read_sdc $::env(ACQ_SDC_FILE)
 
-proc report_slacks {title} {
-    puts $title
-    report_worst_slack -max -digits 3
-    report_tns -max -digits 3
-    report_worst_slack -min -digits 3
-    report_tns -min -digits 3
-    puts "setup violations [sta::endpoint_violation_count max]"
-    puts "hold violations [sta::endpoint_violation_count min]"
-}
-report_slacks "ECO database, extracted, func mode, both corners"
+eco_report_slacks "ECO database, extracted, func mode, both corners"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getMaster]
-}
+set before [eco_masters]
 remove_fillers
 global_route -start_incremental
 
@@ -78,7 +67,7 @@ if {$::env(MEND_DESIGN)} {
     set_case_analysis 0 [get_ports scan_en]
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-report_slacks "after slew and setup repair, func mode, both corners"
+eco_report_slacks "after slew and setup repair, func mode, both corners"
 
 unset_case_analysis [get_ports scan_en]
 set held [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
@@ -91,75 +80,11 @@ foreach inst $held {
         $inst setDoNotTouch 1
     }
 }
-report_slacks "after hold repair, scan_en free, both corners"
+eco_report_slacks "after hold repair, scan_en free, both corners"
 
 # New and resized cells move; every other cell is locked where it stands.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getMaster]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    } else {
-        lappend changed $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-set nets {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets [$net getName] $net
-        }
-    }
-}
-foreach net [dict values $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts [format "mend: %d cells inserted or resized, %d nets routed again" [llength $changed] [dict size $nets]]
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${output_stage}_congestion.rpt
-
-# ==============================================================================
-# Detailed route, antennas and fill
-# ==============================================================================
-filler_placement $::env(TOP_FILL_CELLS)
-check_placement -verbose
-connect_supplies
-set route_args [list \
-    -output_drc           $report_dir/${output_stage}_drc.rpt \
-    -droute_end_iter      $::env(DROUTE_END_ITERATION) \
-    -verbose 1]
-detailed_route {*}$route_args
-
-set round 0
-while {[check_antennas -report_file $report_dir/${output_stage}_antennas_$round.log] \
-        && $round < $::env(ANTENNA_ROUTE_ROUNDS)} {
-    incr round
-    remove_fillers
-    repair_antennas -iterations 1 -ratio_margin $::env(ANTENNA_RATIO_MARGIN) \
-        -allow_congestion
-    detailed_placement
-    filler_placement $::env(TOP_FILL_CELLS)
-    check_placement -verbose
-    connect_supplies
-    detailed_route {*}$route_args
-}
-set antenna_violations [check_antennas -report_file $report_dir/${output_stage}_antennas.log]
-puts "mend: $round antenna rounds, [expr {$antenna_violations ? "violations remain" : "no violation"}]"
-if {![design_is_routed]} {
-    error "mend: some nets are not routed"
-}
+eco_place_and_release $before {} $report_dir/${output_stage}_congestion.rpt
+eco_detailed_route $report_dir $output_stage
 
 report_design_area
 save_stage $::env(STAGE_DIR)/$output_stage.odb

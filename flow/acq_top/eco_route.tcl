@@ -5,8 +5,8 @@
 # database whose global routes were opened with global_route
 # -start_incremental and whose fill was taken out: only the new and resized
 # cells are legalised, the nets whose pins changed lose their wires and are
-# routed again, and the fill goes back. The first three rounds (eco.tcl,
-# eco_mend.tcl) keep their own copies of these steps until they run again.
+# routed again, and the fill goes back. The first round (eco.tcl) keeps its
+# own copy of these steps, which also routes the split clock drivers' nets.
 
 proc eco_report_slacks {title} {
     puts $title
