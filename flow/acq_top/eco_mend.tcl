@@ -29,27 +29,10 @@ foreach {name value} {MEND_SOURCE 6_1_eco MEND_OUTPUT 6_2_mend MEND_DESIGN 1} {
 }
 set source_stage $::env(MEND_SOURCE)
 set output_stage $::env(MEND_OUTPUT)
-open_stage $::env(STAGE_DIR)/$source_stage.odb
-use_lef_via_resistances
+eco_open_routed $source_stage
 set block [ord::get_db_block]
 set report_dir $::env(STAGE_DIR)/reports
 file mkdir $report_dir
-
-set_routing_layers \
-    -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-if {![grt::have_routes]} {
-    puts "mend: $source_stage.odb has no global routes; routing globally again"
-    global_route -congestion_iterations 50 -verbose
-}
-
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_SPEF_DIR)/${source_stage}_$corner.spef
-}
-read_sdc $::env(ACQ_SDC_FILE)
 
 eco_report_slacks "ECO database, extracted, func mode, both corners"
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -8,6 +8,29 @@
 # routed again, and the fill goes back. The first round (eco.tcl) keeps its
 # own copy of these steps, which also routes the split clock drivers' nets.
 
+# Open a routed stage for a round: the database with the technology LEF's via
+# resistances, the routing layers and adjustments, its global routes (routed
+# globally again if the database lost them), each corner's parasitics from
+# the stage's own extraction (extract.tcl) and the SDC.
+proc eco_open_routed {source_stage} {
+    open_stage $::env(STAGE_DIR)/$source_stage.odb
+    use_lef_via_resistances
+    set_routing_layers \
+        -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    if {![grt::have_routes]} {
+        puts "eco_route: $source_stage.odb has no global routes; routing globally again"
+        global_route -congestion_iterations 50 -verbose
+    }
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(ECO_SPEF_DIR)/${source_stage}_$corner.spef
+    }
+    read_sdc $::env(ACQ_SDC_FILE)
+}
+
 proc eco_report_slacks {title} {
     puts $title
     report_worst_slack -max -digits 3

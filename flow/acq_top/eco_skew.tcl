@@ -27,27 +27,10 @@ foreach name {SKEW_SOURCE SKEW_OUTPUT} {
 }
 set source_stage $::env(SKEW_SOURCE)
 set output_stage $::env(SKEW_OUTPUT)
-open_stage $::env(STAGE_DIR)/$source_stage.odb
-use_lef_via_resistances
+eco_open_routed $source_stage
 set block [ord::get_db_block]
 set report_dir $::env(STAGE_DIR)/reports
 file mkdir $report_dir
-
-set_routing_layers \
-    -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-if {![grt::have_routes]} {
-    puts "eco_skew: $source_stage.odb has no global routes; routing globally again"
-    global_route -congestion_iterations 50 -verbose
-}
-
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_SPEF_DIR)/${source_stage}_$corner.spef
-}
-read_sdc $::env(ACQ_SDC_FILE)
 read_late_derate $::env(ACQ_SDC_FILE)
 
 eco_report_slacks "$source_stage, extracted, func mode, both corners"
