@@ -512,3 +512,30 @@ means the stage does not produce the figure.
      - --
      - 1,327,350
      - top_encoding_build
+   * - ``acq_top``, kept encoding
+     - clock round (6_4_skew), its own extraction: top sinks 3.387 to 3.990 ns
+     - +0.067 (extracted)
+     - 0.000
+     - -0.013 (both corners)
+     - --
+     - 0
+     - --
+     - top_clock_round
+   * - ``acq_top``, kept encoding
+     - fifth ECO round, final database, the flow's report
+     - +0.529 (extracted)
+     - 0.000
+     - +0.012 (fast)
+     - --
+     - 0
+     - 1,327,774
+     - top_clock_round
+   * - ``acq_top``, kept encoding
+     - sign-off slack, electrical and clocks on it (flow of commit 263ff97), all pass; flat timing 173 of 173 (skew 0.628 ns)
+     - +0.068 (sign-off)
+     - 0.000
+     - +0.025 (typical)
+     - --
+     - --
+     - 1,327,774
+     - top_clock_round

@@ -13,76 +13,80 @@ are in `doc/` (reStructuredText).
 
 ## Status
 
-The design is not signed off. The tile (`acq_tile`) is signed off: its whole
-sign-off run on commit 45c65ec ends in SIGNOFF PASS with 27 checks passed
-(`runs/acq_tile_signoff.txt`). The top (`acq_top`) is open.
+The design is not signed off. The last whole sign-off run of the top
+failed one check, `levels`, on a tile report that was replaced while it
+ran (below), and left two listed items open. The tile (`acq_tile`) is signed off: its whole sign-off run,
+started on commit 7ee6657, ends in SIGNOFF PASS with 27 checks passed
+(`runs/acq_tile_signoff.txt`; the same figures as its PASS on commit
+45c65ec, run again because the top's `levels` check counts the peak unit's
+later change among the tile's RTL files).
 
-The current top is the *kept-encoding build* (`runs/top_encoding_build.rst`;
-RTL of commit 41b8bfc, flow of commit cf1786d). It differs from the
-logic-column build before it (`runs/top_column_build.rst`) in three ways:
-synthesis keeps every state register in the RTL's encoding, since the
-window table's sequencer recoded one-hot had made sign-off's register
-comparison with the RTL fail (585 registers); the ECO balances the clock on
-the extracted wires before its repair (register branch chain, the tree
-builder's delay buffers on late branches, late clock gates); and a second
-and third ECO round (`make top-mend`, `make top-mend3`) repair slew,
-fanout, setup and hold on the extracted wires of the round before.
+The top (`acq_top`) is the *kept-encoding build* (`runs/top_encoding_build.rst`;
+RTL of commit 41b8bfc) with two more ECO rounds (`runs/top_clock_round.rst`,
+flow of commit 263ff97): a clock round (`make top-skew`) gave the ten
+result FIFO entry gates that hung four delay buffers too deep two new
+clock buffers higher in the tree, and a fifth round (`make top-mend5`)
+repaired the hold that this left (21 hold buffers). The whole sign-off run of that final database
+(`runs/acq_top_signoff.txt`) passed 27 checks, among them `drc`, `lvs`,
+`slack` (setup +0.068 ns at slow; hold +0.035 ns slow, +0.025 ns typical,
++0.030 ns fast), `electrical`, `clocks`, `equiv`, `rtl`, `gatesim` (18 of
+18), `ir`, `power` and `crossings`, left `mutants` and `goals` open on their
+pending rows, and failed `levels`: the run compared the tile's sign-off
+report of commit 45c65ec, whose RTL list predates the peak unit's change,
+and the tile's rerun replaced that report only while the run went on.
+`signoff run --only levels` on the new report passes (1 of 1). The verdict
+of that run is therefore SIGNOFF FAIL; a whole run started with the new
+tile report in place, about two and a half hours with `drc`, has not been
+made.
 
-A whole sign-off run of the first ECO round's final database (in a second
-checkout of the same repository, flow of commit 6a10e40, where `lock` had
-nothing to compare) passed `rtl` (its pending row is removed), `equiv`,
-`gatesim` 18 of 18, `lvs`, `ir`, `power`, `routing`, `clocks`,
-`crossings`, `structure` and the rest that reported, and failed `slack`
-(recovery -0.950 ns at slow on 93 window-entry resets, hold -0.016 ns at
-fast) and `electrical` (one buffer at 328 fF against 300); the clock-fanout
-items passed. It was ended while `drc` ran (five decks finished, no
-marker). Those misses came from the first round's slew repair, timed on
-wire-load models. A second ECO round left recovery at -0.508 ns (a weak
-buffer that its own slew repair added), and a third round without slew
-repair closed it: on the final database (flow of commit cf1786d) sign-off's
-`slack` (39 of 39), `electrical` (19 of 19) and `clocks` (16 of 16) pass,
-with setup +0.068 ns at slow and hold +0.035 ns slow and +0.030 ns fast.
-Only those three checks have run on it; the whole sign-off run of it from
-this checkout is still to be made.
+Flat timing on that final database (`make flat-timing` on the parasitics
+of sign-off's `slack` run of it, `--only slack,electrical,clocks`, all
+three passed): 173 of 173 items pass. Every neighbour crossing meets in both
+modes at both corners, insertion is 3.363 to 3.991 ns at slow, and skew
+over all 30,273 sinks is 0.628 ns at slow and 0.365 ns at fast (was
+1.020 ns at slow before the clock round). Scan shift (12 of 12 chains),
+the reset X check and the hold share (5.03%) pass on the same netlist and
+database, and `make views` wrote its hand-off views.
 
-Flat timing on the final database (sign-off's parasitics of the run above):
-171 of 173 items pass, every neighbour crossing meets in both modes at both
-corners, insertion 4.383 ns at slow (met), skew 1.020 ns at slow (miss,
-pending) and 0.465 ns at fast; the top's registers' mean now sits within
-0.05 ns of the tiles'.
+The open items (`signoff/pending`): the throughput goal (10 windows
+against the locked 14, which assumes four lanes per tile where the first
+synthesis chose three) and the mutant score (25 of 30 caught against 26;
+every survivor traced to identical port behaviour or to behaviour the
+interface specification allows). The bench's nine runs take 68 s against
+40 s (a note of sign-off's, not a failed item), which needs RTL work.
 
 Earlier top layouts are recorded in `runs/top_column_build.rst`
 (logic-column build, commit e846548), `runs/top_rebuild.rst`,
-`runs/top_closure.rst` and `runs/top_metric_build.rst`. Open items are
-listed in `signoff/pending` and in the table below.
+`runs/top_closure.rst` and `runs/top_metric_build.rst`.
 
-Tile figures come from its sign-off run on commit 45c65ec. Top figures name
-their build and run. The bench figures come from sign-off's function checks
-of the kept-encoding run and the clean-clone CI dry runs on commits 6a10e40,
-f46cf63 and bc8dde0 (14 of 14 passed each), and the project's scripts ran on the databases named in their
-rows.
+Tile figures come from its sign-off run started on commit 7ee6657 (the
+same figures as on commit 45c65ec). Top figures name their build and run;
+"clock-round final database" is the final database of the flow of commit
+263ff97. The bench figures come from sign-off's function checks of the top's whole sign-off run (`runs/acq_top_signoff.txt`)
+and the clean-clone CI dry runs named under Test command, and the
+project's scripts ran on the databases named in their rows.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Windows in real time (`bench_windows_realtime`) | at least 14 | 10, every window of the three-lane build (pending) | bench `workload` |
 | `clk_core` 8.427 ns, acq_tile | setup at slow, hold at slow and fast | setup +0.333 ns, hold +0.043 ns (fast), sign-off extraction | tile sign-off |
-| `clk_core` 8.427 ns, acq_top | setup at slow, hold at slow and fast | kept-encoding build after the third ECO round, sign-off's `slack` alone (flow of commit cf1786d): 39 of 39 items pass, both modes: setup +0.068 ns at slow (a window entry's reset recovery), hold +0.035 ns slow and +0.030 ns fast (met). First round: recovery -0.950 ns; second round: -0.508 ns. Logic-column build: setup +0.203 ns, hold +0.013 ns fast (commit e846548) | sign-off `slack`; `runs/top_encoding_build.rst` |
+| `clk_core` 8.427 ns, acq_top | setup at slow, hold at slow and fast | clock-round final database (flow of commit 263ff97), sign-off `slack` 39 of 39 items, both modes: setup +0.068 ns at slow (a window entry's reset recovery), hold +0.035 ns slow, +0.025 ns typical, +0.030 ns fast (met). Kept-encoding build's first round: recovery -0.950 ns; second: -0.508 ns; third: +0.068 ns | the top's whole sign-off run (`runs/acq_top_signoff.txt`); `runs/top_clock_round.rst` |
 | `clk_fabric` 13.333 ns | setup at slow | met on the same run (no `clk_fabric` item fails) | sign-off `slack` |
 | Tile utilization | 58% | 57.8% placed, before the clock tree | `runs/tile_placement.rst` |
 | Channels between tiles | at most 20 um | 19.68 um | `runs/top_placement.rst` |
 | Die aspect ratio | 4.5:1 | 6,107.04 x 1,357.02 um, 4.500:1 | `runs/top_placement.rst` |
 | Lanes per tile | 3 or 4, nearest 18,500 cells | 3 (24,594 cells; 32,357 at four) | `runs/first_synthesis.rst` |
-| Insertion delay, flat | at most 5.1 ns | kept-encoding build's final database (third ECO round, commit cf1786d) on sign-off's parasitics: 3.363 to 4.383 ns at slow, 1.446 to 1.911 ns at fast over 30,273 sinks (met); logic-column build 4.316 ns | `make flat-timing`; `runs/top_encoding_build.rst` |
-| Skew over all sinks, flat | at most 0.7 ns | kept-encoding build's final database: 1.020 ns at slow in both modes (miss, pending), 0.465 ns at fast, from tile 3's lane registers to the result FIFO's entry registers behind their gates; logic-column build 1.002 ns, previous build 1.301 ns | `make flat-timing` |
-| Tile clock pins | within 30 ps at each corner | kept-encoding build: 2.254 to 2.262 ns (8 ps) at slow on the global routes; sign-off's `clocks` check passes on the first round's final layout | `runs/top_encoding_build.rst` |
-| Neighbour crossings, flat | setup and hold at slow and fast | kept-encoding build's final database on sign-off's parasitics: every crossing meets in both modes at both corners (171 of 173 flat items pass; the two misses are the skew items) | `make flat-timing` |
-| Hold buffers | under 10% of cell area | tile 0.33%; top 5.00% on the kept-encoding build's final database (4,062 cells, 66,324 um2 of 1,327,350 um2, 874 of them SRAM delay cells) | `make hold-share` |
-| Static IR drop | 1.5% in each level | tile 0.11%; top within its limit (sign-off `ir` passes, 2 of 2 items, kept-encoding build's first ECO round) | tile and top sign-off runs |
-| Scan chains | every chain shifts | 12 of 12 shift at their traced and specified length (top chains 3,823, 3,824, 3,824 and 649 flops) on the final netlist of the kept-encoding build's second ECO round and the tile's; the third round added no flop | `make scan-shift` |
-| Control outputs after reset | never unknown | `s_axis_tready`, `m_axis_tvalid`, `m_axis_tlast` known after both resets, 409 samples (final netlist of the kept-encoding build) | `make reset-xcheck` |
+| Insertion delay, flat | at most 5.1 ns | clock-round final database on sign-off's parasitics: 3.363 to 3.991 ns at slow, 1.446 to 1.811 ns at fast over 30,273 sinks (met); third round 4.383 ns | `make flat-timing`; `runs/top_clock_round.rst` |
+| Skew over all sinks, flat | at most 0.7 ns | clock-round final database: 0.628 ns at slow in both modes, from tile 3's lane registers to the grid SRAM of column 0, row 0, and 0.365 ns at fast (met); third round 1.020 ns at slow (the result FIFO entries behind ten late gates), logic-column build 1.002 ns | `make flat-timing`; `runs/top_clock_round.rst` |
+| Tile clock pins | within 30 ps at each corner | kept-encoding build: 2.254 to 2.262 ns (8 ps) at slow on the global routes; sign-off's `clocks` check (16 of 16) passes on the clock-round final database | `runs/top_encoding_build.rst`; sign-off `clocks` |
+| Neighbour crossings, flat | setup and hold at slow and fast | clock-round final database on sign-off's parasitics: every crossing meets in both modes at both corners, and every tile position; 173 of 173 flat items pass | `make flat-timing` |
+| Hold buffers | under 10% of cell area | tile 0.33%; top 5.03% on the clock-round final database (4,088 cells, 66,748 um2 of 1,327,774 um2, 874 of them SRAM delay cells) | `make hold-share` |
+| Static IR drop | 1.5% in each level | tile 0.11%; top within its limit (sign-off `ir` passes, 2 of 2 items, the top's whole sign-off run (`runs/acq_top_signoff.txt`)) | tile and top sign-off runs |
+| Scan chains | every chain shifts | 12 of 12 shift at their traced and specified length (top chains 3,823, 3,824, 3,824 and 649 flops) on the clock-round final netlist and the tile's | `make scan-shift` |
+| Control outputs after reset | never unknown | `s_axis_tready`, `m_axis_tvalid`, `m_axis_tlast` known after both resets, 409 samples (clock-round final netlist) | `make reset-xcheck` |
 | Lane to combiner | at most 9 cycles | 3, 5, 7 and 9 cycles from tiles 0 to 3, every sum of the workload | `make dump-latency` |
-| Gate-level simulation | every run passes | tile 4 of 4 items (tile sign-off, commit 45c65ec); top 18 of 18 runs on the synthesised and the final netlist of the kept-encoding build's first ECO round | sign-off `gatesim` |
-| Bench run time | 12 runs under 40 s | 9 runs, 61 s of simulation summed (sign-off's bench note, commit 41b8bfc); 79 s on commit 9f66271 with place-and-route running beside it (miss). A profile of the nine runs (Verilator `--prof-cfuncs` and `perf`) put 71% of the time in the design's code (28% of the whole in the kit's clock-gate cell model behind the 99 gates, 21% in the lane), 23% in the simulator's scheduler, whose triggers are mostly the gated clocks, and under 8% in the testbench, so the miss needs RTL work and was left after the freeze | `signoff run --only bench` |
+| Gate-level simulation | every run passes | tile 4 of 4 items (tile sign-off); top 18 of 18 runs on the synthesised and the clock-round final netlist | sign-off `gatesim`, the top's whole sign-off run (`runs/acq_top_signoff.txt`) |
+| Bench run time | 12 runs under 40 s | 9 runs, 68 s in all (sign-off's bench note in the top's whole sign-off run (`runs/acq_top_signoff.txt`), beside other runs); 61 s on commit 41b8bfc (miss). A profile of the nine runs (Verilator `--prof-cfuncs` and `perf`) put 71% of the time in the design's code (28% of the whole in the kit's clock-gate cell model behind the 99 gates, 21% in the lane), 23% in the simulator's scheduler, whose triggers are mostly the gated clocks, and under 8% in the testbench, so the miss needs RTL work and was left after the freeze | `signoff run --only bench` |
 | Coverage | 90% of lines and branches | top 98.4% and 96.7%, tile 99.0% and 98.9% | CI |
 | Mutants | 85% of 30, 70% of 20 | top 83% (25 of 30, pending) and 100%; tile 87% and 95% | CI |
 
@@ -129,14 +133,15 @@ lock,design,bench,coverage,mutants` on both levels, takes `acq_tile` through
 placement and `acq_top` through its power grid, checks both floorplans and
 shows each check failing on a bad input, runs `signoff run --early` on each
 level and ends with a line `N passed, N failed`. The last dry run on a clean
-clone (commit bc8dde0; later commits change only the records) passed 14 of
-14.
+clone (commit e904799; later commits change only the records and the
+pending list) passed 14 of 14.
 
 ## Building and signing off
 
 Each level is built stage by stage (`make tile-final`, `make top-final`,
-whose last stages are the routed top's setup and hold ECO, `make top-eco`,
-and the final database and GDS);
+whose last stages are the routed top's ECO rounds, `make top-eco`,
+`top-mend`, `top-mend3`, `top-skew` and `top-mend5`, and the final database
+and GDS);
 every stage saves its database under `build/` and reruns only when the
 content of its inputs changes. `make views` writes the hand-off views of
 both levels under `build/views/`: GDS, abstract LEF, Liberty and SPEF for each
