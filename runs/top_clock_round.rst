@@ -158,22 +158,21 @@ Whole sign-off run
 ==================
 
 ``signoff run signoff/acq_top.toml -j 8 --record`` on the new final
-database (its own output folder; the whole tool output with its header is
-``runs/acq_top_signoff.txt``):
+database (its own output folder; selected lines, the whole output with its header
+is ``runs/acq_top_signoff.txt``):
 
 .. code-block:: text
 
    PASS  slack        39 of 39 items passed, 268 s
-   PASS  clocks       16 of 16 items passed
-   PASS  gatesim      18 of 18 items passed
-   PASS  lvs          12 of 12 items passed
-   PASS  rtl          7 of 7 items passed
-   OPEN  mutants      1 of 2 items passed
+   PASS  clocks       16 of 16 items passed, 462 s
+   PASS  gatesim      18 of 18 items passed, 1006 s
+   PASS  lvs          12 of 12 items passed, 1788 s
+   PASS  rtl          7 of 7 items passed, 1905 s
+   OPEN  mutants      1 of 2 items passed, 2309 s
    PASS  drc          3 of 3 items passed, 9337 s
    FAIL  levels       0 of 1 items passed, 0 s
            fail acq_tile: build/signoff/acq_tile/report.json says PASS, but changed since: rtl/acq_peak.sv
    OPEN  goals        0 of 1 items passed, 0 s
-   figures: ... cell_area_um2=1.3278e+06 wire_length_um=4.3445e+06 power_mw=188.12 period_ns=8.427 setup_slack_ns=0.067677 hold_slack_ns=0.024681 ...
    SIGNOFF FAIL acq_top (not signed off): 27 passed; failed: levels; open: mutants, goals; not applicable: frozen, rebuilt, faults, record
 
 The earlier whole run of the third round's database (same session, default
