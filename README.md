@@ -81,7 +81,9 @@ project's scripts ran on the databases named in their rows.
 | Tile clock pins | within 30 ps at each corner | kept-encoding build: 2.254 to 2.262 ns (8 ps) at slow on the global routes; sign-off's `clocks` check (16 of 16) passes on the clock-round final database | `runs/top_encoding_build.rst`; sign-off `clocks` |
 | Neighbour crossings, flat | setup and hold at slow and fast | clock-round final database on sign-off's parasitics: every crossing meets in both modes at both corners, and every tile position; 173 of 173 flat items pass | `make flat-timing` |
 | Hold buffers | under 10% of cell area | tile 0.33%; top 5.03% on the clock-round final database (4,088 cells, 66,748 um2 of 1,327,774 um2, 874 of them SRAM delay cells) | `make hold-share` |
-| Static IR drop | 1.5% in each level | tile 0.11%; top within its limit (sign-off `ir` passes, 2 of 2 items, the top's whole sign-off run (`runs/acq_top_signoff.txt`)) | tile and top sign-off runs |
+| Static IR drop | 1.5% in each level | tile 0.11%; top VDD 0.172% (2.07 mV), VSS 0.150% (1.79 mV) on the clock-round final database | tile sign-off; the top's whole sign-off run (`runs/acq_top_signoff.txt`) |
+| Routing and DRC, acq_top | no violation | 0 router violations, 0 opens, 0 shorts over 55,197 signal nets; 862 KLayout rules, 0 markers; 55,193 cells, 1,327,774 um2 of cells, 79.1% of the core with the macros | the top's whole sign-off run (`routing`, `drc`, `placement`) |
+| Power on the workload | reported | top 188.1 mW at the typical corner on the `workload` run (each tile counted with its own run's 31.56 mW; 126.4 mW of the total in macros, as sign-off counts them) | the top's whole sign-off run (`power`) |
 | Scan chains | every chain shifts | 12 of 12 shift at their traced and specified length (top chains 3,823, 3,824, 3,824 and 649 flops) on the clock-round final netlist and the tile's | `make scan-shift` |
 | Control outputs after reset | never unknown | `s_axis_tready`, `m_axis_tvalid`, `m_axis_tlast` known after both resets, 409 samples (clock-round final netlist) | `make reset-xcheck` |
 | Lane to combiner | at most 9 cycles | 3, 5, 7 and 9 cycles from tiles 0 to 3, every sum of the workload | `make dump-latency` |
