@@ -70,7 +70,7 @@ project's scripts ran on the databases named in their rows.
 |---|---|---|---|
 | Windows in real time (`bench_windows_realtime`) | at least 14 | 10, every window of the three-lane build (pending) | bench `workload` |
 | `clk_core` 8.427 ns, acq_tile | setup at slow, hold at slow and fast | setup +0.333 ns, hold +0.043 ns (fast), sign-off extraction | tile sign-off |
-| `clk_core` 8.427 ns, acq_top | setup at slow, hold at slow and fast | clock-round final database (flow of commit 263ff97), sign-off `slack` 39 of 39 items, both modes: setup +0.068 ns at slow (a window entry's reset recovery), hold +0.035 ns slow, +0.025 ns typical, +0.030 ns fast (met). Kept-encoding build's first round: recovery -0.950 ns; second: -0.508 ns; third: +0.068 ns | the top's whole sign-off run (`runs/acq_top_signoff.txt`); `runs/top_clock_round.rst` |
+| `clk_core` 8.427 ns, acq_top | setup at slow, hold at slow and fast | clock-round final database (flow of commit 263ff97), sign-off `slack` 39 of 39 items, both modes: setup +0.068 ns at slow (a window entry's reset recovery), hold +0.035 ns slow, +0.025 ns typical, +0.030 ns fast, TNS 0 for setup and hold (met; flat timing: 0 failing endpoints in either mode at slow and fast). Kept-encoding build's first round: recovery -0.950 ns; second: -0.508 ns; third: +0.068 ns | the top's whole sign-off run (`runs/acq_top_signoff.txt`); `runs/top_clock_round.rst` |
 | `clk_fabric` 13.333 ns | setup at slow | met on the same run (no `clk_fabric` item fails) | sign-off `slack` |
 | Tile utilization | 58% | 57.8% placed, before the clock tree | `runs/tile_placement.rst` |
 | Channels between tiles | at most 20 um | 19.68 um | `runs/top_placement.rst` |
