@@ -339,3 +339,8 @@ stages. The whole sign-off run of this final database, with ``drc``,
 ``levels``, ``goals``, ``faults`` and ``record``, has not been made, nor
 the hand-off views (``make views``) of it. Hold share on it: 4,062 cells,
 66,324 um2, 5.00% of 1,327,350 um2 (``make hold-share``).
+
+The rounds after this one (a clock round for the result FIFO's late gates
+and a fifth setup and hold round), the whole sign-off runs of both final
+databases and the figures that replace this record's skew miss are in
+``runs/top_clock_round.rst``.
