@@ -539,3 +539,12 @@ means the stage does not produce the figure.
      - --
      - 1,327,774
      - top_clock_round
+   * - ``acq_top``, kept encoding
+     - whole sign-off run on it: 27 checks pass (drc 0 markers), mutants and goals open, levels fails on the tile's old report
+     - +0.068 (sign-off)
+     - 0.000
+     - +0.025 (typical)
+     - --
+     - 0
+     - 1,327,774
+     - top_clock_round
