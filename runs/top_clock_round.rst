@@ -190,3 +190,30 @@ and a half hours, most of it in ``drc``) was not started in the time left.
 
 The flat timing row of the pending list is removed: skew 0.628 ns at slow
 meets 0.7 ns.
+
+Stamps and a rerun from synthesis
+=================================
+
+The stamps of synthesis (both levels) named the RTL by absolute path, and
+those of the ECO rounds named the extraction folder by absolute path, so
+the stages that the kept-encoding build ran in a second checkout had been
+stamped in this one without a rerun. From commit 067484b the stamps hold
+no absolute path. The flow of commit e904799 was then run in a fresh
+worktree of the repository, on a copy of the build folder, with
+``make top-final`` (tile synthesis by ``make tile-synth``), at the pinned
+thread counts:
+
+=====================  ===============================================
+Stage                  Result against this checkout's build
+=====================  ===============================================
+tile ``1_synth``       ``1_synth.odb`` and ``1_synth.v`` byte-identical
+top ``1_synth``        ``1_synth.odb`` and ``1_synth.v`` byte-identical
+top ``2_floorplan``    kept (inputs unchanged) up to ``6_route``
+top ``6_1_eco``        ``6_1_eco.odb`` byte-identical
+top ``6_2_mend``       ``6_2_mend.odb`` byte-identical (with the shared
+                       routing procedures of ``eco_route.tcl``)
+=====================  ===============================================
+
+The stamps of those stages were copied into this checkout's build folder,
+and ``make top-mend`` keeps every stage up to ``6_2_mend``. Tile synthesis
+was also rerun here (byte-identical; the tile's later stages kept).
