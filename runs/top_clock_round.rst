@@ -212,8 +212,9 @@ top ``2_floorplan``    kept (inputs unchanged) up to ``6_route``
 top ``6_1_eco``        ``6_1_eco.odb`` byte-identical
 top ``6_2_mend``       ``6_2_mend.odb`` byte-identical (with the shared
                        routing procedures of ``eco_route.tcl``)
+top ``6_3_mend``       ``6_3_mend.odb`` byte-identical
 =====================  ===============================================
 
 The stamps of those stages were copied into this checkout's build folder,
-and ``make top-mend`` keeps every stage up to ``6_2_mend``. Tile synthesis
+and ``make top-mend3`` keeps every stage up to ``6_3_mend``. Tile synthesis
 was also rerun here (byte-identical; the tile's later stages kept).
