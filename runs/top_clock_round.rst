@@ -218,3 +218,8 @@ top ``6_3_mend``       ``6_3_mend.odb`` byte-identical
 The stamps of those stages were copied into this checkout's build folder,
 and ``make top-mend3`` keeps every stage up to ``6_3_mend``. Tile synthesis
 was also rerun here (byte-identical; the tile's later stages kept).
+
+The rerun of ``6_4_skew``, ``6_5_mend`` and the final stage had not ended
+when the session closed; their stamps in this checkout carry the values of
+the flow before commit 067484b, so ``make top-final`` runs those three
+stages again (about an hour at the pinned threads).
