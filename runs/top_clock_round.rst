@@ -213,13 +213,15 @@ top ``6_1_eco``        ``6_1_eco.odb`` byte-identical
 top ``6_2_mend``       ``6_2_mend.odb`` byte-identical (with the shared
                        routing procedures of ``eco_route.tcl``)
 top ``6_3_mend``       ``6_3_mend.odb`` byte-identical
+top ``6_4_skew``       ``6_4_skew.odb`` byte-identical (with
+                       ``eco_open_routed``)
 =====================  ===============================================
 
 The stamps of those stages were copied into this checkout's build folder,
-and ``make top-mend3`` keeps every stage up to ``6_3_mend``. Tile synthesis
+and ``make top-skew`` keeps every stage up to ``6_4_skew``. Tile synthesis
 was also rerun here (byte-identical; the tile's later stages kept).
 
-The rerun of ``6_4_skew``, ``6_5_mend`` and the final stage had not ended
-when the session closed; their stamps in this checkout carry the values of
-the flow before commit 067484b, so ``make top-final`` runs those three
-stages again (about an hour at the pinned threads).
+The rerun was stopped in ``6_5_mend`` when the session closed; the stamps
+of ``6_5_mend`` and the final stage in this checkout carry the values of
+the flow before commit 067484b, so ``make top-final`` runs those two
+stages again (about half an hour at the pinned threads).
