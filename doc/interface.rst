@@ -366,6 +366,16 @@ buffers on both sides.
 
 * ``s_axis_tready`` and ``m_axis_tvalid`` are 0 while ``rst_fabric_n`` is low
   and for at least two ``clk_fabric`` edges after it rises.
+* With ``rst_core_n`` high from at least ten ``clk_fabric`` edges before
+  ``rst_fabric_n`` falls and throughout the release, ``s_axis_tready`` rises
+  at the sixth ``clk_fabric`` edge after ``rst_fabric_n`` rises, the first
+  edge at which ``rst_fabric_n`` is 1 counting as the first, and is 0 before
+  it. The edges
+  in turn: edges 1 and 2 release the synchronized fabric reset, at edge 3 the
+  descriptor FIFO's write side leaves reset with no free entry reported, at
+  edge 4 it reports its 16 entries free, at edge 5 the receiver registers room
+  for four beats, and at edge 6 it raises ``s_axis_tready``. The host's first
+  beat can therefore transfer at edge 7.
 * After a fabric reset the receiver expects a first beat.
 * A descriptor that the core had partly received is discarded. Windows, dwells
   and the capture continue.

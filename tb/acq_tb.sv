@@ -16,6 +16,8 @@ module acq_tb;
   localparam int FABRIC_RELEASE    = 15;
   localparam int CORE_RELEASE      = 20;
   localparam int RESET_DELAY       = 5;
+  localparam int TREADY_RISE_EDGE  = 6;
+  localparam int CORE_SETTLE_EDGES = 100;
   localparam int WATCHDOG_CYCLES   = 20000;
   localparam int CORE_LOW_PS       = 4213;
   localparam int CORE_HIGH_PS      = 4214;
@@ -647,6 +649,12 @@ module acq_tb;
   bit  fabric_armed      = 1'b0;
   int  core_reset_edges  = 0;
   int  previous_core_reset_edges = 0;
+  int  core_reset_moves  = 0;
+  int  core_moves_seen   = 0;
+  int  core_steady_edges = 0;
+  int  fabric_resets     = 0;
+  bit  tready_rise_due   = 1'b0;
+  int  tready_rises      = 0;
   bit  tready_fell       = 1'b0;
   bit  hold_pending      = 1'b0;
   logic [31:0] held_data = 32'h0;
@@ -752,6 +760,11 @@ module acq_tb;
     return strobe < strobe_passed || (strobe == strobe_passed && strobe_passed_time < $realtime);
   endfunction
 
+  // A core reset can fall and rise between two clk_fabric edges, so its
+  // edges are counted here rather than sampled at clk_fabric.
+  always @(rst_core_n)
+    core_reset_moves++;
+
   always @(posedge clk_fabric) begin : fabric_side
     bit      core_in_reset;
     realtime now;
@@ -761,10 +774,19 @@ module acq_tb;
     fabric_armed = fabric_cycle >= 1;
 
     // reset windows at this edge
-    if (!rst_fabric_n)
+    core_steady_edges = (rst_core_n && core_reset_moves == core_moves_seen) ? core_steady_edges + 1 : 0;
+    core_moves_seen   = core_reset_moves;
+    if (!rst_fabric_n) begin
+      if (fabric_edges_up != 0) begin
+        fabric_resets++;
+        tready_rise_due = core_steady_edges > CORE_SETTLE_EDGES;
+      end
       fabric_edges_up = 0;
-    else if (fabric_edges_up < 3)
+    end
+    else if (fabric_edges_up <= TREADY_RISE_EDGE)
       fabric_edges_up++;
+    if (core_steady_edges == 0)
+      tready_rise_due = 1'b0;
     fabric_blocked = !rst_fabric_n || fabric_edges_up <= 2;
 
     core_in_reset = now > core_fall_time && (core_rise_time <= core_fall_time || now <= core_rise_time);
@@ -784,6 +806,25 @@ module acq_tb;
           fail("m_axis_tvalid is 1 during a fabric reset or at one of the two edges after it");
         if ((!(s_axis_tvalid && s_axis_tready) && !(m_axis_tvalid && m_axis_tready)) !== 1'b1)
           fail("a beat transfers while the fabric side is in reset");
+      end
+
+      // tready rise after a fabric reset alone
+      // The design raises s_axis_tready at fabric edge 6 after the release,
+      // and this block reads its flops before an edge updates them, so it
+      // sees 0 at edges 1 to 6 and 1 at edge 7. The check is kept to fabric
+      // resets with rst_core_n high and still from CORE_SETTLE_EDGES edges
+      // before the reset through edge 7, since a core reset or a recent core
+      // release also holds tready down.
+      if (tready_rise_due && rst_fabric_n) begin
+        if (fabric_edges_up <= TREADY_RISE_EDGE && s_axis_tready !== 1'b0)
+          fail($sformatf("s_axis_tready rose by fabric edge %0d after a fabric reset, before edge %0d",
+                         fabric_edges_up - 1, TREADY_RISE_EDGE));
+        if (fabric_edges_up > TREADY_RISE_EDGE) begin
+          if (s_axis_tready !== 1'b1)
+            fail($sformatf("s_axis_tready did not rise at fabric edge %0d after a fabric reset", TREADY_RISE_EDGE));
+          tready_rises++;
+          tready_rise_due = 1'b0;
+        end
       end
 
       // core reset: tready down by the fourth edge and held down
@@ -893,10 +934,19 @@ module acq_tb;
       return;
     end
 
+    // A run that drives fabric resets must check the tready rise after one of
+    // them, so that a change of vectors cannot leave the check unexercised.
+    if (fabric_resets != 0 && tready_rises == 0) begin
+      fail($sformatf("none of the %0d fabric resets was checked for the s_axis_tready rise", fabric_resets));
+      return;
+    end
+
     if (!finished) begin
       finished = 1'b1;
       $display("run %s: %0d result, %0d status, %0d aborted and %0d cut packets, %0d samples, core cycle %0d",
                test_name, result_packets, status_packets, aborted_packets, cut_packets, sample_index, core_cycle);
+      $display("run %s: %0d of %0d fabric resets checked for the s_axis_tready rise",
+               test_name, tready_rises, fabric_resets);
       $display("BENCH PASS");
       $finish;
     end
