@@ -279,9 +279,9 @@ signoff:
 	signoff run signoff/acq_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/acq_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	for check in check-tile-floorplan check-top-floorplan flat-timing hold-share \
-	             scan-shift reset-xcheck dump-latency \
+	             scan-shift reset-xcheck dump-latency antenna-strict \
 	             test-check-floorplan test-check-top-floorplan test-flat-timing test-hold-share \
-	             test-scan-shift test-reset-xcheck test-dump-latency; do \
+	             test-scan-shift test-reset-xcheck test-dump-latency test-antenna-strict; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
