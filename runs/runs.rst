@@ -548,3 +548,12 @@ means the stage does not produce the figure.
      - 0
      - 1,327,774
      - top_clock_round
+   * - ``acq_top``, kept encoding
+     - whole sign-off run on it (commit 0823a82, bench with the tready release check): SIGNOFF OPEN, 29 checks pass (drc 0 markers, mutants 26 of 30, levels), goals open; strict antenna deck 0 markers on both levels
+     - +0.068 (sign-off)
+     - 0.000
+     - +0.025 (typical)
+     - --
+     - 0
+     - 1,327,774
+     - top_clock_round

@@ -157,36 +157,85 @@ order) under ``build/views``.
 Whole sign-off run
 ==================
 
-``signoff run signoff/acq_top.toml -j 8 --record`` on the new final
-database (its own output folder; selected lines, the whole output with its header
-is ``runs/acq_top_signoff.txt``):
+``signoff run signoff/acq_top.toml -j 12 --record`` on the new final
+database, started on commit 0823a82 with the tile's report of its whole
+run on commit 7eb6fe5 in place (its own output folder; selected lines, the
+whole output with its header is ``runs/acq_top_signoff.txt``):
 
 .. code-block:: text
 
-   PASS  slack        39 of 39 items passed, 268 s
-   PASS  clocks       16 of 16 items passed, 462 s
-   PASS  gatesim      18 of 18 items passed, 1006 s
-   PASS  lvs          12 of 12 items passed, 1788 s
-   PASS  rtl          7 of 7 items passed, 1905 s
-   OPEN  mutants      1 of 2 items passed, 2309 s
-   PASS  drc          3 of 3 items passed, 9337 s
-   FAIL  levels       0 of 1 items passed, 0 s
-           fail acq_tile: build/signoff/acq_tile/report.json says PASS, but changed since: rtl/acq_peak.sv
+   PASS  slack        39 of 39 items passed, 252 s
+   PASS  clocks       16 of 16 items passed, 494 s
+   PASS  gatesim      18 of 18 items passed, 796 s
+   PASS  mutants      2 of 2 items passed, 1342 s
+   PASS  rtl          7 of 7 items passed, 1396 s
+   PASS  lvs          12 of 12 items passed, 1706 s
+   PASS  drc          3 of 3 items passed, 7320 s
+   PASS  levels       1 of 1 items passed, 0 s
    OPEN  goals        0 of 1 items passed, 0 s
-   SIGNOFF FAIL acq_top (not signed off): 27 passed; failed: levels; open: mutants, goals; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF OPEN acq_top (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
 
-The earlier whole run of the third round's database (same session, default
-output folder) ended the same way: 27 passed, ``drc`` 3 of 3 in 8,138 s,
-``levels`` failed with the same message, ``mutants`` and ``goals`` open.
-The tile's sign-off report then in place was that of commit 45c65ec; the
-tile's configuration lists every RTL file for its bench, and the peak
-unit changed afterwards (commit 41b8bfc). The tile's whole run was made
-again (``runs/acq_tile_signoff.txt``, SIGNOFF PASS, 27 checks, the same
-figures) and replaced the report at 20:54, while the top's second run went
-on; that run's ``levels`` still failed, so it compared the report as it
-stood at its start. ``signoff run --only levels`` afterwards passed (1 of
-1). A whole run of the top with the new tile report in place (about two
-and a half hours, most of it in ``drc``) was not started in the time left.
+Two earlier whole runs (on the third round's database and on this one,
+both from commit 263ff97) passed 27 checks each and failed ``levels``: the
+tile's report then in place was that of commit 45c65ec, and the tile's
+configuration lists every RTL file for its bench, so the peak unit's later
+change (commit 41b8bfc) counted. The tile's whole run was made again, and
+once more after the bench change below, since its configuration lists the
+bench too (``runs/acq_tile_signoff.txt``, SIGNOFF PASS, 27 checks, the
+same figures each time).
+
+Mutant 23
+---------
+
+Those runs left ``mutants`` open at 25 of 30 (85% needed). One survivor
+removed the reset of the descriptor FIFO's write-side up flag, which made
+``s_axis_tready`` rise one ``clk_fabric`` edge early after each reset with
+the same beats and results. The interface specification bounded only how
+long ``s_axis_tready`` stays low after a fabric reset. It now gives the
+release edge by edge (rising at the sixth edge after ``rst_fabric_n``
+rises, with the core out of reset), and the bench checks that edge after
+every such fabric reset and fails a run whose fabric resets were never
+checked (commit 7eb6fe5). With the flag's reset removed in a copy of the
+RTL, ``fabric_reset`` fails (``s_axis_tready rose by fabric edge 5 after a
+fabric reset, before edge 6``); the unchanged bench passed that copy.
+Mutants on commit 7eb6fe5: 26 of 30 (87%) and 20 of 20, and the pending
+row was removed.
+
+The four survivors left give port traces identical to the design's over
+all nine runs, traced with and without each of them:
+
+* a lane's dump shift enabled in the load cycle (no word is sent in that
+  cycle, since every dump start is 16 + 32 l - 4 k, at least 16);
+* the peak unit's second entry marked valid before any candidate (the
+  first sum of a window's last millisecond takes the best entry and clears
+  the second before the next sum is ranked);
+* the spine's pass counter on its hold path (it holds only at its rest
+  value between passes, and is read only with a valid sample that starts
+  no pass);
+* the window table's apply register without reset (loaded on every edge
+  and read only under ``apply_valid``, which needs an edge out of reset).
+
+Strict antenna check
+--------------------
+
+The tile's abstract has no antenna area, so neither the router nor
+sign-off's ``antenna`` check (its note: "not checked, for want of
+ANTENNAGATEAREA in the LEF: the inputs of acq_tile") judges a net across
+a tile edge, and the kit's deck credits any diode on a net, even one that
+only a higher metal joins. ``make antenna-strict`` runs the kit's deck with
+that credit removed on each level's final GDS:
+
+.. code-block:: text
+
+   PASS acq_tile antenna_strict: 0 markers over 31 rules
+   PASS acq_top antenna_strict: 0 markers over 31 rules
+
+Every net across a tile edge therefore meets the rule: those with the
+top's edge diodes (one beside each tile input that a top-level gate drives
+and each gate that a tile drives) and the tile-to-tile nets, which cross
+only the 20 um channels and have none.
+``make test-antenna-strict`` shows the judge failing on written reports
+with markers, with too few rules and with none (5 of 5).
 
 The flat timing row of the pending list is removed: skew 0.628 ns at slow
 meets 0.7 ns.
@@ -221,7 +270,21 @@ The stamps of those stages were copied into this checkout's build folder,
 and ``make top-skew`` keeps every stage up to ``6_4_skew``. Tile synthesis
 was also rerun here (byte-identical; the tile's later stages kept).
 
-The rerun was stopped in ``6_5_mend`` when the session closed; the stamps
-of ``6_5_mend`` and the final stage in this checkout carry the values of
-the flow before commit 067484b, so ``make top-final`` runs those two
-stages again (about half an hour at the pinned threads).
+The rerun of the last two stages followed on commit 8510531, in a new
+worktree on the same copy of the build folder (``make top-final``; every
+stage up to ``6_4_skew`` kept):
+
+=====================  ===============================================
+Stage                  Result against this checkout's build
+=====================  ===============================================
+top ``6_5_mend``       ``6_5_mend.odb`` byte-identical
+top ``6_final``        ``6_final.odb``, ``6_final.def`` and
+                       ``6_final.v`` byte-identical; ``6_final.gds``
+                       differs only in the dates of its library and
+                       structure headers (every record compared, dates
+                       left out)
+=====================  ===============================================
+
+The new stamp of ``6_5_mend`` was copied here (the final stage's stamp
+came out the same), and ``make top-final`` keeps every stage of both
+levels.

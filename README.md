@@ -9,35 +9,43 @@ dwell differentially in a grid SRAM per window and reports the best and second
 cell of each window over AXI4-Stream. The design, its interface and its review
 are in `doc/` (reStructuredText).
 
-![routed acq_top, kept-encoding build after the third ECO round (flow of commit cf1786d): SRAM field, logic column and four tiles](runs/acq_top_route.png)
+![routed acq_top, clock-round final database (flow of commit 263ff97): SRAM field, logic column and four tiles](runs/acq_top_route.png)
 
 ## Status
 
-The design is not signed off. The last whole sign-off run of the top
-failed one check, `levels`, on a tile report that was replaced while it
-ran (below), and left two listed items open. The tile (`acq_tile`) is signed off: its whole sign-off run,
-started on commit 7ee6657, ends in SIGNOFF PASS with 27 checks passed
-(`runs/acq_tile_signoff.txt`; the same figures as its PASS on commit
-45c65ec, run again because the top's `levels` check counts the peak unit's
-later change among the tile's RTL files).
+The design is not signed off: one listed item stays open, the throughput
+goal, whose locked limit assumes four lanes per tile (below). The tile
+(`acq_tile`) is signed off: its whole sign-off run, started on commit
+7eb6fe5, ends in SIGNOFF PASS with 27 checks passed
+(`runs/acq_tile_signoff.txt`; the same figures as its earlier passes, run
+again because its configuration lists the testbench, which gained a check).
 
 The top (`acq_top`) is the *kept-encoding build* (`runs/top_encoding_build.rst`;
 RTL of commit 41b8bfc) with two more ECO rounds (`runs/top_clock_round.rst`,
 flow of commit 263ff97): a clock round (`make top-skew`) gave the ten
 result FIFO entry gates that hung four delay buffers too deep two new
 clock buffers higher in the tree, and a fifth round (`make top-mend5`)
-repaired the hold that this left (21 hold buffers). The whole sign-off run of that final database
-(`runs/acq_top_signoff.txt`) passed 27 checks, among them `drc`, `lvs`,
-`slack` (setup +0.068 ns at slow; hold +0.035 ns slow, +0.025 ns typical,
-+0.030 ns fast), `electrical`, `clocks`, `equiv`, `rtl`, `gatesim` (18 of
-18), `ir`, `power` and `crossings`, left `mutants` and `goals` open on their
-pending rows, and failed `levels`: the run compared the tile's sign-off
-report of commit 45c65ec, whose RTL list predates the peak unit's change,
-and the tile's rerun replaced that report only while the run went on.
-`signoff run --only levels` on the new report passes (1 of 1). The verdict
-of that run is therefore SIGNOFF FAIL; a whole run started with the new
-tile report in place, about two and a half hours with `drc`, has not been
-made.
+repaired the hold that this left (21 hold buffers). The whole sign-off run
+of that final database, started on commit 0823a82
+(`runs/acq_top_signoff.txt`), ends in SIGNOFF OPEN. It passed 29 checks, among
+them `drc`, `lvs`, `slack` (setup +0.068 ns at slow; hold +0.035 ns slow,
++0.025 ns typical, +0.030 ns fast), `electrical`, `clocks`, `equiv`,
+`rtl`, `gatesim` (18 of 18), `ir`, `power`, `crossings`, `mutants` (26 of
+30 and 20 of 20) and `levels`, and left `goals` open on its pending row.
+A rerun of the ECO rounds and the final stage in a fresh checkout
+reproduced every database byte for byte, and the GDS up to the dates in
+its headers (`runs/top_clock_round.rst`). The kit's antenna deck without
+its diode credit (`make antenna-strict`) finds no marker in either level's
+GDS, so the nets across tile edges, which sign-off cannot judge, meet the
+rule.
+
+The mutant score reached 26 of 30 once the interface specification gave
+the receiver's release after a fabric reset edge by edge (`s_axis_tready`
+rises at the sixth `clk_fabric` edge) and the bench checked it: the
+surviving mutant that removed the reset of the descriptor FIFO's
+write-side up flag raised `s_axis_tready` one edge early. The other four
+survivors give port traces identical to the design's over all nine runs
+(`runs/top_clock_round.rst`).
 
 Flat timing on that final database (`make flat-timing` on the parasitics
 of sign-off's `slack` run of it, `--only slack,electrical,clocks`, all
@@ -48,19 +56,18 @@ over all 30,273 sinks is 0.628 ns at slow and 0.365 ns at fast (was
 the reset X check and the hold share (5.03%) pass on the same netlist and
 database, and `make views` wrote its hand-off views.
 
-The open items (`signoff/pending`): the throughput goal (10 windows
+The open item (`signoff/pending`) is the throughput goal: 10 windows
 against the locked 14, which assumes four lanes per tile where the first
-synthesis chose three) and the mutant score (25 of 30 caught against 26;
-every survivor traced to identical port behaviour or to behaviour the
-interface specification allows). The bench's nine runs take 68 s against
-40 s (a note of sign-off's, not a failed item), which needs RTL work.
+synthesis chose three. The bench's nine runs take 73 s against 40 s in the
+top's whole run (a note of sign-off's, not a failed item), which needs RTL
+work after the freeze.
 
 Earlier top layouts are recorded in `runs/top_column_build.rst`
 (logic-column build, commit e846548), `runs/top_rebuild.rst`,
 `runs/top_closure.rst` and `runs/top_metric_build.rst`.
 
-Tile figures come from its sign-off run started on commit 7ee6657 (the
-same figures as on commit 45c65ec). Top figures name their build and run;
+Tile figures come from its sign-off run started on commit 7eb6fe5 (the
+same figures as on commits 45c65ec and 7ee6657). Top figures name their build and run;
 "clock-round final database" is the final database of the flow of commit
 263ff97. The bench figures come from sign-off's function checks of the top's whole sign-off run (`runs/acq_top_signoff.txt`)
 and the clean-clone CI dry runs named under Test command, and the
@@ -82,15 +89,16 @@ project's scripts ran on the databases named in their rows.
 | Neighbour crossings, flat | setup and hold at slow and fast | clock-round final database on sign-off's parasitics: every crossing meets in both modes at both corners, and every tile position; 173 of 173 flat items pass | `make flat-timing` |
 | Hold buffers | under 10% of cell area | tile 0.33%; top 5.03% on the clock-round final database (4,088 cells, 66,748 um2 of 1,327,774 um2, 874 of them SRAM delay cells) | `make hold-share` |
 | Static IR drop | 1.5% in each level | tile 0.11%; top VDD 0.172% (2.07 mV), VSS 0.150% (1.79 mV) on the clock-round final database | tile sign-off; the top's whole sign-off run (`runs/acq_top_signoff.txt`) |
+| Antennas across tile edges | no violation | 0 markers over 31 rules on the final GDS of each level (the kit's antenna deck without its diode credit; tile 8 min, top 33 min) | `make antenna-strict` |
 | Routing and DRC, acq_top | no violation | 0 router violations, 0 opens, 0 shorts over 55,197 signal nets; 862 KLayout rules, 0 markers; 55,193 cells, 1,327,774 um2 of cells, 79.1% of the core with the macros | the top's whole sign-off run (`routing`, `drc`, `placement`) |
 | Power on the workload | reported | top 188.1 mW at the typical corner on the `workload` run (each tile counted with its own run's 31.56 mW; 126.4 mW of the total in macros, as sign-off counts them) | the top's whole sign-off run (`power`) |
 | Scan chains | every chain shifts | 12 of 12 shift at their traced and specified length (top chains 3,823, 3,824, 3,824 and 649 flops) on the clock-round final netlist and the tile's | `make scan-shift` |
 | Control outputs after reset | never unknown | `s_axis_tready`, `m_axis_tvalid`, `m_axis_tlast` known after both resets, 409 samples (clock-round final netlist) | `make reset-xcheck` |
 | Lane to combiner | at most 9 cycles | 3, 5, 7 and 9 cycles from tiles 0 to 3, every sum of the workload | `make dump-latency` |
 | Gate-level simulation | every run passes | tile 4 of 4 items (tile sign-off); top 18 of 18 runs on the synthesised and the clock-round final netlist | sign-off `gatesim`, the top's whole sign-off run (`runs/acq_top_signoff.txt`) |
-| Bench run time | 12 runs under 40 s | 9 runs, 68 s in all (sign-off's bench note in the top's whole sign-off run (`runs/acq_top_signoff.txt`), beside other runs); 61 s on commit 41b8bfc (miss). A profile of the nine runs (Verilator `--prof-cfuncs` and `perf`) put 71% of the time in the design's code (28% of the whole in the kit's clock-gate cell model behind the 99 gates, 21% in the lane), 23% in the simulator's scheduler, whose triggers are mostly the gated clocks, and under 8% in the testbench, so the miss needs RTL work and was left after the freeze | `signoff run --only bench` |
+| Bench run time | 12 runs under 40 s | 9 runs, 73 s in all (sign-off's bench note in the top's whole sign-off run (`runs/acq_top_signoff.txt`), with other checks running); 56 to 78 s in other sign-off runs of this bench and the one before it, by the machine's load; 61 s on commit 41b8bfc (miss). A profile of the nine runs (Verilator `--prof-cfuncs` and `perf`) put 71% of the time in the design's code (28% of the whole in the kit's clock-gate cell model behind the 99 gates, 21% in the lane), 23% in the simulator's scheduler, whose triggers are mostly the gated clocks, and under 8% in the testbench, so the miss needs RTL work and was left after the freeze | `signoff run --only bench` |
 | Coverage | 90% of lines and branches | top 98.4% and 96.7%, tile 99.0% and 98.9% | CI |
-| Mutants | 85% of 30, 70% of 20 | top 83% (25 of 30, pending) and 100%; tile 87% and 95% | CI |
+| Mutants | 85% of 30, 70% of 20 | top 87% (26 of 30) and 100% (20 of 20); tile 87% and 95% | the whole sign-off runs of both levels; CI |
 
 The four-lane plan asked for 14 windows. The first synthesis put the
 three-lane tile nearer the planned 18,500 cells, which the requirements
@@ -130,13 +138,14 @@ from `$PDK_ROOT`. `.ci/run` installs pytest.
 
 CI runs `bash .ci/run`, which installs its packages and calls
 `bash scripts/ci.sh`. That script runs the model tests, checks that the
-committed vectors are current, runs `signoff run --only
+committed vectors are current, shows the strict antenna judge failing on
+written reports, runs `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, takes `acq_tile` through
 placement and `acq_top` through its power grid, checks both floorplans and
 shows each check failing on a bad input, runs `signoff run --early` on each
 level and ends with a line `N passed, N failed`. The last dry run on a clean
-clone (commit e904799; later commits change only the records and the
-pending list) passed 14 of 14.
+clone (commit 2f06d69; later commits change only the records) passed 15 of
+15.
 
 ## Building and signing off
 
@@ -160,3 +169,4 @@ input:
 | `scan-shift` | every chain shifted in Icarus on the final netlists and held to its traced and specified length |
 | `reset-xcheck` | four-state simulation from an unknown start: no control output unknown after reset |
 | `dump-latency` | every sum of the workload from a lane's dump register to the combiner, at most 3 + 2k cycles from tile k |
+| `antenna-strict` | the kit's antenna deck without its diode credit, on each level's GDS: no marker (the tile's abstract has no antenna area, so sign-off and the router do not see nets across a tile edge) |
