@@ -96,7 +96,7 @@ project's scripts ran on the databases named in their rows.
 | Control outputs after reset | never unknown | `s_axis_tready`, `m_axis_tvalid`, `m_axis_tlast` known after both resets, 409 samples (clock-round final netlist) | `make reset-xcheck` |
 | Lane to combiner | at most 9 cycles | 3, 5, 7 and 9 cycles from tiles 0 to 3, every sum of the workload | `make dump-latency` |
 | Gate-level simulation | every run passes | tile 4 of 4 items (tile sign-off); top 18 of 18 runs on the synthesised and the clock-round final netlist | sign-off `gatesim`, the top's whole sign-off run (`runs/acq_top_signoff.txt`) |
-| Bench run time | 12 runs under 40 s | 9 runs, 73 s in all (sign-off's bench note in the top's whole sign-off run (`runs/acq_top_signoff.txt`), with other checks running); 56 to 78 s in other sign-off runs of this bench and the one before it, by the machine's load; 61 s on commit 41b8bfc (miss). A profile of the nine runs (Verilator `--prof-cfuncs` and `perf`) put 71% of the time in the design's code (28% of the whole in the kit's clock-gate cell model behind the 99 gates, 21% in the lane), 23% in the simulator's scheduler, whose triggers are mostly the gated clocks, and under 8% in the testbench, so the miss needs RTL work and was left after the freeze | `signoff run --only bench` |
+| Bench run time | 12 runs under 40 s | 9 runs, 73 s in all (sign-off's bench note in the top's whole sign-off run (`runs/acq_top_signoff.txt`), with other checks running); 56 to 78 s in other sign-off runs of this bench and the one before it, by the machine's load, and 53 s for the nine run one after another on an otherwise idle machine (the whole run's bench binary); 61 s on commit 41b8bfc (miss). A profile of the nine runs (Verilator `--prof-cfuncs` and `perf`) put 71% of the time in the design's code (28% of the whole in the kit's clock-gate cell model behind the 99 gates, 21% in the lane), 23% in the simulator's scheduler, whose triggers are mostly the gated clocks, and under 8% in the testbench, so the miss needs RTL work and was left after the freeze | `signoff run --only bench` |
 | Coverage | 90% of lines and branches | top 98.4% and 96.7%, tile 99.0% and 98.9% | CI |
 | Mutants | 85% of 30, 70% of 20 | top 87% (26 of 30) and 100% (20 of 20); tile 87% and 95% | the whole sign-off runs of both levels; CI |
 
