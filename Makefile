@@ -269,12 +269,15 @@ include flow/dump_latency.mk
 # ==============================================================================
 # Rebuilds both levels to GDS and their views, runs sign-off at the tile and
 # then the top, and the project's own checks. Each step runs however the one
-# before it ended, and the target fails if any of them failed.
+# before it ended, and the target fails if any of them failed. The tile is
+# finished in a make of its own, because the views take the newest tile
+# database that exists when make starts.
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff
 signoff:
 	status=0; \
+	$(MAKE) --no-print-directory tile-final || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	signoff run signoff/acq_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/acq_top.toml -j $(SIGNOFF_JOBS) || status=1; \
