@@ -13,8 +13,9 @@ are in `doc/` (reStructuredText).
 
 ## Status
 
-The design is not signed off: one listed item stays open, the throughput
-goal, whose locked limit assumes four lanes per tile (below). The tile
+The design is not signed off: two listed items stay open, the throughput
+goal, whose locked limit assumes four lanes per tile, and the bench's run
+time (below). The tile
 (`acq_tile`) is signed off: its whole sign-off run, started on commit
 7eb6fe5, ends in SIGNOFF PASS with 27 checks passed
 (`runs/acq_tile_signoff.txt`; the same figures as its earlier passes, run
@@ -56,11 +57,14 @@ over all 30,273 sinks is 0.628 ns at slow and 0.365 ns at fast (was
 the reset X check and the hold share (5.03%) pass on the same netlist and
 database, and `make views` wrote its hand-off views.
 
-The open item (`signoff/pending`) is the throughput goal: 10 windows
+The open items (`signoff/pending`) are the throughput goal: 10 windows
 against the locked 14, which assumes four lanes per tile where the first
-synthesis chose three. The bench's nine runs take 73 s against 40 s in the
-top's whole run (a note of sign-off's, not a failed item), which needs RTL
-work after the freeze.
+synthesis chose three; and the bench's run time (`bench_seconds`, the
+project's own row): the nine runs take 63 s one after another on the idle
+machine and 73 s in the top's whole run (sign-off's note), against 40 s. The RTL's 111 clock
+gates make each gated clock a trigger of the simulator's scheduler, and
+three attempts (`runs/bench_time.rst`) did not bring the runs under 40 s
+without dropping dwells that they are built for.
 
 Earlier top layouts are recorded in `runs/top_column_build.rst`
 (logic-column build, commit e846548), `runs/top_rebuild.rst`,
@@ -96,7 +100,7 @@ project's scripts ran on the databases named in their rows.
 | Control outputs after reset | never unknown | `s_axis_tready`, `m_axis_tvalid`, `m_axis_tlast` known after both resets, 409 samples (clock-round final netlist) | `make reset-xcheck` |
 | Lane to combiner | at most 9 cycles | 3, 5, 7 and 9 cycles from tiles 0 to 3, every sum of the workload | `make dump-latency` |
 | Gate-level simulation | every run passes | tile 4 of 4 items (tile sign-off); top 18 of 18 runs on the synthesised and the clock-round final netlist | sign-off `gatesim`, the top's whole sign-off run (`runs/acq_top_signoff.txt`) |
-| Bench run time | 12 runs under 40 s | 9 runs, 73 s in all (sign-off's bench note in the top's whole sign-off run (`runs/acq_top_signoff.txt`), with other checks running); 56 to 78 s in other sign-off runs of this bench and the one before it, by the machine's load, and 53 s for the nine run one after another on an otherwise idle machine (the whole run's bench binary); 61 s on commit 41b8bfc (miss). A profile of the nine runs (Verilator `--prof-cfuncs` and `perf`) put 71% of the time in the design's code (28% of the whole in the kit's clock-gate cell model behind the 99 gates, 21% in the lane), 23% in the simulator's scheduler, whose triggers are mostly the gated clocks, and under 8% in the testbench, so the miss needs RTL work and was left after the freeze | `signoff run --only bench` |
+| Bench run time | 12 runs under 40 s | 9 runs: 63.3 s one after another on the idle machine (2026-12-22; 53 s on 2026-12-21), 73 s in the top's whole sign-off run (sign-off's note, `runs/acq_top_signoff.txt`, other checks running) (miss, pending `bench_seconds`). The profile puts 71% of the time in the design's code (28% of the whole in the kit clock gate's model) and 23% in the scheduler, whose triggers are mostly the 111 gated clocks; three attempts in `runs/bench_time.rst` | sign-off's bench command line; `runs/bench_time.rst` |
 | Coverage | 90% of lines and branches | top 98.4% and 96.7%, tile 99.0% and 98.9% | CI |
 | Mutants | 85% of 30, 70% of 20 | top 87% (26 of 30) and 100% (20 of 20); tile 87% and 95% | the whole sign-off runs of both levels; CI |
 
