@@ -1,0 +1,72 @@
+=====================================================================
+Both levels rebuilt from a clean checkout
+=====================================================================
+
+``make signoff`` was started on 2026-12-22 in a new checkout of commit
+e2dad88 whose build folder was empty. Before that commit, ``make signoff``
+from a clean checkout stopped at once: the views take the newest tile
+database that exists when make starts, and there was none. The target now
+finishes the tile in a make of its own first. The checkout was moved to
+commit e12ecdc (README, pending list and run records only, none of them an
+input of any stage) while the top's route ran.
+
+Every stage ran at its pinned thread count (tile 8; top 6, route and the
+ECO rounds that reroute 14). Each saved database was compared byte for byte
+with the one of the build that the sign-off records come from.
+
+Databases
+=========
+
+The table below gives the result of each comparison.
+
+.. list-table:: Rebuilt databases against the recorded build
+   :header-rows: 1
+
+   * - Level
+     - Stages
+     - Result
+   * - ``acq_tile``
+     - synthesis netlist, ``1_synth`` to ``5_cts`` (all sub-stages)
+     - identical
+   * - ``acq_tile``
+     - ``5_1_grt``
+     - 274 bytes differ; its DEF and every net's routing guides, written
+       from both, are identical
+   * - ``acq_tile``
+     - ``6_route``, ``6_final`` (database, DEF, netlist), the three timing
+       views and the abstract
+     - identical
+   * - ``acq_tile``
+     - ``6_final.gds``
+     - 504 bytes differ; all 3,337,631 records are identical except the
+       dates of the library and structure headers
+   * - ``acq_top``
+     - synthesis netlist, ``1_synth`` to ``5_cts``, ``5_1_1_balance``,
+       ``5_1_grt``, ``6_route``, ``6_1_eco``, ``6_2_mend``, ``6_3_mend``,
+       ``6_4_skew``, ``6_5_mend``, ``6_final`` (database, DEF, netlist),
+       the hand-off views (three Liberty views, abstract, netlist)
+     - identical
+   * - ``acq_top``
+     - ``6_final.gds``
+     - 2,160 bytes differ; all 10,818,402 records are identical except the
+       dates of the library and structure headers
+
+Sign-off
+========
+
+The tile's whole sign-off run on the rebuilt tile
+(``signoff run signoff/acq_tile.toml -j 4 --record``, commit e12ecdc) ends
+in SIGNOFF PASS with 27 checks and the figures of the earlier passes: setup
++0.333 ns, hold +0.043 ns, 31.56 mW, 24,560 synthesised cells
+(``runs/acq_tile_signoff.txt``).
+
+``make signoff`` went on to its own run of the tile's sign-off (SIGNOFF
+PASS) and had started the top's whole sign-off run when it was stopped,
+about two hours short of its end. The top's whole sign-off run and the
+project's checks on the rebuilt build were not run. Since every database and
+view that they read is identical to the recorded build's, the
+top's recorded run (``runs/acq_top_signoff.txt``) judged the same layout.
+
+The tile took 04:32 to 05:05 UTC from synthesis to its views, and the top
+05:05 to 09:15 UTC from synthesis to the final stage, with the tile's
+separate sign-off run beside it for 50 minutes.

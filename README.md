@@ -16,10 +16,9 @@ are in `doc/` (reStructuredText).
 The design is not signed off: two listed items stay open, the throughput
 goal, whose locked limit assumes four lanes per tile, and the bench's run
 time (below). The tile
-(`acq_tile`) is signed off: its whole sign-off run, started on commit
-7eb6fe5, ends in SIGNOFF PASS with 27 checks passed
-(`runs/acq_tile_signoff.txt`; the same figures as its earlier passes, run
-again because its configuration lists the testbench, which gained a check).
+(`acq_tile`) is signed off: its whole sign-off run on the clean rebuild,
+started on commit e12ecdc, ends in SIGNOFF PASS with 27 checks passed
+(`runs/acq_tile_signoff.txt`; the same figures as its earlier passes).
 
 The top (`acq_top`) is the *kept-encoding build* (`runs/top_encoding_build.rst`;
 RTL of commit 41b8bfc) with two more ECO rounds (`runs/top_clock_round.rst`,
@@ -33,9 +32,12 @@ them `drc`, `lvs`, `slack` (setup +0.068 ns at slow; hold +0.035 ns slow,
 +0.025 ns typical, +0.030 ns fast), `electrical`, `clocks`, `equiv`,
 `rtl`, `gatesim` (18 of 18), `ir`, `power`, `crossings`, `mutants` (26 of
 30 and 20 of 20) and `levels`, and left `goals` open on its pending row.
-A rerun of the ECO rounds and the final stage in a fresh checkout
-reproduced every database byte for byte, and the GDS up to the dates in
-its headers (`runs/top_clock_round.rst`). The kit's antenna deck without
+`make signoff` in a clean checkout with an empty build folder (commit
+e2dad88) rebuilt both levels, ECO rounds included, and every stage's
+database, the final netlists and the hand-off views came out byte for byte
+as in the recorded build, the GDS up to the dates in its headers; the
+tile's sign-off on that rebuild passed again, and the top's was stopped
+unfinished (`runs/clean_rebuild.rst`). The kit's antenna deck without
 its diode credit (`make antenna-strict`) finds no marker in either level's
 GDS, so the nets across tile edges, which sign-off cannot judge, meet the
 rule.
@@ -70,8 +72,8 @@ Earlier top layouts are recorded in `runs/top_column_build.rst`
 (logic-column build, commit e846548), `runs/top_rebuild.rst`,
 `runs/top_closure.rst` and `runs/top_metric_build.rst`.
 
-Tile figures come from its sign-off run started on commit 7eb6fe5 (the
-same figures as on commits 45c65ec and 7ee6657). Top figures name their build and run;
+Tile figures come from its sign-off run on the clean rebuild, started on
+commit e12ecdc (the same figures as on commits 7eb6fe5, 45c65ec and 7ee6657). Top figures name their build and run;
 "clock-round final database" is the final database of the flow of commit
 263ff97. The bench figures come from sign-off's function checks of the top's whole sign-off run (`runs/acq_top_signoff.txt`)
 and the clean-clone CI dry runs named under Test command, and the
