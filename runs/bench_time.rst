@@ -3,9 +3,13 @@ Testbench run time against the 40 s budget
 =====================================================================
 
 The nine runs of ``tb/acq_tb.sv`` must take under 40 s together, because
-gate simulation and mutants repeat them many times. They take 53 to 73 s.
-This record gives the cause and three attempts to meet the budget, none of
-which did. Sources of commit 4e42cfc (RTL frozen, bench of commit 7eb6fe5).
+gate simulation and mutants repeat them many times. On the machine of the
+earlier runs they took 53 to 73 s. This record gives the cause, three
+attempts to meet the budget on that machine, none of which did, and the
+times on the machine that replaced it, where the same runs take 28 s.
+Sources of commit 4e42cfc (RTL frozen, bench of commit 7eb6fe5) for the
+first machine, and of commit 04b6844 (the same RTL and bench) for the
+second.
 
 Measurements
 ============
@@ -104,9 +108,64 @@ Attempts
    are built for (back-to-back dwells, reloads at every phase, resets in
    mid-dwell). Not done.
 
-What is left
-============
+Replacement machine
+===================
 
-Meeting the budget needs fewer gated clocks in the RTL, which costs clock
-power, and then a rebuild and a full sign-off of both levels.
-The miss stands in ``signoff/pending`` under ``bench_seconds``.
+The machine was replaced after the runs of 2026-12-22 morning (15
+cores, AMD EPYC). Both levels were rebuilt on it from an empty build
+folder (``runs/clean_rebuild.rst``), and the bench binary that sign-off
+built in the top's whole sign-off run (commit 04b6844,
+``runs/acq_top_signoff.txt``) was run again with its ``run.*.log.cmd``
+arguments, one run after another, on the idle machine.
+
+.. list-table:: Wall time of the nine runs on the replacement machine
+   :header-rows: 1
+
+   * - Run
+     - Idle machine, one after another
+     - Top's whole sign-off run (``-j 12``)
+   * - workload
+     - 4.25 s
+     - 4.72 s
+   * - idle
+     - 3.03 s
+     - 3.68 s
+   * - reload
+     - 3.24 s
+     - 3.34 s
+   * - redwell
+     - 4.15 s
+     - 4.69 s
+   * - core_reset
+     - 4.39 s
+     - 4.65 s
+   * - fabric_reset
+     - 3.29 s
+     - 4.17 s
+   * - stall
+     - 2.45 s
+     - 2.92 s
+   * - strobe
+     - 3.35 s
+     - 3.61 s
+   * - malformed
+     - 0.13 s
+     - 0.14 s
+   * - total
+     - 28.3 s
+     - 31.9 s
+
+The last column sums the wall times that Verilator printed. Sign-off's bench
+check in that run passed 13 of 13 items and, unlike the run on commit
+0823a82, gave no note that the runs exceed 40 s. The tile's whole sign-off
+run on the same machine gave none either.
+
+Outcome
+=======
+
+The budget is met on the project's machine, by 12 s when idle, and the
+``bench_seconds`` row is taken out of ``signoff/pending``. The design and
+the bench did not change, so the margin belongs to the machine. On a
+machine like the first one the runs would again take over 50 s, and the
+cause above still holds. Fewer gated clocks in the RTL would remove it at a
+cost in clock power, and were not tried.

@@ -65,8 +65,48 @@ PASS) and had started the top's whole sign-off run when it was stopped,
 about two hours short of its end. The top's whole sign-off run and the
 project's checks on the rebuilt build were not run. Since every database and
 view that they read is identical to the recorded build's, the
-top's recorded run (``runs/acq_top_signoff.txt``) judged the same layout.
+top's run on commit 0823a82 judged the same layout.
 
 The tile took 04:32 to 05:05 UTC from synthesis to its views, and the top
 05:05 to 09:15 UTC from synthesis to the final stage, with the tile's
 separate sign-off run beside it for 50 minutes.
+
+Second rebuild on the replacement machine
+=========================================
+
+The machine was replaced after these runs, and its build folder was lost.
+In a checkout of commit 04b6844, ``make tile-final`` and ``make views``
+rebuilt both levels from an empty build folder at the same pinned thread
+counts: the tile from 11:35 to 11:56 UTC and the top, ECO rounds included,
+from 11:56 to 13:32 UTC. The earlier build was gone, so no database could be
+compared byte for byte. The whole sign-off runs on the rebuild give the
+figures of the earlier runs to the last printed digit, as the table below
+shows, and ``--record`` left ``runs/signoff.csv`` unchanged.
+
+.. list-table:: Sign-off on the second rebuild (commit 04b6844)
+   :header-rows: 1
+
+   * - Level
+     - Result
+     - Setup
+     - Hold
+     - Power
+   * - ``acq_tile``
+     - SIGNOFF PASS, 28 checks
+     - +0.333 ns
+     - +0.043 ns
+     - 31.56 mW
+   * - ``acq_top``
+     - SIGNOFF OPEN, 29 checks, ``goals`` open
+     - +0.068 ns
+     - +0.025 ns
+     - 188.12 mW
+
+The project's checks on the same build passed: both floorplan checks, flat
+timing (173 of 173 items), hold share, scan shift (12 of 12 chains), the
+reset X check, dump latency and the strict antenna deck, with their tests
+that feed each a bad input (``runs/runs.rst`` names the targets). The tests
+of flat timing, scan shift and the reset X check first failed because the
+new machine lacked pytest; they were run again once it was installed, and
+the README lists the ones that had not finished when these records were
+written.
