@@ -104,9 +104,12 @@ shows, and ``--record`` left ``runs/signoff.csv`` unchanged.
 
 The project's checks on the same build passed: both floorplan checks, flat
 timing (173 of 173 items), hold share, scan shift (12 of 12 chains), the
-reset X check, dump latency and the strict antenna deck, with their tests
-that feed each a bad input (``runs/runs.rst`` names the targets). The tests
-of flat timing, scan shift and the reset X check first failed because the
-new machine lacked pytest; they were run again once it was installed, and
-the README lists the ones that had not finished when these records were
-written.
+reset X check, dump latency and the strict antenna deck. Their tests that
+feed each a bad input passed too, except ``make test-scan-shift``: 7 of its
+10 tests pass, and 3 fail because they hold chain lengths of an earlier
+netlist (chain 10 at 3,687 flops, where the specification's table and the
+final netlist give 3,824), so the messages they expect name other lengths.
+The faulty netlist still fails the shift (8 of 12 chains pass). The test
+needs its expected lengths taken from the specification's table; it stays a
+listed miss until then. The tests first failed at once because the new
+machine lacked pytest, and were run again once it was installed.

@@ -60,6 +60,12 @@ over all 30,273 sinks is 0.628 ns at slow and 0.365 ns at fast (was
 the reset X check and the hold share (5.03%) pass on the same netlist and
 database, and `make views` wrote its hand-off views.
 
+On the rebuild of commit 04b6844, `make test-scan-shift` fails 3 of its 10
+tests, which hold chain lengths of an earlier netlist (chain 10 at 3,687
+flops against the 3,824 of the specification and the netlist); the shift
+itself passes on all 12 chains (`runs/clean_rebuild.rst`). This is a listed
+miss of the project's own test.
+
 The open item (`signoff/pending`) is the throughput goal: 10 windows
 against the locked 14, which assumes four lanes per tile where the first
 synthesis chose three. The bench's nine runs take 28.3 s one after another
