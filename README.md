@@ -156,7 +156,7 @@ lock,design,bench,coverage,mutants` on both levels, takes `acq_tile` through
 placement and `acq_top` through its power grid, checks both floorplans and
 shows each check failing on a bad input, runs `signoff run --early` on each
 level and ends with a line `N passed, N failed`. The last dry run on a clean
-clone (commit 7486609) passed 15 of 15.
+clone (commit dacb298, replacement machine, empty HOME) passed 15 of 15 in 12 minutes.
 
 ## Building and signing off
 
