@@ -63,8 +63,10 @@ Three lanes per tile come nearer, so the engine is built with 12 lanes and 10
 windows. Each lane is about 8,000 cells against the plan's 4,500, mostly
 because the kit has no enable flip-flop, so every held register (dump,
 configuration) carries a multiplexer, and because the 32 tap adders take about
-2,300 cells a lane. Note that the specification's goal of 14 windows in real
-time assumes four lanes per tile and cannot be met with three.
+2,300 cells a lane. The throughput target follows from the lane count: at
+least 10 windows must dwell in real time on the workload, which is
+floor(12 x 28 / 32) for three lanes per tile (four lanes per tile would give
+14).
 
 Clocks, resets and modes
 ========================

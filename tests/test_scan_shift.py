@@ -26,13 +26,33 @@ OUT = ROOT / "build/sim_scripts/test_scan_shift"
 # Specification table and measurement
 # =============================================================================
 
+SPEC = ROOT / "doc/specification.rst"
+
+
 def test_spec_table_gives_twelve_chains():
-    chains = scan_shift.spec_chains(ROOT / "doc/specification.rst")
+    chains = scan_shift.spec_chains(SPEC)
     assert sorted(chains) == list(range(12))
     assert {chains[index].clock for index in range(11)} == {"clk_core"}
     assert chains[11].clock == "clk_fabric"
-    assert (chains[0].low, chains[0].high) == (2344, 2348)
-    assert (chains[10].low, chains[10].high) == (3687, 3687)
+    assert len({(chains[index].low, chains[index].high) for index in range(8)}) == 1
+    for index in range(8, 12):
+        assert chains[index].low == chains[index].high > 0
+
+
+def test_spec_table_values_are_read(tmp_path):
+    spec = tmp_path / "spec.rst"
+    spec.write_text(
+        "Scan\n====\n\n"
+        "=======  ==============  =====  ==============\n"
+        "Chain    Clock           Flops  Length\n"
+        "=======  ==============  =====  ==============\n"
+        "0 to 1   ``clk_core``    tile   2,344 to 2,348\n"
+        "2        ``clk_fabric``  top    1,649\n"
+        "=======  ==============  =====  ==============\n")
+    chains = scan_shift.spec_chains(spec)
+    assert sorted(chains) == [0, 1, 2]
+    assert (chains[1].clock, chains[1].low, chains[1].high) == ("clk_core", 2344, 2348)
+    assert (chains[2].clock, chains[2].low, chains[2].high) == ("clk_fabric", 1649, 1649)
 
 
 def test_spec_without_table_is_an_error(tmp_path):
@@ -100,7 +120,7 @@ def faulty_run(netlists):
 
     Chain 2: the scan input of a flop in the middle of the tile's chain 2 tied
     to 0. Chain 9: scan inputs of flops 1000 and 2000 exchanged, which closes
-    flops 1000 to 1999 into a loop and leaves 2,686 on the chain. Chains 10 and
+    flops 1000 to 1999 into a loop and leaves 1,000 fewer on the chain. Chains 10 and
     11: a clk_core flop of chain 10 and a clk_fabric flop of chain 11 change
     places, so both lengths stay as traced and only the clocks disagree.
     """
@@ -129,7 +149,7 @@ def faulty_run(netlists):
     faulty_tile.write_text(tile_text)
     result = subprocess.run([sys.executable, str(ROOT / "scripts/scan_shift.py"),
                              "--top-netlist", str(faulty_top), "--tile-netlist", str(faulty_tile),
-                             "--spec", str(ROOT / "doc/specification.rst"),
+                             "--spec", str(SPEC),
                              "--out", str(out / "run"), "--jobs", os.environ.get("SIM_JOBS", "4")],
                             capture_output=True, text=True, cwd=ROOT)
     (out / "scan_shift_faults.log").write_text(result.stdout + result.stderr)
@@ -154,18 +174,28 @@ def test_broken_connection_fails_trace_and_shift(faulty_run):
     assert re.search(r"FAIL chain 2: simulation: output never repeats the input", report)
 
 
-@pytest.mark.tools
-def test_exchanged_scan_inputs_shorten_the_chain(faulty_run):
-    report = faulty_run.stdout
-    assert "FAIL chain 9: traced 2686 flops, the specification gives 3686" in report
-    assert row(report, 9)[5] == "2686"
+# Lengths of the chains with faults, as the specification's scan table gives them
+@pytest.fixture(scope="module")
+def lengths():
+    chains = scan_shift.spec_chains(SPEC)
+    return {index: chains[index].low for index in (9, 10, 11)}
 
 
 @pytest.mark.tools
-def test_flops_of_two_clocks_exchanged_fail_the_shift(faulty_run):
+def test_exchanged_scan_inputs_shorten_the_chain(faulty_run, lengths):
     report = faulty_run.stdout
-    assert "FAIL chain 10: shifts in 3686 cycles, the netlist holds 3687 flops" in report
-    assert "FAIL chain 11: shifts in 648 cycles, the netlist holds 649 flops" in report
+    left = lengths[9] - 1000
+    assert f"FAIL chain 9: traced {left} flops, the specification gives {lengths[9]}" in report
+    assert row(report, 9)[5] == str(left)
+
+
+@pytest.mark.tools
+def test_flops_of_two_clocks_exchanged_fail_the_shift(faulty_run, lengths):
+    report = faulty_run.stdout
+    for index in (10, 11):
+        length = lengths[index]
+        assert (f"FAIL chain {index}: shifts in {length - 1} cycles, "
+                f"the netlist holds {length} flops") in report
 
 
 @pytest.mark.tools

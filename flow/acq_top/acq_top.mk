@@ -42,7 +42,7 @@ tile-views:
 	@mkdir -p $(VIEW_DIR)
 	$(STAGE) --stamp $(VIEW_DIR)/views.stamp \
 	  $(addprefix --input ,$(VIEW_SOURCE) flow/acq_top/views.tcl flow/common/open.tcl \
-	    $(TILE_CONFIG) $(TILE_LAYOUT) $(TILE_SDC)) \
+	    flow/common/lef_antenna.py $(TILE_CONFIG) $(TILE_LAYOUT) $(TILE_SDC)) \
 	  --value "tools=$(TOOLS)" --value "source=$(VIEW_SOURCE)" \
 	  $(addprefix --output ,$(VIEWS)) \
 	  -- $(MAKE) --no-print-directory do-tile-views
@@ -50,6 +50,8 @@ tile-views:
 do-tile-views:
 	$(VIEW_ORFS) CORNERS=slow VIEW_LEF=$(VIEW_ABS)/acq_tile.lef \
 	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/views.tcl RUN_LOG_NAME_STEM=views_slow run
+	openroad -python -exit flow/common/lef_antenna.py --odb $(abspath $(VIEW_SOURCE)) \
+	  --lef $(VIEW_ABS)/acq_tile.lef 2>&1 | tee $(TILE_DIR)/reports/lef_antenna.log
 	$(VIEW_ORFS) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/acq_top/views.tcl RUN_LOG_NAME_STEM=views_fast run
 	$(VIEW_ORFS) CORNERS=typ  RUN_SCRIPT=$(CURDIR)/flow/acq_top/views.tcl RUN_LOG_NAME_STEM=views_typ run
 
@@ -413,6 +415,7 @@ top-views: top-final
 	@mkdir -p $(HANDOFF)/acq_top
 	$(STAGE) --stamp $(HANDOFF)/acq_top/views.stamp \
 	  $(addprefix --input ,$(TOP_DIR)/6_final.odb flow/acq_top/top_views.tcl flow/common/pin_order.tcl \
+	    flow/common/lef_antenna.py \
 	    flow/common/open.tcl $(TOP_LATE)) \
 	  --value "tools=$(TOOLS)" \
 	  $(addprefix --output ,$(TOP_VIEWS)) \
@@ -421,6 +424,8 @@ top-views: top-final
 do-top-views:
 	$(TOP_LATE_ORFS) CORNERS=slow VIEW_DIR=$(TOP_VIEW_ABS) VIEW_LEF=$(TOP_VIEW_ABS)/acq_top.lef \
 	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/top_views.tcl RUN_LOG_NAME_STEM=views_slow run
+	openroad -python -exit flow/common/lef_antenna.py --odb $(TOP_ABS)/6_final.odb \
+	  --lef $(TOP_VIEW_ABS)/acq_top.lef 2>&1 | tee $(TOP_REPORTS)/lef_antenna.log
 	$(TOP_LATE_ORFS) CORNERS=fast VIEW_DIR=$(TOP_VIEW_ABS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/top_views.tcl RUN_LOG_NAME_STEM=views_fast run
 	$(TOP_LATE_ORFS) CORNERS=typ VIEW_DIR=$(TOP_VIEW_ABS) \
