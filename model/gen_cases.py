@@ -248,6 +248,26 @@ def lane_bins(window, lane, tap, code=0.5, which=0):
     return 16 * group + tap + code, float(doppler_bin)
 
 
+def near_transition(case, window, satellite, ms_ref, code_bin, doppler_bin, first_ms,
+                    epoch=0, step=DOPPLER_STEP):
+    """Code bin near `code_bin` whose window phase has its fraction 2^22 below a
+    multiple of 2^26 in millisecond `first_ms`, the first of the dwell.
+
+    A lane's code NCO adds a rate of about 2^26 per sample, so on the sample
+    before each half-chip boundary its fraction then lies within 2^23 (an
+    eighth of a step) below 2^27, while the rate drifts the fraction by far
+    less than 2^22 over a dwell. An error of 2^23 in the first code step or
+    the fraction of a pass then moves every chip transition of the pass by one
+    sample. The code bin moves later by less than half a half-chip, so the
+    peak stays between the same two taps, nearer the later one."""
+    base = case.window(window, 0, satellite, ms_ref, code_bin, doppler_bin, epoch=epoch,
+                       step=step)
+    frac = base.phase(first_ms) & ((1 << 27) - 1)
+    target = (1 << 26) - (1 << 22)
+    delta = (target - frac) % (1 << 26)
+    return code_bin + delta / (1 << 27), doppler_bin
+
+
 def first_bins(window):
     """Code and Doppler bin of the first cell that the peak unit ranks."""
     cell = acq.ranking_order(window)[0]
@@ -294,9 +314,11 @@ def case_workload():
         case.window(4, 0x14, sky[4], 0, *lane_bins(4, 4, 12), step=PAIR_STEP),
         case.window(5, 0x15, sky[5], 0, *lane_bins(5, 5, 10), edge=2, step=PAIR_STEP),
         case.window(6, 0x16, sky[0], -9, *lane_bins(6, 7, 1), step=PAIR_STEP),
-        case.window(7, 0x17, sky[2], 65530 - 65536, *lane_bins(7, 8, 1), step=PAIR_STEP),
+        case.window(7, 0x17, sky[2], 65530 - 65536,
+                    *near_transition(case, 7, sky[2], 65530 - 65536, *lane_bins(7, 8, 1), 1,
+                                     step=PAIR_STEP), step=PAIR_STEP),
         case.window(8, 0x18, sky[4], 0, *lane_bins(8, 9, 8), edge=2, step=PAIR_STEP),
-        case.window(9, 0x19, sky[1], 0, *lane_bins(9, 11, 1), step=PAIR_STEP),
+        case.window(9, 0x19, sky[1], 0, *lane_bins(9, 11, 4), step=PAIR_STEP),
     ]
     case.send(40, *first)
 

@@ -547,3 +547,67 @@ def test_bit_edges_meet_running_sums_of_opposite_terms(runs):
     assert kinds == {(False, False), (False, True), (True, False), (True, True)}
     assert min(sizes) < 128 and max(sizes) >= 1024
     assert min(margins) < 0.1
+
+
+# =============================================================================
+# Coverage of the runs that the tile's sign-off replays
+# =============================================================================
+
+def tile_runs():
+    """Runs that designs/acq_tile.json lists: the tile's mutants meet only these."""
+    import json
+    bench = json.loads((ROOT / "designs" / "acq_tile.json").read_text())["bench"]
+    return [entry.split("=", 1)[1] for entry in bench["plusargs"]]
+
+
+def descriptors_of(name):
+    """Descriptors of a run by (window, tag), from its beats in strobe order."""
+    found, words = {}, []
+    for value in read_hex(gen_cases.CASES_DIR / name / "events.hex"):
+        kind = value >> 56
+        if kind in (acq.KIND_BEAT, acq.KIND_BEAT_LAST):
+            words.append(value & 0xFFFFFFFF)
+            if kind == acq.KIND_BEAT_LAST:
+                if acq.check_packet(words) is None:
+                    descriptor = Descriptor.from_words(words)
+                    found[(descriptor.window, descriptor.tag)] = descriptor
+                words = []
+    return found
+
+
+def last_lanes():
+    """The last lane of every tile, which the tile's lane mutants have met least."""
+    return {tile * acq.LANES_PER_TILE + acq.LANES_PER_TILE - 1 for tile in range(acq.TILES)}
+
+
+def test_tile_runs_report_taps_4_and_5_of_a_last_lane(runs):
+    # A dump register word loaded from the wrong tap, or not loaded, shows
+    # only in a reported cell of that tap with a signal in it.
+    for lane in last_lanes():
+        taps = {lane_and_tap(report.window, cell)[1]
+                for name in tile_runs() for words, report in zip(runs[name].results,
+                                                                 runs[name].reports)
+                for cell in (report.best, report.second)
+                if lane_and_tap(report.window, cell)[0] == lane}
+        if {4, 5} <= taps:
+            return
+    pytest.fail("no last lane of a tile reports taps 4 and 5 in the tile's runs")
+
+
+def test_tile_runs_place_a_last_lane_peak_next_to_code_transitions(runs):
+    # The window's code fraction lies within 2^23 below a multiple of 2^26 in
+    # every millisecond of the dwell and bit 23 of its rate is 0, so a code NCO
+    # whose first step of a pass is 2^23 too large moves every chip transition
+    # by one sample.
+    for name in tile_runs():
+        table = descriptors_of(name)
+        for report in runs[name].reports:
+            descriptor = table[(report.window, report.tag)]
+            lanes = {lane_and_tap(report.window, cell)[0]
+                     for cell in (report.best, report.second)}
+            fractions = [descriptor.phase(ms % acq.MS_MODULUS) % (1 << 26)
+                         for ms in range(report.first_ms, report.last_ms + 1)]
+            if (lanes <= last_lanes() and not (descriptor.code_rate >> 23) & 1
+                    and all((1 << 26) - (1 << 23) <= f < (1 << 26) for f in fractions)):
+                return
+    pytest.fail("no reported peak of a last lane lies next to the code transitions")
