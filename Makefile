@@ -208,30 +208,109 @@ tile-timing:
 	  done; \
 	done
 
-# Views against the RTL's ports, after make tile-views
+# Hand-off views read back, after make views
+# Each level's views are compared with its RTL and with each other, and its
+# written constraints are timed against the project's on the final netlist.
 TILE_VIEW_DIR   := $(TILE_DIR)/views
 TILE_CELL_LIB   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-TILE_VIEW_CHECK := $(PYTHON) flow/acq_tile/check_views.py --top acq_tile --cell-lib $(TILE_CELL_LIB)
+TILE_VIEW_CHECK := $(PYTHON_EXE) flow/acq_tile/check_views.py --top acq_tile --cell-lib $(TILE_CELL_LIB)
+VIEW_KIT_LIB     = $(TILE_PLATFORM)/lib/sg13g2_stdcell_$(1).lib
+VIEW_SRAM_LIBS   = $(foreach sram,$(SRAM_NAMES),$(SRAM_LIB_DIR)/$(sram)_$(1).lib)
+VIEW_LAYER_MAP  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+VIEW_KIT_LEFS   := $(TILE_PLATFORM)/lef/sg13g2_tech.lef $(TILE_PLATFORM)/lef/sg13g2_stdcell.lef
 
-.PHONY: check-tile-views test-check-tile-views
+# Views of a level in a folder, and its written constraints with their
+# parasitics: level, folder
+VIEW_FILES  = --lef $(2)/$(1).lef $(addprefix --lib $(2)/$(1)_,$(addsuffix .lib,slow typ fast)) \
+              --netlist $(2)/$(1).v --pwr-netlist $(2)/$(1)_pwr.v --gds $(2)/$(1).gds \
+              --layer-map $(VIEW_LAYER_MAP) --pins $(2)/$(1)_pins.csv
+VIEW_TIMING = --corner slow:$(2)/$(1)_slow.spef --corner fast:$(2)/$(1)_fast.spef \
+              $(foreach mode,$(HANDOFF_MODES),--sdc $(mode):slow:$(2)/$(1)_$(mode).sdc \
+                --sdc $(mode):fast:$(2)/$(1)_$(mode)_fast.sdc)
+
+TILE_VIEW_LINK = --project-sdc $(TILE_SDC) $(addprefix --link-lef ,$(VIEW_KIT_LEFS)) \
+                 --corner-lib slow:$(call VIEW_KIT_LIB,slow_1p08V_125C) \
+                 --corner-lib fast:$(call VIEW_KIT_LIB,fast_1p32V_m40C)
+
+TOP_VIEW_CHECK = $(PYTHON_EXE) flow/acq_tile/check_views.py --top acq_top \
+                 $(addprefix --cell-lib ,$(TILE_CELL_LIB) $(call VIEW_SRAM_LIBS,typ_1p20V_25C)) \
+                 --project-sdc $(TOP_SDC) \
+                 $(addprefix --link-lef ,$(VIEW_KIT_LEFS) \
+                   $(foreach sram,$(SRAM_NAMES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef) \
+                   $(TILE_HANDOFF)/acq_tile.lef) \
+                 $(addprefix --corner-lib slow:,$(call VIEW_KIT_LIB,slow_1p08V_125C) \
+                   $(call VIEW_SRAM_LIBS,slow_1p08V_125C) $(TILE_HANDOFF)/acq_tile_slow.lib) \
+                 $(addprefix --corner-lib fast:,$(call VIEW_KIT_LIB,fast_1p32V_m40C) \
+                   $(call VIEW_SRAM_LIBS,fast_1p32V_m55C) $(TILE_HANDOFF)/acq_tile_fast.lib)
+
+.PHONY: check-views check-tile-views check-top-views test-check-views test-check-tile-views
+check-views:
+	status=0; \
+	$(MAKE) --no-print-directory check-tile-views || status=1; \
+	$(MAKE) --no-print-directory check-top-views || status=1; \
+	exit $$status
+
 check-tile-views:
-	$(TILE_VIEW_CHECK) --lef $(TILE_VIEW_DIR)/acq_tile.lef \
-	  $(addprefix --lib $(TILE_VIEW_DIR)/acq_tile_,$(addsuffix .lib,slow typ fast)) $(TILE_RTL)
+	$(TILE_VIEW_CHECK) $(call VIEW_FILES,acq_tile,$(TILE_HANDOFF)) $(call VIEW_TIMING,acq_tile,$(TILE_HANDOFF)) \
+	  $(TILE_VIEW_LINK) $(TILE_RTL)
 
-# The check must fail on an abstract with a renamed pin and a turned direction
+check-top-views:
+	$(TOP_VIEW_CHECK) $(call VIEW_FILES,acq_top,$(TOP_HANDOFF)) $(call VIEW_TIMING,acq_top,$(TOP_HANDOFF)) \
+	  $(TOP_RTL)
+
+# The check must fail on an abstract with a renamed pin, a turned direction,
+# a pin without its antenna area and a pin shape that the GDS does not hold
 test-check-tile-views:
 	@mkdir -p $(TILE_DIR)/reports
 	sed -e 's/PIN dump_in_i\[3\]/PIN dump_in_j[3]/; s/END dump_in_i\[3\]/END dump_in_j[3]/' \
 	  -e '/PIN scan_out\[0\]/,/END scan_out\[0\]/s/DIRECTION OUTPUT/DIRECTION INPUT/' \
+	  -e '/PIN bc_in_cfg_valid$$/,/END bc_in_cfg_valid/{/ANTENNAGATEAREA/d}' \
+	  -e '/PIN bc_in_rst$$/,/END bc_in_rst/s/RECT  0 /RECT  0.14 /' \
 	  $(TILE_VIEW_DIR)/acq_tile.lef > $(TILE_DIR)/reports/check_views_bad.lef
-	! $(TILE_VIEW_CHECK) --lef $(TILE_DIR)/reports/check_views_bad.lef $(TILE_RTL) \
+	! $(TILE_VIEW_CHECK) --lef $(TILE_DIR)/reports/check_views_bad.lef \
+	  --gds $(TILE_DIR)/6_final.gds --layer-map $(VIEW_LAYER_MAP) $(TILE_RTL) \
 	  > $(TILE_DIR)/reports/check_views_bad.log 2>&1 \
 	  || { cat $(TILE_DIR)/reports/check_views_bad.log; echo "check_views passed a broken abstract"; exit 1; }
 	grep -q "no pin for port dump_in_i\[3\]" $(TILE_DIR)/reports/check_views_bad.log
 	grep -q "pin dump_in_j\[3\] is no port" $(TILE_DIR)/reports/check_views_bad.log
 	grep -q "scan_out\[0\] is input, the RTL has output" $(TILE_DIR)/reports/check_views_bad.log
+	grep -q "input bc_in_cfg_valid has no ANTENNAGATEAREA" $(TILE_DIR)/reports/check_views_bad.log
+	grep -q "bc_in_rst: no [A-Za-z0-9]* pin shape at .* in the GDS" $(TILE_DIR)/reports/check_views_bad.log
 	@cat $(TILE_DIR)/reports/check_views_bad.log
-	@echo "test-check-tile-views: 3 planted faults found"
+	@echo "test-check-tile-views: 5 planted faults found"
+
+# One planted fault a view beside the abstract's, each in a copy of the
+# tile's hand-off views: supplies as plain Liberty pins (the flow's own
+# model), supply ports in the netlist without supplies, a pin on the wrong
+# layer in the pin order, a setup uncertainty off by 0.1 ns and a written
+# file that sources the sign-off tool's script. The constraints are timed
+# in a run of their own on the good netlist, which the planted netlist
+# would not link.
+VIEW_TEST = $(HANDOFF)/test
+
+test-check-views: test-check-tile-views
+	rm -rf $(VIEW_TEST)
+	cp -r $(TILE_HANDOFF) $(VIEW_TEST)
+	cp $(TILE_VIEW_DIR)/acq_tile_slow.lib $(VIEW_TEST)/acq_tile_slow.lib
+	cp $(TILE_HANDOFF)/acq_tile_pwr.v $(VIEW_TEST)/acq_tile.v
+	sed -i 's/^\(west,[0-9]*,scan_in\[0\],input,\)Metal3,/\1Metal2,/' $(VIEW_TEST)/acq_tile_pins.csv
+	sed -i 's/^set_clock_uncertainty -setup 0.2500 clk_core$$/set_clock_uncertainty -setup 0.3500 clk_core/' \
+	  $(VIEW_TEST)/acq_tile_func.sdc
+	sed -i '1i source /opt/signoff/sdc.tcl' $(VIEW_TEST)/acq_tile_shift_fast.sdc
+	! $(TILE_VIEW_CHECK) $(call VIEW_FILES,acq_tile,$(VIEW_TEST)) $(TILE_RTL) \
+	  > $(VIEW_TEST)/check_views_bad.log 2>&1 \
+	  || { cat $(VIEW_TEST)/check_views_bad.log; echo "check_views passed broken views"; exit 1; }
+	! $(TILE_VIEW_CHECK) --lef $(TILE_HANDOFF)/acq_tile.lef --netlist $(TILE_HANDOFF)/acq_tile.v \
+	  $(call VIEW_TIMING,acq_tile,$(VIEW_TEST)) $(TILE_VIEW_LINK) $(TILE_RTL) \
+	  >> $(VIEW_TEST)/check_views_bad.log 2>&1 \
+	  || { cat $(VIEW_TEST)/check_views_bad.log; echo "check_views passed broken constraints"; exit 1; }
+	grep -q "^FAIL .*acq_tile_slow.lib supplies: supply VDD is a plain input pin" $(VIEW_TEST)/check_views_bad.log
+	grep -q "^FAIL .*acq_tile.v supplies: supply VDD is a port of the netlist without supplies" $(VIEW_TEST)/check_views_bad.log
+	grep -q "^FAIL .*acq_tile_pins.csv: scan_in\[0\] at Metal2" $(VIEW_TEST)/check_views_bad.log
+	grep -q "^FAIL .*acq_tile_func.sdc func/slow: setup" $(VIEW_TEST)/check_views_bad.log
+	grep -q "^FAIL .*acq_tile_shift_fast.sdc text: depends on the environment: source" $(VIEW_TEST)/check_views_bad.log
+	@grep "^FAIL" $(VIEW_TEST)/check_views_bad.log
+	@echo "test-check-views: 5 planted faults found, beside test-check-tile-views' 5"
 
 # Checks and picture
 .PHONY: check-tile-floorplan tile-image
@@ -271,21 +350,40 @@ include flow/dump_latency.mk
 # then the top, and the project's own checks. Each step runs however the one
 # before it ended, and the target fails if any of them failed. The tile is
 # finished in a make of its own, because the views take the newest tile
-# database that exists when make starts.
+# database that exists when make starts. The tile's sign-off runs beside the
+# top's flow, and the project's checks beside the top's sign-off, each with
+# its log under build/signoff_logs.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_LOGS := $(BUILD_ROOT)/signoff_logs
+PROJECT_CHECKS := check-tile-floorplan check-top-floorplan flat-timing hold-share \
+                  scan-shift reset-xcheck dump-latency antenna-strict check-views \
+                  test-check-floorplan test-check-top-floorplan test-flat-timing test-hold-share \
+                  test-scan-shift test-reset-xcheck test-dump-latency test-antenna-strict \
+                  test-check-views
 
-.PHONY: signoff
+.PHONY: signoff project-checks
 signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	$(MAKE) --no-print-directory tile-final || status=1; \
+	signoff run signoff/acq_tile.toml -j 4 --record > $(SIGNOFF_LOGS)/acq_tile.log 2>&1 & tile=$$!; \
 	$(MAKE) --no-print-directory views || status=1; \
-	signoff run signoff/acq_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/acq_top.toml -j $(SIGNOFF_JOBS) || status=1; \
-	for check in check-tile-floorplan check-top-floorplan flat-timing hold-share \
-	             scan-shift reset-xcheck dump-latency antenna-strict \
-	             test-check-floorplan test-check-top-floorplan test-flat-timing test-hold-share \
-	             test-scan-shift test-reset-xcheck test-dump-latency test-antenna-strict; do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	wait $$tile || status=1; \
+	cat $(SIGNOFF_LOGS)/acq_tile.log; \
+	signoff run signoff/acq_top.toml -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_LOGS)/acq_top.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory project-checks > $(SIGNOFF_LOGS)/project_checks.log 2>&1 || status=1; \
+	wait $$top || status=1; \
+	cat $(SIGNOFF_LOGS)/acq_top.log; \
+	grep "^project-checks:\|^signoff: " $(SIGNOFF_LOGS)/project_checks.log; \
+	exit $$status
+
+# Every project check, each run however the one before it ended
+project-checks:
+	@status=0; \
+	for check in $(PROJECT_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$check; then result=pass; else result=FAIL; status=1; fi; \
+	  echo "project-checks: $$check $$result, $$(( $$(date +%s) - start )) s"; \
 	done; \
 	exit $$status
 

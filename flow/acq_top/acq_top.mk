@@ -393,43 +393,137 @@ top-timing:
 # ==============================================================================
 # Hand-off views
 # ==============================================================================
-# GDS, abstract, Liberty and parasitics for each corner, netlist, constraints
-# and pin order of each level, collected under build/views.
-HANDOFF := $(BUILD_ROOT)/views
-TOP_VIEW_ABS := $(abspath $(HANDOFF))/acq_top
-TOP_VIEWS := $(addprefix $(HANDOFF)/acq_top/acq_top,.lef _slow.lib _typ.lib _fast.lib .v _pins.csv)
+# GDS, abstract, Liberty and parasitics for each corner, netlists with and
+# without supplies, constraints of each mode and pin order of each level,
+# collected under build/views.
+HANDOFF      := $(BUILD_ROOT)/views
+HANDOFF_ABS  := $(abspath $(HANDOFF))
+TILE_HANDOFF := $(HANDOFF)/acq_tile
+TOP_HANDOFF  := $(HANDOFF)/acq_top
+TOP_VIEW_ABS := $(HANDOFF_ABS)/acq_top
 
-.PHONY: views top-views do-top-views
+# Standalone constraints: <level>_<mode>.sdc at the slow corner and
+# <level>_<mode>_fast.sdc at the fast one. The port budgets count from the
+# register nearest the mean clock arrival, which is picked at each corner
+# (and the tile's input hold margin differs by corner), so one file cannot
+# give both corners sign-off's slacks.
+HANDOFF_MODES := func shift
+HANDOFF_SDC   := $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc _$(mode)_fast.sdc)
+SRAM_LIB_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+SRAM_NAMES    := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# Kit Liberty of each corner, which gives the supply voltage
+KIT_LIBS := slow:$(TILE_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            typ:$(TILE_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+            fast:$(TILE_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# Supplies of each corner's timing model as pg_pin: level, plain models
+# (path less _<corner>.lib), abstract, output folder
+define liberty_pg
+for entry in $(KIT_LIBS); do \
+  corner=$${entry%%:*}; \
+  $(PYTHON) flow/common/liberty_pg.py --macro $(1) --lib $(2)_$$corner.lib --kit-lib $${entry#*:} \
+    --lef $(3) --out $(4)/$(1)_$$corner.lib || exit 1; \
+done
+endef
+
+# ==============================================================================
+# acq_tile hand-off
+# ==============================================================================
+# The tile's extra views come from its final database in sessions of their
+# own, so the tile views stage and what the top reads stay untouched.
+HANDOFF_TILE_ORFS := STAGE_DIR=$(TILE_ABS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                     DESIGN_CONFIG=$(CURDIR)/$(TILE_CONFIG) WORK_HOME=$(HANDOFF_ABS)/orfs/acq_tile \
+                     RTL_DIR=$(RTL_DIR)
+
+TILE_HANDOFF_LOGS := $(HANDOFF_ABS)/orfs/acq_tile/logs/ihp-sg13g2/acq_tile/base
+
+.PHONY: views tile-handoff
 views: tile-views top-views
-	@mkdir -p $(HANDOFF)/acq_tile
-	cp $(VIEW_DIR)/acq_tile.lef $(VIEW_DIR)/acq_tile_*.lib $(VIEW_DIR)/acq_tile_*.spef \
-	   $(VIEW_DIR)/acq_tile_*.sdc $(HANDOFF)/acq_tile/
-	cp $(TILE_DIR)/6_final.gds $(HANDOFF)/acq_tile/acq_tile.gds
-	cp $(TILE_DIR)/6_final.v $(HANDOFF)/acq_tile/acq_tile.v
-	ACQ_ROOT=$(CURDIR) PIN_SOURCE=$(TILE_ABS)/6_final.odb PIN_FILE=$(abspath $(HANDOFF))/acq_tile/acq_tile_pins.csv \
-	  openroad -exit -no_init flow/common/pins.tcl
-	cp $(TOP_DIR)/6_final.gds $(HANDOFF)/acq_top/acq_top.gds
-	@ls -l $(HANDOFF)/acq_tile $(HANDOFF)/acq_top
+	$(MAKE) --no-print-directory tile-handoff
+	cp $(TOP_DIR)/6_final.gds $(TOP_HANDOFF)/acq_top.gds
+	@ls -l $(TILE_HANDOFF) $(TOP_HANDOFF)
 
+tile-handoff:
+	rm -rf $(TILE_HANDOFF)
+	mkdir -p $(TILE_HANDOFF)
+	cp $(VIEW_DIR)/acq_tile.lef $(VIEW_DIR)/acq_tile_*.spef $(TILE_HANDOFF)/
+	cp $(TILE_DIR)/6_final.gds $(TILE_HANDOFF)/acq_tile.gds
+	cp $(TILE_DIR)/6_final.v $(TILE_HANDOFF)/acq_tile.v
+	$(call liberty_pg,acq_tile,$(VIEW_DIR)/acq_tile,$(VIEW_DIR)/acq_tile.lef,$(TILE_HANDOFF))
+	ACQ_ROOT=$(CURDIR) PIN_SOURCE=$(TILE_ABS)/6_final.odb PIN_FILE=$(HANDOFF_ABS)/acq_tile/acq_tile_pins.csv \
+	  openroad -exit -no_init flow/common/pins.tcl
+	@# the fill list is expanded by the flow's make, which reads the tile's closure.mk
+	$(HANDOFF_TILE_ORFS) NETLIST_SOURCE=$(TILE_ABS)/6_final.odb NETLIST_REMOVE_CELLS='$$(TILE_FILL_CELLS)' \
+	  NETLIST_PWR_FILE=$(HANDOFF_ABS)/acq_tile/acq_tile_pwr.v \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/final_netlist.tcl RUN_LOG_NAME_STEM=netlist run > /dev/null
+	@# the modes of a corner run side by side
+	for corner in slow fast; do \
+	  suffix=$$(test $$corner = slow || echo _$$corner); \
+	  jobs=""; \
+	  for mode in $(HANDOFF_MODES); do \
+	    SIGNOFF_MODE=$$mode SIGNOFF_ROLE=$$corner $(HANDOFF_TILE_ORFS) NUM_CORES=2 CORNERS=$$corner \
+	      HANDOFF_SOURCE=$(TILE_ABS)/6_final.odb HANDOFF_SPEF=$(VIEW_ABS)/acq_tile_$$corner.spef \
+	      HANDOFF_SDC=$(HANDOFF_ABS)/acq_tile/acq_tile_$$mode$$suffix.sdc \
+	      RUN_SCRIPT=$(CURDIR)/flow/common/handoff_sdc.tcl RUN_LOG_NAME_STEM=sdc_$${mode}_$$corner run \
+	      > /dev/null & \
+	    jobs="$$jobs $$!"; \
+	  done; \
+	  for job in $$jobs; do wait $$job || exit 1; done; \
+	done
+	grep -h "^handoff sdc" $(TILE_HANDOFF_LOGS)/sdc_*.log
+
+# ==============================================================================
+# acq_top hand-off
+# ==============================================================================
+TOP_VIEWS := $(addprefix $(TOP_HANDOFF)/acq_top,.lef _slow.lib _typ.lib _fast.lib \
+               _slow.spef _typ.spef _fast.spef .v _pwr.v _pins.csv $(HANDOFF_SDC))
+
+TOP_VIEW_LOGS := $(TOP_ABS)/orfs/logs/ihp-sg13g2/acq_top/base
+
+# The platform's typical corner holds the kit's cells alone, so the SRAMs'
+# and the tile's typical views are added for the typical timing view.
+TOP_TYP_LIBS := $(TILE_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(foreach sram,$(SRAM_NAMES),$(SRAM_LIB_DIR)/$(sram)_typ_1p20V_25C.lib) \
+                $(VIEW_ABS)/acq_tile_typ.lib
+
+.PHONY: top-views do-top-views
 top-views: top-final
-	@mkdir -p $(HANDOFF)/acq_top
-	$(STAGE) --stamp $(HANDOFF)/acq_top/views.stamp \
+	@mkdir -p $(TOP_HANDOFF)
+	$(STAGE) --stamp $(TOP_HANDOFF)/views.stamp \
 	  $(addprefix --input ,$(TOP_DIR)/6_final.odb flow/acq_top/top_views.tcl flow/common/pin_order.tcl \
-	    flow/common/lef_antenna.py \
+	    flow/common/lef_antenna.py flow/common/liberty_pg.py flow/common/handoff_sdc.tcl \
 	    flow/common/open.tcl $(TOP_LATE)) \
-	  --value "tools=$(TOOLS)" \
+	  --value "tools=$(TOOLS)" --value "typical=$(TOP_TYP_LIBS)" \
 	  $(addprefix --output ,$(TOP_VIEWS)) \
 	  -- $(MAKE) --no-print-directory do-top-views
 
 do-top-views:
+	rm -f $(TOP_VIEW_ABS)/acq_top*
 	$(TOP_LATE_ORFS) CORNERS=slow VIEW_DIR=$(TOP_VIEW_ABS) VIEW_LEF=$(TOP_VIEW_ABS)/acq_top.lef \
 	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/top_views.tcl RUN_LOG_NAME_STEM=views_slow run
 	openroad -python -exit flow/common/lef_antenna.py --odb $(TOP_ABS)/6_final.odb \
 	  --lef $(TOP_VIEW_ABS)/acq_top.lef 2>&1 | tee $(TOP_REPORTS)/lef_antenna.log
 	$(TOP_LATE_ORFS) CORNERS=fast VIEW_DIR=$(TOP_VIEW_ABS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/top_views.tcl RUN_LOG_NAME_STEM=views_fast run
-	$(TOP_LATE_ORFS) CORNERS=typ VIEW_DIR=$(TOP_VIEW_ABS) \
+	$(TOP_LATE_ORFS) CORNERS=typ TYP_LIB_FILES="$(TOP_TYP_LIBS)" VIEW_DIR=$(TOP_VIEW_ABS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/top_views.tcl RUN_LOG_NAME_STEM=views_typ run
+	$(call liberty_pg,acq_top,$(TOP_REPORTS)/views_acq_top,$(TOP_VIEW_ABS)/acq_top.lef,$(TOP_VIEW_ABS))
+	@# the modes of a corner run side by side, two threads each
+	for corner in slow fast; do \
+	  suffix=$$(test $$corner = slow || echo _$$corner); \
+	  jobs=""; \
+	  for mode in $(HANDOFF_MODES); do \
+	    SIGNOFF_MODE=$$mode SIGNOFF_ROLE=$$corner $(TOP_LATE_ORFS) NUM_CORES=2 CORNERS=$$corner \
+	      HANDOFF_SOURCE=$(TOP_ABS)/6_final.odb HANDOFF_SPEF=$(TOP_VIEW_ABS)/acq_top_$$corner.spef \
+	      HANDOFF_SDC=$(TOP_VIEW_ABS)/acq_top_$$mode$$suffix.sdc \
+	      RUN_SCRIPT=$(CURDIR)/flow/common/handoff_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$${mode}_$$corner run \
+	      > /dev/null & \
+	    jobs="$$jobs $$!"; \
+	  done; \
+	  for job in $$jobs; do wait $$job || exit 1; done; \
+	done
+	grep -h "^handoff sdc" $(TOP_VIEW_LOGS)/views_sdc_*.log
 
 # Routed top without its supply nets, drawn like the placed picture
 .PHONY: top-route-image

@@ -2,7 +2,9 @@
 # pin_order.tcl : pin order of a block for integration
 # ==============================================================================
 
-# One row a pin, along each edge in the order of its coordinate
+# One row a signal pin: its edge, its place along the edge counted from 1
+# (west and east from the south, north and south from the west), layer and
+# centre. The supplies are left out, since their pins are the grid's stripes.
 proc write_pin_order {file_name} {
     set block [ord::get_db_block]
     set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -29,11 +31,13 @@ proc write_pin_order {file_name} {
             $layer [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
     set handle [open $file_name w]
-    puts $handle "side,pin,direction,layer,x_um,y_um"
+    puts $handle "edge,order,pin,direction,layer,x_um,y_um"
     foreach side {west north east south} {
+        set order 0
         foreach row [lsort -integer -index 1 [lsearch -all -inline -index 0 $rows $side]] {
             lassign $row side along name direction layer x y
-            puts $handle [format "%s,%s,%s,%s,%.3f,%.3f" $side $name $direction $layer $x $y]
+            incr order
+            puts $handle [format "%s,%d,%s,%s,%s,%.3f,%.3f" $side $order $name $direction $layer $x $y]
         }
     }
     close $handle
