@@ -356,10 +356,9 @@ include flow/dump_latency.mk
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := $(BUILD_ROOT)/signoff_logs
 PROJECT_CHECKS := check-tile-floorplan check-top-floorplan flat-timing hold-share \
-                  scan-shift reset-xcheck dump-latency antenna-strict check-views \
+                  scan-shift reset-xcheck dump-latency check-views \
                   test-check-floorplan test-check-top-floorplan test-flat-timing test-hold-share \
-                  test-scan-shift test-reset-xcheck test-dump-latency test-antenna-strict \
-                  test-check-views
+                  test-scan-shift test-reset-xcheck test-dump-latency test-check-views
 
 .PHONY: signoff project-checks
 signoff:

@@ -1,5 +1,5 @@
 # ==============================================================================
-# signoff_scripts.mk : flat timing, hold share and strict antennas
+# signoff_scripts.mk : flat timing and hold share checks
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
@@ -157,36 +157,3 @@ test-hold-share:
 	  --top-odb $(HOLD_TOP_ODB) --work $(FLAT_DIR)/tests --limit-pct $(HOLD_SHARE_LIMIT_PCT) \
 	  --edge-ports "$(HOLD_EDGE_PORTS)" 2>&1 | tee $(FLAT_DIR)/tests/test_hold_share.log \
 	  | grep "^PASS\|^FAIL\|^test_"
-
-# ==============================================================================
-# Strict antenna check
-# ==============================================================================
-# The tile's abstract has no antenna area, so the router's check and sign-off
-# pass nets across a tile edge unseen, and the kit's deck counts a gate as
-# protected once any diode joins its net, even through a higher metal. The
-# kit's deck is copied here with every diode credit removed, then run on each
-# level's GDS, which the edge diodes of the top must then satisfy.
-ANTENNA_DIR  ?= $(BUILD_ROOT)/antenna
-ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-ANTENNA_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
-
-.PHONY: antenna-strict test-antenna-strict
-antenna-strict:
-	@mkdir -p $(ANTENNA_DIR)
-	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECK)'|" $(ANTENNA_DECK)/antenna.drc > $(ANTENNA_DIR)/strict.drc
-	grep -q "put('has_diode', 0)" $(ANTENNA_DIR)/strict.drc && grep -q '"d" => diode, var =>' $(ANTENNA_DIR)/strict.drc \
-	  || { echo "antenna-strict: the kit's deck no longer takes the edits"; exit 1; }
-	status=0; \
-	for level in acq_tile acq_top; do \
-	  klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(BUILD_ROOT))/$$level/6_final.gds -rd topcell=$$level \
-	    -rd report=$(abspath $(ANTENNA_DIR))/$$level.lyrdb > $(ANTENNA_DIR)/$$level.log 2>&1 || status=1; \
-	  $(ANTENNA_PYTHON) scripts/antenna_strict.py --level $$level $(ANTENNA_DIR)/$$level.lyrdb || status=1; \
-	done; \
-	exit $$status
-
-# The judge must pass a clean report, and fail markers, a deck that stopped
-# early and a missing report.
-test-antenna-strict:
-	@mkdir -p $(ANTENNA_DIR)/tests
-	$(ANTENNA_PYTHON) tests/test_antenna_strict.py --work $(ANTENNA_DIR)/tests

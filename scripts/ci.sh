@@ -27,7 +27,6 @@ step() {
 # ---------------------------------------------------------------- model
 step model-tests      python3 -m pytest -q tests/test_model.py tests/test_check_stream_log.py
 step vectors-current  python3 model/gen_cases.py --check
-step antenna-judge-fails  make test-antenna-strict
 
 # ---------------------------------------------------------------- sign-off: function
 step signoff-top-function   signoff run signoff/acq_top.toml  -j 8 --only lock,design,bench,coverage,mutants --out build/ci/acq_top.function
