@@ -68,7 +68,7 @@ with its ``run.*.log.cmd`` arguments.
      - 76.8 s
 
 The last column sums the wall times that Verilator printed in the top's
-whole sign-off run (``runs/acq_top_signoff.txt``); sign-off's own note on
+whole sign-off run (``runs/acq_top_signoff_04b6844.txt``); sign-off's own note on
 that run gives 73 s. The same nine runs took 53 s on 2026-12-21, also on
 the idle machine.
 
@@ -115,7 +115,7 @@ The machine was replaced after the runs of 2026-12-22 morning (15
 cores, AMD EPYC). Both levels were rebuilt on it from an empty build
 folder (``runs/clean_rebuild.rst``), and the bench binary that sign-off
 built in the top's whole sign-off run (commit 04b6844,
-``runs/acq_top_signoff.txt``) was run again with its ``run.*.log.cmd``
+``runs/acq_top_signoff_04b6844.txt``) was run again with its ``run.*.log.cmd``
 arguments, one run after another, on the idle machine.
 
 .. list-table:: Wall time of the nine runs on the replacement machine

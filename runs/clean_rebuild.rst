@@ -58,7 +58,7 @@ The tile's whole sign-off run on the rebuilt tile
 (``signoff run signoff/acq_tile.toml -j 4 --record``, commit e12ecdc) ends
 in SIGNOFF PASS with 27 checks and the figures of the earlier passes: setup
 +0.333 ns, hold +0.043 ns, 31.56 mW, 24,560 synthesised cells
-(recorded in ``runs/acq_tile_signoff.txt`` until the run of the next section replaced it).
+(its log was replaced by that of the run of the next section, ``runs/acq_tile_signoff_04b6844.txt``).
 
 ``make signoff`` went on to its own run of the tile's sign-off (SIGNOFF
 PASS) and had started the top's whole sign-off run when it was stopped,

@@ -557,3 +557,21 @@ means the stage does not produce the figure.
      - 0
      - 1,327,774
      - top_clock_round
+   * - ``acq_tile``, release build
+     - sign-off of ``make signoff`` in a clean clone of commit 8457b75: SIGNOFF PASS, 27 checks; ``--release``: SIGNOFF PASS, 29 checks
+     - +0.322 (sign-off)
+     - 0.000
+     - +0.038 (fast)
+     - --
+     - 0
+     - 511,470
+     - release_build
+   * - ``acq_top``, release build
+     - routed on the release tile (0 violations, 1 antenna round), first ECO round written; stopped with the session before the later ECO rounds
+     - +0.017 (global route)
+     - --
+     - -0.421 (global route)
+     - --
+     - 0
+     - --
+     - release_build

@@ -1,17 +1,17 @@
 name,figure,value
 acq_tile,bench_windows_realtime,10
-acq_tile,cell_area_um2,511490
+acq_tile,cell_area_um2,511470
 acq_tile,core_area_um2,839536
 acq_tile,die_area_um2,853194
 acq_tile,excepted_endpoints,0
 acq_tile,exceptions,2
-acq_tile,hold_slack_ns,0.042942
+acq_tile,hold_slack_ns,0.038234
 acq_tile,period_ns,8.427
-acq_tile,power_mw,31.5588
-acq_tile,setup_slack_ns,0.332981
+acq_tile,power_mw,31.5574
+acq_tile,setup_slack_ns,0.321881
 acq_tile,synth_cells,24560
 acq_tile,timed_endpoints,18910
-acq_tile,wire_length_um,1.14532e+06
+acq_tile,wire_length_um,1.14538e+06
 acq_top,bench_windows_realtime,10
 acq_top,cell_area_um2,1.32777e+06
 acq_top,core_area_um2,8.12197e+06
