@@ -20,7 +20,7 @@ help:
 	@echo "top-synth top-floorplan top-pdn top-place"
 	@echo "check-top-floorplan test-check-floorplan test-check-top-floorplan"
 	@echo "top-cts top-grt top-route top-final views signoff"
-	@echo "flat-timing hold-share scan-shift reset-xcheck dump-latency and their test- targets"
+	@echo "flat-timing hold-share scan-shift reset-xcheck dump-latency check-views and their test- targets"
 
 # ==============================================================================
 # acq_tile
