@@ -160,7 +160,8 @@ Whole sign-off run
 ``signoff run signoff/acq_top.toml -j 12 --record`` on the new final
 database, started on commit 0823a82 with the tile's report of its whole
 run on commit 7eb6fe5 in place (its own output folder; selected lines, the
-whole output with its header is ``runs/acq_top_signoff.txt``):
+whole output with its header is ``runs/acq_top_signoff.txt`` as committed
+in 585add0; later runs have replaced that file, and git keeps this one):
 
 .. code-block:: text
 
@@ -181,7 +182,7 @@ tile's report then in place was that of commit 45c65ec, and the tile's
 configuration lists every RTL file for its bench, so the peak unit's later
 change (commit 41b8bfc) counted. The tile's whole run was made again, and
 once more after the bench change below, since its configuration lists the
-bench too (``runs/acq_tile_signoff.txt``, SIGNOFF PASS, 27 checks, the
+bench too (``runs/acq_tile_signoff.txt`` as committed in 0de9ada, SIGNOFF PASS, 27 checks, the
 same figures each time).
 
 Mutant 23

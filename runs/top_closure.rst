@@ -5,7 +5,8 @@ acq_top: closure build (extraction, clock tree limits, ECO on sign-off parasitic
 The top was rebuilt from synthesis on the reset constraint of commit 048105b,
 with the flow changes of commits 58a1724 to 6b3b2f8. The tile was not
 rebuilt; its whole sign-off run was repeated on the changed bench and passed
-(``runs/acq_tile_signoff.txt``).
+(``runs/acq_tile_signoff.txt`` as committed in cdbfbd3; later runs have
+replaced that file, and git keeps this one).
 
 Why the flow and sign-off disagreed
 ===================================

@@ -8,7 +8,8 @@ the top's constraints and late stages. The tile came out as before: at the
 slow corner its flow report reads an internal clock latency of 1.649, 1.915
 and 1.984 ns (minimum, mean, maximum), setup +0.161 ns and hold +0.179 ns on
 its own extraction, and its whole sign-off run passed with the same figures as
-the previous build (``runs/acq_tile_signoff.txt``). The top's synthesis,
+the previous build (``runs/acq_tile_signoff.txt`` as committed in 6b6b60e;
+later runs have replaced that file, and git keeps this one). The top's synthesis,
 placement and clock tree also repeated the previous build (16 chain stages,
 2,757 hold buffers after the tree).
 
