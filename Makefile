@@ -376,10 +376,29 @@ signoff:
 	grep "^project-checks:\|^signoff: " $(SIGNOFF_LOGS)/project_checks.log; \
 	exit $$status
 
-# Every project check, each run however the one before it ended
+# Every project check, each run however the one before it ended.
+# Flat timing reads the parasitics that the top's sign-off extracts
+# (build/signoff/acq_top/parasitics), and that run empties its folder when it
+# starts. While a sign-off run of the top still writes its log (fuser), as in
+# make signoff, the flat checks therefore wait for the parasitics verdict in
+# that log, an hour at most; a missing file then fails them as before.
+FLAT_WAIT_LOG     := $(SIGNOFF_LOGS)/acq_top.log
+FLAT_WAIT_SECONDS := 3600
 project-checks:
 	@status=0; \
 	for check in $(PROJECT_CHECKS); do \
+	  case $$check in *flat-timing) \
+	    waited=0; \
+	    command -v fuser > /dev/null || { echo "project-checks: fuser (psmisc) is needed to see a sign-off run"; exit 1; }; \
+	    while [ -f $(FLAT_WAIT_LOG) ] && fuser -s $(FLAT_WAIT_LOG) \
+	          && ! grep -Eq '^SIGNOFF |^[A-Z/]+ +parasitics ' $(FLAT_WAIT_LOG); do \
+	      if [ $$waited -ge $(FLAT_WAIT_SECONDS) ]; then \
+	        echo "project-checks: no parasitics verdict in $(FLAT_WAIT_LOG) after $$waited s"; break; \
+	      fi; \
+	      sleep 20; waited=$$((waited + 20)); \
+	    done; \
+	    [ $$waited -gt 0 ] && echo "project-checks: $$check waited $$waited s for the top's parasitics"; \
+	  esac; \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$check; then result=pass; else result=FAIL; status=1; fi; \
 	  echo "project-checks: $$check $$result, $$(( $$(date +%s) - start )) s"; \
