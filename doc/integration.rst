@@ -106,7 +106,7 @@ Supply                 ``VDD`` 1.20 V nominal, ``VSS``, one domain
 Pin layer              TopMetal2, horizontal, edge to edge
 Strap width            2.20 um
 Strap pitch            75.60 um per net, first strap 13.60 um above the south edge
-Pin shapes             52 ``VDD`` and 54 ``VSS`` (build of commit 04b6844)
+Pin shapes             52 ``VDD`` and 54 ``VSS`` (release build, sign-off ``ir``)
 Below the pins         TopMetal1 straps of the same width and pitch, vertical
 =====================  =====================================================
 
@@ -117,20 +117,23 @@ Clocks
 enters the macro at one pin and is distributed inside. The chip's clock tree
 sees each pin as a sink with the internal insertion delay given in the table
 below, from the clock pin to the registers and SRAM clock pins, on the final
-layout with sign-off's parasitics (``make flat-timing``). The chip should
-balance the pin to the mean of the range.
+layout with sign-off's parasitics, both levels' netlists linked flat
+(``make flat-timing``; for ``clk_fabric`` the same target with
+``FLAT_CLOCK=clk_fabric``). The chip should balance the pin to the mean of
+the range. ``clk_fabric`` reaches no tile register.
 
 ================  ======  ==========================================  ==============
-Clock             Corner  Insertion delay inside the macro            Build
+Clock             Corner  Insertion delay inside the macro            Sinks
 ================  ======  ==========================================  ==============
-``clk_core``      slow    3.363 to 3.991 ns, mean 3.661 ns            commit 04b6844
-``clk_core``      fast    1.446 to 1.811 ns                           commit 04b6844
-``clk_fabric``    slow    not yet reported by ``make flat-timing``    --
-``clk_fabric``    fast    not yet reported by ``make flat-timing``    --
+``clk_core``      slow    3.476 to 4.082 ns, mean 3.791 ns            30,273
+``clk_core``      fast    1.524 to 1.845 ns, mean 1.656 ns            30,273
+``clk_fabric``    slow    1.184 to 1.457 ns, mean 1.239 ns            675
+``clk_fabric``    fast    0.528 to 0.672 ns, mean 0.557 ns            675
 ================  ======  ==========================================  ==============
 
-The figures come from the final layout of the build of commit 04b6844. The
-release build's layout differs from it in detail and will replace them.
+The figures come from the release build of commit ee1af93
+(``runs/release_build.rst``, "Project checks" and "Clock insertion of
+clk_fabric").
 
 Port budgets
 ============

@@ -2,37 +2,78 @@
 Release 1.0
 =====================================================================
 
-Release 1.0 has not been made. It is to come from the release build of the
-closure work (``runs/release_build.rst``) once that build passes at both
-levels, and that build's top had not reached sign-off when the session that
-started it ended. This record lists what stands for the release and what is
-open.
+Release 1.0 has not been made. Its release build (commit ee1af93) signed
+off ``acq_tile`` in ``make signoff`` and with ``--release``. At the top,
+every check passed except two items: the top's run in ``make signoff`` had
+not ended its ``drc`` check (the kit's extra rules) when this record was
+written, and the top's ``--release`` run failed only ``record``, because it
+ran before this build's figures were recorded. This record lists what
+stands and what is open.
 
-Standing
+Build
+=====
+
+The release build is one ``make signoff`` in a clean clone of commit
+ee1af93 with an empty build folder, recorded in ``runs/release_build.rst``.
+Both levels' final databases, GDS and hand-off views come from it.
+
+Sign-off
 ========
 
-* ``acq_tile``: the release build of commit 8457b75 signed it off
-  (SIGNOFF PASS, 27 checks), and ``signoff run signoff/acq_tile.toml
-  --release -j 4`` on that build ended in "SIGNOFF PASS acq_tile: 29 passed;
-  not applicable: frozen, macros, rebuilt, levels, faults"
-  (``runs/acq_tile_release.txt``).
-* ``make views`` writes every hand-off view of both levels (GDS, abstract
-  with antenna data, Liberty at slow, typical and fast with supplies as
-  ``pg_pin``, netlists with and without supplies, SPEF for each corner,
-  standalone constraints of each mode at slow and fast, pin order).
-  ``make check-views`` reads them back, and ``make test-check-views`` shows
-  it failing on planted faults. The integration datasheet
-  (``doc/integration.rst``) describes the views and the macro's hookup.
+.. list-table::
+   :header-rows: 1
 
-Open
-====
+   * - Run
+     - Verdict
+     - Log
+   * - ``acq_tile`` in ``make signoff`` (``-j 4 --record``)
+     - SIGNOFF PASS, 28 passed; not applicable: frozen, macros, rebuilt,
+       levels, faults, record
+     - ``runs/acq_tile_signoff.txt``
+   * - ``acq_tile`` with ``--release`` (``-j 3``)
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, macros, rebuilt,
+       levels, faults
+     - ``runs/acq_tile_release.txt``
+   * - ``acq_top`` in ``make signoff`` (``-j 8 --record``)
+     - no verdict yet: 27 checks passed up to ``mutants``; ``drc`` (with the
+       kit's extra rules) still running at 06:01 UTC
+     - ``runs/acq_top_signoff.txt``
+   * - ``acq_top`` with ``--release`` (``-j 6``), beside the run above
+     - SIGNOFF FAIL, 30 passed; failed: record; not applicable: frozen,
+       rebuilt, faults. The one failure: "setup_slack_ns: 0.24574, recorded
+       as 0.067677 (within 0.169)", since this run started before the run
+       above had recorded the release build's figures.
+     - ``runs/acq_top_release.txt``
 
-* The top's release build: ECO rounds after the first, final database,
-  views, sign-off at the top and the project's checks did not run
-  (``runs/release_build.rst``, "What did not run").
-* ``signoff run signoff/acq_top.toml --release`` was not run, since the
-  release build's top did not reach its final database.
-* ``make check-views`` has not run on a final top database; the top's GDS
-  against its abstract was never compared.
-* The clock insertion delays of the datasheet come from the build of commit
-  04b6844, and ``clk_fabric``'s are not reported by ``make flat-timing``.
+Views
+=====
+
+``make views`` wrote for each level, under ``build/views/NAME/``: the GDS
+as signed off, the abstract with antenna data on every pin, Liberty at
+slow, typical and fast with ``VDD`` and ``VSS`` as ``pg_pin``, the netlist
+with and without supply connections, SPEF at each corner, standalone
+constraints of each mode (``func``, ``shift``) at slow and at fast, and the
+pin order. ``make check-views`` read them back in the release build's
+project checks: ``check_views acq_tile: PASS`` and ``check_views acq_top:
+PASS``, the GDS of each level agreeing with its abstract on the outline and
+every pin, the Liberty and netlist pins matching the RTL ports, and the
+written constraints giving the same worst slacks as the project's at slow
+and fast in both modes. ``make test-check-views`` found its planted faults.
+The views are not committed; they rebuild from the committed files with
+``make views``. The integration datasheet (``doc/integration.rst``)
+describes them and gives the clock insertion delays of this build.
+
+What was not run or is open
+===========================
+
+* The top's verdict in ``make signoff`` (its ``drc`` with the kit's extra
+  rules), and with it the top's figures in ``runs/signoff.csv``.
+* The top's ``--release`` run on those recorded figures.
+
+* The kit's density rules: sign-off's ``drc`` does not check density, and
+  the GDS holds no metal fill (datasheet, "Metal fill").
+* The bench's nine runs take 57 s on this machine against the 40 s budget
+  (``runs/release_build.rst``, "Bench time").
+* The tile is signed off through the top's bench; tile mutant survivor 6
+  changes the tile's own ``dump_out_q`` port and would need a bench at the
+  tile's ports (test plan, "Mutants that no port shows").

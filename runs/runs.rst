@@ -575,3 +575,21 @@ means the stage does not produce the figure.
      - 0
      - --
      - release_build
+   * - ``acq_tile``, release build of commit ee1af93
+     - sign-off of ``make signoff`` in a clean clone: SIGNOFF PASS, 28 checks; ``--release``: SIGNOFF PASS, 29 checks
+     - +0.322 (sign-off)
+     - 0.000
+     - +0.038 (fast)
+     - --
+     - 0
+     - 511,470
+     - release_build
+   * - ``acq_top``, release build of commit ee1af93
+     - final database after five ECO rounds; sign-off of ``make signoff``: 27 checks pass up to ``mutants``, ``drc`` with the kit's extra rules not ended at the time of the record; ``--release``: 30 checks pass, ``record`` fails against the older recorded figures; every project check passes
+     - +0.246 (sign-off)
+     - 0.000
+     - +0.029 (fast)
+     - --
+     - 0 (``--release`` drc)
+     - 1,330,182
+     - release_build

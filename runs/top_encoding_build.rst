@@ -140,8 +140,8 @@ Sign-off run on the first round's final database
 ================================================
 
 ``signoff run signoff/acq_top.toml -j 8 --record`` ran in the second
-checkout on that database (flow of commit 6a10e40). There ``../shared`` is
-absent, so ``lock`` reported N/A (nothing compared); the whole run from the
+checkout on that database (flow of commit 6a10e40). There the locked limits
+were not beside the checkout, so ``lock`` reported N/A (nothing compared); the whole run from the
 repository's own checkout is still to be made. Its lines up to the time of
 writing:
 

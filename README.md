@@ -10,65 +10,73 @@ grid SRAM per window and reports the best and second cell of each window
 over AXI4-Stream. The design, its interface, the integration datasheet and
 the design review are in `doc/`.
 
-<img src="runs/acq_top_route.png" width="800" alt="routed acq_top of the build of commit 04b6844: SRAM field, logic column and four tiles">
+<img src="runs/acq_top_route.png" width="800" alt="routed acq_top of the release build: SRAM field, logic column and four tiles">
 
 ## Targets and results
 
 The release build (`runs/release_build.rst`) is one `make signoff` in a
-clean clone of commit 8457b75 with an empty build folder. Its tile was
-signed off; its top had not reached sign-off when this record was written,
-so the top's closure figures below still come from the whole sign-off run
-of the build of commit 04b6844 (`runs/acq_top_signoff_04b6844.txt`), on a
-tile that differs from the release tile in detailed placement. Each row
-names its run.
+clean clone of commit ee1af93 with an empty build folder (fast-forwarded to
+commit 4c816e3, which changes only the project-checks recipe, before that
+step). Every figure below comes from it, on its final databases, unless
+the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Windows in real time (`bench_windows_realtime`) | at least 10 | 10, every window of the three-lane build | sign-off `goals`, release build (tile) |
-| `clk_core` 8.427 ns, `acq_tile` | setup at slow, hold at slow and fast | setup +0.322 ns, hold +0.038 ns, sign-off extraction | sign-off `slack`, release build (`runs/acq_tile_signoff.txt`) |
-| `clk_core` 8.427 ns, `acq_top` | setup at slow, hold at slow and fast | setup +0.068 ns at slow, hold +0.025 ns (lowest over the corners), both modes | sign-off `slack`, build of commit 04b6844 |
-| `clk_fabric` 13.333 ns | setup at slow | met (no `clk_fabric` item fails) | sign-off `slack`, build of commit 04b6844 |
-| Tile outline (`die_area_um2`) | at most 853,200 um2 | 853,194 um2 (654.24 x 1,304.10 um) | sign-off `goals`, release build (tile) |
-| Top outline (`die_area_um2`) | at most 8,287,400 um2 | 8,287,380 um2 (6,107.04 x 1,357.02 um, 4.500:1) | sign-off figures, build of commit 04b6844 |
+| Windows in real time (`bench_windows_realtime`) | at least 10 | 10, every window of the three-lane build | sign-off `goals` |
+| `clk_core` 8.427 ns, `acq_tile` | setup at slow, hold at slow and fast | setup +0.322 ns, hold +0.038 ns, sign-off extraction | sign-off `slack` (`runs/acq_tile_signoff.txt`) |
+| `clk_core` 8.427 ns, `acq_top` | setup at slow, hold at slow and fast | setup +0.246 ns, hold +0.029 ns (lowest over corners and modes) | sign-off `slack`, 39 of 39 (`runs/acq_top_signoff.txt`) |
+| `clk_fabric` 13.333 ns | setup at slow | met (no `clk_fabric` item fails) | sign-off `slack` |
+| Tile outline (`die_area_um2`) | at most 853,200 um2 | 853,194 um2 (654.24 x 1,304.10 um) | sign-off `goals` |
+| Top outline (`die_area_um2`) | at most 8,287,400 um2 | 8,287,380 um2 (6,107.04 x 1,357.02 um, 4.500:1) | sign-off `goals` (`--release` run) |
 | Tile utilization | 58% | 57.8% placed, before the clock tree | `runs/tile_placement.rst` |
-| Channels between tiles | at most 20 um | 19.68 um | `runs/top_placement.rst` |
+| Channels between tiles | at most 20 um | 19.68 um | `make check-top-floorplan` |
 | Lanes per tile | 3 or 4, nearest 18,500 cells | 3 (24,594 cells; 32,357 at four) | `runs/first_synthesis.rst` |
-| Insertion delay, flat | at most 5.1 ns | 3.363 to 3.991 ns at slow, 1.446 to 1.811 ns at fast | `make flat-timing`, build of commit 04b6844 |
-| Skew over all sinks, flat | at most 0.7 ns | 0.628 ns at slow, 0.365 ns at fast | `make flat-timing`, build of commit 04b6844 |
-| Neighbour crossings, flat | setup and hold at slow and fast | 173 of 173 flat items pass | `make flat-timing`, build of commit 04b6844 |
-| Tile clock pins | within 30 ps at each corner | sign-off `clocks` 16 of 16 | build of commit 04b6844 |
-| Hold buffers | under 10% of cell area | tile 0.33%, top 5.03% | `make hold-share`, build of commit 04b6844 |
-| Static IR drop | 1.5% in each level | tile 0.110% (1.32 mV, release build); top 0.172% (build of commit 04b6844) | sign-off `ir` |
-| Antennas | no violation | tile: sign-off `antenna` passes (release build); top: sign-off `antenna` passes and judges the nets into the tiles on the first ECO round's database of a development build of commit 8457b75's flow | `runs/antenna_lef.rst` |
-| Routing and DRC | no violation | tile: `routing` and `drc` pass (release build); top: 0 router violations, 0 KLayout markers (build of commit 04b6844) | sign-off `routing`, `drc` |
-| Power on the workload | reported | tile 31.56 mW (release build); top 188.1 mW (build of commit 04b6844) | sign-off `power` |
-| Scan chains | every chain shifts | 12 of 12 at their specified length | `make scan-shift`, build of commit 04b6844 |
-| Control outputs after reset | never unknown | known after both resets | `make reset-xcheck`, build of commit 04b6844 |
-| Lane to combiner | at most 9 cycles | 3, 5, 7 and 9 cycles from tiles 0 to 3 | `make dump-latency`, build of commit 04b6844 |
-| Gate-level simulation | every run passes | tile 4 of 4 (release build); top 18 of 18 (build of commit 04b6844) | sign-off `gatesim` |
-| Coverage | 90% of lines and branches | top 98.4% and 96.7%, tile 99.0% and 98.9% | sign-off `coverage`, CI dry run of commit 1b98b4c |
-| Mutants | 85% of 30, 70% of 20 | top 26 of 30 and 20 of 20; tile 29 of 30 and 19 of 20 | sign-off `mutants`, CI dry run of commit 1b98b4c and release build (tile) |
-| Bench run time | runs under 40 s | not measured on an idle machine since the `workload` change of commit 602c297; 70 s in the CI dry run beside the release build (28.3 s idle before the change, `runs/bench_time.rst`) | sign-off `bench` note |
+| Insertion delay, flat | at most 5.1 ns | `clk_core` 3.476 to 4.082 ns at slow, 1.524 to 1.845 ns at fast | `make flat-timing` |
+| Skew over all sinks, flat | at most 0.7 ns | 0.606 ns at slow, 0.320 ns at fast | `make flat-timing` |
+| Neighbour crossings, flat | setup and hold at slow and fast | 173 of 173 flat items pass; worst flat setup +0.246 ns, hold +0.029 ns | `make flat-timing` (`runs/release_flat_timing.txt`) |
+| Tile clock pins | within 30 ps at each corner | sign-off `clocks` 16 of 16 | sign-off `clocks` |
+| Hold buffers | under 10% of cell area | tile 0.33%, top 5.19% | `make hold-share` |
+| Static IR drop | 1.5% in each level | both pass sign-off `ir` | sign-off `ir` |
+| Antennas | no violation | both levels pass sign-off `antenna`, which judges the nets into the tiles | sign-off `antenna` |
+| Routing and DRC | no violation | tile `routing` and `drc` pass; top `routing` passes, `drc` passes in the `--release` run (which leaves out the kit's extra rules at this size), its `drc` in `make signoff`, which runs the kit's extra rules too, had not ended when this was written (two decks on one core each, running since 04:42 and 05:35 UTC) | sign-off `routing`, `drc` |
+| Power on the workload | reported | tile 31.56 mW, top 188.41 mW | sign-off `power` |
+| Scan chains | every chain shifts | 12 of 12 at their specified length | `make scan-shift` |
+| Control outputs after reset | never unknown | 3 control outputs, 409 samples, 0 failures | `make reset-xcheck` |
+| Lane to combiner | at most 9 cycles | 3, 5, 7 and 9 cycles from tiles 0 to 3 | `make dump-latency` |
+| Gate-level simulation | every run passes | tile 4 of 4, top 18 of 18 | sign-off `gatesim` |
+| Coverage | 90% of lines and branches | sign-off `coverage` passes at both levels | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 | sign-off `mutants` passes at both levels (survivors: tile 6 and 100, top 1, 5, 11 and 21) | sign-off `mutants` |
+| Bench run time | runs under 40 s | **not met**: 57 s for the nine runs one after another on this machine, nearly idle (the bench of commit 04b6844 takes 54 s there); 28.3 s on the machine of 2026-12-22 | `runs/release_build.rst`, "Bench time"; `runs/bench_time.rst` |
 
 ## Status
 
-`acq_tile` is signed off: in the release build its sign-off ends in
-SIGNOFF PASS (27 checks passed, `lock` not applicable beside the clone),
-and `signoff run --release` on the same build ends in SIGNOFF PASS with 29
-checks passed, `lock` and `record` among them.
+`acq_tile` is signed off from the release build: its sign-off in `make
+signoff` ends in SIGNOFF PASS (28 checks passed, `lock` among them), and
+`signoff run --release` on the same build ends in SIGNOFF PASS with 29
+checks passed.
 
-`acq_top` is not signed off from the release build yet. Its flow was in the
-ECO rounds after routing when this record was written, so its sign-off and
-the project's checks had not run. The last whole sign-off run of the top, on
-the build of commit 04b6844, passed every check except the throughput goal,
-which the corrected locked limit (at least 10 windows) now meets. The
-pending list (`signoff/pending`) is empty.
+`acq_top`: in the release build's `make signoff`, every check of the top's
+sign-off passed up to `mutants` (27 checks, `slack` 39 of 39), and every
+project check and its `test-` target passed (`runs/release_project_checks.txt`).
+That run's `drc` check, which there includes the kit's extra rules, had not
+ended when this record was committed (two of its decks were still running
+on one core each, since 04:42 and 05:35 UTC), so the top has no SIGNOFF
+verdict from `make signoff` yet and `--record` has not written its figures.
 
-The tile's abstract now carries antenna gate and diffusion areas on every
-pin, so sign-off's own antenna check judges the nets into the tiles, and the
-strict run of the kit's antenna deck that stood in for it was removed. Three
-tile mutants that survived before are killed by the `workload` run. The six
-survivors left are argued from the RTL in the test plan
+The `--release` run of the top on the same database passed 30 checks,
+`drc` among them without the kit's extra rules, and failed `record` alone:
+it ran beside `make signoff` and so compared its figures with those
+recorded from the build of commit 04b6844 (setup 0.24574 ns against
+0.067677 ns recorded, tolerance 0.169 ns). Once `make signoff` has written
+the release build's figures to `runs/signoff.csv`, the `--release` run is
+to be repeated.
+
+The bench's nine runs take 57 s on this machine (budget 40 s); the bench of
+commit 04b6844 takes 54 s here, so the cause is the machine and the RTL's
+111 clock gates (`runs/bench_time.rst`), not the bench. The pending list
+(`signoff/pending`) is empty; the bench time is not a sign-off item.
+
+The six mutant survivors are argued from the RTL in the test plan
 (`tests/cases/README.rst`, "Mutants that no port shows"). Tile survivor 6
 changes the tile's own `dump_out_q` port but no port of `acq_top`, and only
 a bench at the tile's ports could kill it, which the tile's sign-off does
@@ -76,8 +84,11 @@ not run; it stays a listed weakness.
 
 ## Release
 
-Release 1.0 has not been made. It waits for the release build to pass at
-the top; `runs/release_1.0.rst` lists what stands and what is open.
+Release 1.0 has not been made: it waits for the top's sign-off in the
+release build to end and for the top's `--release` run on its recorded
+figures. `runs/release_1.0.rst` lists what stands and what is open. The
+hand-off views of both levels were written from the release build's final
+databases and read back by `make check-views` (both PASS).
 
 ## RTL freeze
 
@@ -118,8 +129,8 @@ committed vectors are current, runs `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, takes `acq_tile` through
 placement and `acq_top` through its power grid, checks both floorplans and
 shows each check failing on a bad input, runs `signoff run --early` on each
-level and ends with a line `N passed, N failed`. The last dry run on a clean clone (commit 1b98b4c, empty HOME) passed 14
-of 14 in 28 minutes, beside the release build.
+level and ends with a line `N passed, N failed`. The last dry run on a clean clone (commit 4c816e3, empty HOME) is
+in `runs/release_build.rst`, "CI".
 
 ## Building and signing off
 
