@@ -2,13 +2,12 @@
 Release 1.0
 =====================================================================
 
-Release 1.0 has not been made. Its release build (commit ee1af93) signed
-off ``acq_tile`` in ``make signoff`` and with ``--release``. At the top,
-every check passed except two items: the top's run in ``make signoff`` had
-not ended its ``drc`` check (the kit's extra rules) when this record was
-written, and the top's ``--release`` run failed only ``record``, because it
-ran before this build's figures were recorded. This record lists what
-stands and what is open.
+Release 1.0 has not been made yet. Its release build (commit ee1af93)
+signed off both levels in ``make signoff`` (SIGNOFF PASS at ``acq_tile`` and
+at ``acq_top``) with every project check passing, and the tile's
+``--release`` run passed. The top's ``--release`` run beside it failed only
+``record``, because it ran before this build's figures were recorded; it
+was started again at 06:27 UTC and was running when this was written.
 
 Build
 =====
@@ -35,8 +34,8 @@ Sign-off
        levels, faults
      - ``runs/acq_tile_release.txt``
    * - ``acq_top`` in ``make signoff`` (``-j 8 --record``)
-     - no verdict yet: 27 checks passed up to ``mutants``; ``drc`` (with the
-       kit's extra rules) still running at 06:01 UTC
+     - SIGNOFF PASS, 30 passed; not applicable: frozen, rebuilt, faults,
+       record
      - ``runs/acq_top_signoff.txt``
    * - ``acq_top`` with ``--release`` (``-j 6``), beside the run above
      - SIGNOFF FAIL, 30 passed; failed: record; not applicable: frozen,
@@ -66,8 +65,6 @@ describes them and gives the clock insertion delays of this build.
 What was not run or is open
 ===========================
 
-* The top's verdict in ``make signoff`` (its ``drc`` with the kit's extra
-  rules), and with it the top's figures in ``runs/signoff.csv``.
 * The top's ``--release`` run on those recorded figures.
 
 * The kit's density rules: sign-off's ``drc`` does not check density, and

@@ -54,15 +54,14 @@ Timeline
      - written
    * - ``acq_top`` sign-off (``-j 8 --record``)
      - 04:22
-     - not ended
-     - every check up to ``mutants`` passed (27); ``drc`` with the kit's
-       extra rules still running when this was written
+     - 06:21
+     - SIGNOFF PASS, 30 checks passed
    * - project checks, beside the top's sign-off
      - 04:22
      - 05:03
      - every check and every ``test-`` target passed
 
-The target had run 6 h 10 min when this was written, and had not ended. The flow's ECO chain after routing is
+The whole target took 6 h 32 min (``time``: real 391m39s) and exited 0. The flow's ECO chain after routing is
 known to be long (five rounds: the first with slew repair on wire-load
 models, two mends of what that repair did, one round that moves clock
 gates up the tree and a last mend; 2 h 25 min of the top's 3 h 57 min
@@ -97,25 +96,30 @@ the five ECO rounds ended with "no violation". The final database's own
 timing report (``6_final``, extracted) reads setup +0.591 ns and hold
 +0.114 ns at slow, and hold +0.018 ns at fast.
 
-The top's sign-off in ``make signoff`` had not ended when this record was
-written: its ``drc`` check runs the kit's extra rule decks there, and two of
-them (``extra0``, since 04:42 UTC, and ``extra3``, since 05:35 UTC) were
-still running on one core each at 06:01 UTC. Its other decks had ended, and
-the ``--release`` run on the same GDS, which leaves the extra rules out at
-this size ("the kit's extra rules were not run: this is a release of over
-10,000 cells"), passed ``drc`` with 3 of 3 items. The whole log up to that
-time is ``runs/acq_top_signoff.txt``.
+The top's sign-off in ``make signoff`` ended as below (the tool's own
+lines; the whole log is ``runs/acq_top_signoff.txt``)::
 
-Every other check of the top passed in that run, in the order the tool
+   PASS  drc          3 of 3 items passed, 7103 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS acq_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its ``drc`` check ran the kit's extra rule decks too, on one core each; the
+longest (``extra0``) ran from 04:42 to about 06:20 UTC, and made ``drc`` the
+last check by an hour. The ``--release`` run on the same GDS leaves the
+extra rules out at this size ("the kit's extra rules were not run: this is
+a release of over 10,000 cells") and passed ``drc`` with 3 of 3 items.
+
+Every check of the top passed in that run, in the order the tool
 reported them: lock, design, size, bench, placement, antenna, structure,
 grid, crossings, coverage, equiv, parasitics, electrical, corners, slack
 (39 of 39), exceptions, clocks (16 of 16), constrained, sdc, macros,
-gatesim (18 of 18), routing, power, ir, lvs, rtl and mutants (the tool's
-own lines are in ``runs/acq_top_signoff.txt``). Sign-off's ``antenna``
+gatesim (18 of 18), routing, power, ir, lvs, rtl, mutants, drc, levels and goals. Sign-off's ``antenna``
 check judged the nets into the tiles with no "not checked" note.
 
-The figures of the top, as the ``--release`` run on the same database
-printed them (the two runs read the same files)::
+The figures of the top, which ``--record`` wrote to ``runs/signoff.csv``::
 
    figures: bench_windows_realtime=10 synth_cells=36231 die_area_um2=8.2874e+06
      core_area_um2=8.122e+06 cell_area_um2=1.3302e+06 wire_length_um=4.3064e+06
@@ -185,7 +189,7 @@ recorded as 0.067677 (within 0.169)". The run started with the top's run
 in ``make signoff``, so it compared with the figures recorded from the
 build of commit 04b6844, not with this build's, which ``--record`` writes
 only when that run ends. Every other check passed. The ``--release`` run
-is to be repeated once this build's figures are recorded.
+was repeated once this build's figures were recorded (below).
 
 Clock insertion of clk_fabric
 =============================
@@ -226,12 +230,24 @@ still holds.
 Recorded figures
 ================
 
-``runs/signoff.csv`` holds what ``--record`` wrote. The tile's row of this
-build equals the one recorded before (the clone's file was unchanged after
-the tile's run). The top's row is still that of the build of commit
-04b6844, since the top's run in ``make signoff`` had not ended.
+``runs/signoff.csv`` holds what ``--record`` wrote. The tile's rows of this
+build equal those recorded before (the clone's file was unchanged after
+the tile's run). The top's rows changed from those of the build of commit
+04b6844: setup 0.067677 to 0.24574 ns, hold 0.024681 to 0.029216 ns, power
+188.116 to 188.405 mW, cell area 1.32777e+06 to 1.33018e+06 um2, wire length
+4.34446e+06 to 4.30636e+06 um. The file is committed from the clone.
 
 CI
 ==
 
-A CI dry run on a clean clone of commit 4c816e3 with an empty HOME was running when this was written.
+``bash .ci/run`` on a clean clone of commit 4c816e3 with an empty HOME,
+from 05:59 to 06:26 UTC beside the end of the top's sign-off: "14 passed, 0
+failed", exit 0. The later commits change records and documents only.
+
+Second release run of the top
+=============================
+
+``signoff run signoff/acq_top.toml --release -j 14`` was started again in
+the clone at 06:27 UTC, with its own output folder, once ``make signoff``
+had written this build's figures to the clone's ``runs/signoff.csv``. It was
+running when this was written.

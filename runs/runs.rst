@@ -585,11 +585,11 @@ means the stage does not produce the figure.
      - 511,470
      - release_build
    * - ``acq_top``, release build of commit ee1af93
-     - final database after five ECO rounds; sign-off of ``make signoff``: 27 checks pass up to ``mutants``, ``drc`` with the kit's extra rules not ended at the time of the record; ``--release``: 30 checks pass, ``record`` fails against the older recorded figures; every project check passes
+     - final database after five ECO rounds; sign-off of ``make signoff``: SIGNOFF PASS, 30 checks; ``--release`` beside it: 30 checks pass, ``record`` fails against the older recorded figures; every project check passes
      - +0.246 (sign-off)
      - 0.000
      - +0.029 (fast)
      - --
-     - 0 (``--release`` drc)
+     - 0 (sign-off drc with the extra rules)
      - 1,330,182
      - release_build

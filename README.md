@@ -27,7 +27,7 @@ the row says otherwise.
 | `clk_core` 8.427 ns, `acq_top` | setup at slow, hold at slow and fast | setup +0.246 ns, hold +0.029 ns (lowest over corners and modes) | sign-off `slack`, 39 of 39 (`runs/acq_top_signoff.txt`) |
 | `clk_fabric` 13.333 ns | setup at slow | met (no `clk_fabric` item fails) | sign-off `slack` |
 | Tile outline (`die_area_um2`) | at most 853,200 um2 | 853,194 um2 (654.24 x 1,304.10 um) | sign-off `goals` |
-| Top outline (`die_area_um2`) | at most 8,287,400 um2 | 8,287,380 um2 (6,107.04 x 1,357.02 um, 4.500:1) | sign-off `goals` (`--release` run) |
+| Top outline (`die_area_um2`) | at most 8,287,400 um2 | 8,287,380 um2 (6,107.04 x 1,357.02 um, 4.500:1) | sign-off `goals` |
 | Tile utilization | 58% | 57.8% placed, before the clock tree | `runs/tile_placement.rst` |
 | Channels between tiles | at most 20 um | 19.68 um | `make check-top-floorplan` |
 | Lanes per tile | 3 or 4, nearest 18,500 cells | 3 (24,594 cells; 32,357 at four) | `runs/first_synthesis.rst` |
@@ -38,7 +38,7 @@ the row says otherwise.
 | Hold buffers | under 10% of cell area | tile 0.33%, top 5.19% | `make hold-share` |
 | Static IR drop | 1.5% in each level | both pass sign-off `ir` | sign-off `ir` |
 | Antennas | no violation | both levels pass sign-off `antenna`, which judges the nets into the tiles | sign-off `antenna` |
-| Routing and DRC | no violation | tile `routing` and `drc` pass; top `routing` passes, `drc` passes in the `--release` run (which leaves out the kit's extra rules at this size), its `drc` in `make signoff`, which runs the kit's extra rules too, had not ended when this was written (two decks on one core each, running since 04:42 and 05:35 UTC) | sign-off `routing`, `drc` |
+| Routing and DRC | no violation | `routing` and `drc` pass at both levels (the top's `drc` in `make signoff` with the kit's extra rules too) | sign-off `routing`, `drc` |
 | Power on the workload | reported | tile 31.56 mW, top 188.41 mW | sign-off `power` |
 | Scan chains | every chain shifts | 12 of 12 at their specified length | `make scan-shift` |
 | Control outputs after reset | never unknown | 3 control outputs, 409 samples, 0 failures | `make reset-xcheck` |
@@ -55,21 +55,18 @@ signoff` ends in SIGNOFF PASS (28 checks passed, `lock` among them), and
 `signoff run --release` on the same build ends in SIGNOFF PASS with 29
 checks passed.
 
-`acq_top`: in the release build's `make signoff`, every check of the top's
-sign-off passed up to `mutants` (27 checks, `slack` 39 of 39), and every
-project check and its `test-` target passed (`runs/release_project_checks.txt`).
-That run's `drc` check, which there includes the kit's extra rules, had not
-ended when this record was committed (two of its decks were still running
-on one core each, since 04:42 and 05:35 UTC), so the top has no SIGNOFF
-verdict from `make signoff` yet and `--record` has not written its figures.
+`acq_top` is signed off from the same build: its sign-off in `make
+signoff` ends in SIGNOFF PASS (30 checks passed, `slack` 39 of 39, `drc`
+with the kit's extra rules), and every project check and its `test-`
+target passed (`runs/release_project_checks.txt`). `make signoff` took
+6 h 32 min and exited 0; `--record` wrote both levels' figures to
+`runs/signoff.csv`.
 
-The `--release` run of the top on the same database passed 30 checks,
-`drc` among them without the kit's extra rules, and failed `record` alone:
-it ran beside `make signoff` and so compared its figures with those
-recorded from the build of commit 04b6844 (setup 0.24574 ns against
-0.067677 ns recorded, tolerance 0.169 ns). Once `make signoff` has written
-the release build's figures to `runs/signoff.csv`, the `--release` run is
-to be repeated.
+The top's `--release` run beside `make signoff` passed 30 checks and
+failed `record` alone, since it compared its figures with those recorded
+from the build of commit 04b6844 before this build's were written
+(`runs/acq_top_release.txt`). It was started again at 06:27 UTC on the
+recorded figures, and was running when this was written.
 
 The bench's nine runs take 57 s on this machine (budget 40 s); the bench of
 commit 04b6844 takes 54 s here, so the cause is the machine and the RTL's
@@ -84,9 +81,8 @@ not run; it stays a listed weakness.
 
 ## Release
 
-Release 1.0 has not been made: it waits for the top's sign-off in the
-release build to end and for the top's `--release` run on its recorded
-figures. `runs/release_1.0.rst` lists what stands and what is open. The
+Release 1.0 has not been made yet: it waits for the top's `--release` run
+on the release build's recorded figures. `runs/release_1.0.rst` lists what stands and what is open. The
 hand-off views of both levels were written from the release build's final
 databases and read back by `make check-views` (both PASS).
 
@@ -129,8 +125,8 @@ committed vectors are current, runs `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, takes `acq_tile` through
 placement and `acq_top` through its power grid, checks both floorplans and
 shows each check failing on a bad input, runs `signoff run --early` on each
-level and ends with a line `N passed, N failed`. The last dry run on a clean clone (commit 4c816e3, empty HOME) is
-in `runs/release_build.rst`, "CI".
+level and ends with a line `N passed, N failed`. The last dry run on a clean clone (commit 4c816e3, empty HOME) passed 14
+of 14 in 27 minutes.
 
 ## Building and signing off
 
