@@ -2,12 +2,11 @@
 Release 1.0
 =====================================================================
 
-Release 1.0 has not been made yet. Its release build (commit ee1af93)
-signed off both levels in ``make signoff`` (SIGNOFF PASS at ``acq_tile`` and
-at ``acq_top``) with every project check passing, and the tile's
-``--release`` run passed. The top's ``--release`` run beside it failed only
-``record``, because it ran before this build's figures were recorded; it
-was started again at 06:27 UTC and was running when this was written.
+Release 1.0 is the release build of commit ee1af93 (fast-forwarded to
+4c816e3, which changes only the project-checks recipe, before its project
+checks). It signed off both levels in ``make signoff`` (SIGNOFF PASS at
+``acq_tile`` and at ``acq_top``) with every project check passing, and
+``signoff run --release`` passed at both levels on that build.
 
 Build
 =====
@@ -43,6 +42,9 @@ Sign-off
        as 0.067677 (within 0.169)", since this run started before the run
        above had recorded the release build's figures.
      - ``runs/acq_top_release.txt``
+   * - ``acq_top`` with ``--release`` (``-j 14``), once the figures were recorded
+     - SIGNOFF PASS, 31 passed; not applicable: frozen, rebuilt, faults
+     - ``runs/acq_top_release_2.txt``
 
 Views
 =====
@@ -65,7 +67,6 @@ describes them and gives the clock insertion delays of this build.
 What was not run or is open
 ===========================
 
-* The top's ``--release`` run on those recorded figures.
 
 * The kit's density rules: sign-off's ``drc`` does not check density, and
   the GDS holds no metal fill (datasheet, "Metal fill").

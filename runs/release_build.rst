@@ -249,5 +249,7 @@ Second release run of the top
 
 ``signoff run signoff/acq_top.toml --release -j 14`` was started again in
 the clone at 06:27 UTC, with its own output folder, once ``make signoff``
-had written this build's figures to the clone's ``runs/signoff.csv``. It was
-running when this was written.
+had written this build's figures to the clone's ``runs/signoff.csv``. It ended
+as below (``runs/acq_top_release_2.txt``)::
+
+   SIGNOFF PASS acq_top: 31 passed; not applicable: frozen, rebuilt, faults

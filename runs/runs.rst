@@ -585,7 +585,7 @@ means the stage does not produce the figure.
      - 511,470
      - release_build
    * - ``acq_top``, release build of commit ee1af93
-     - final database after five ECO rounds; sign-off of ``make signoff``: SIGNOFF PASS, 30 checks; ``--release`` beside it: 30 checks pass, ``record`` fails against the older recorded figures; every project check passes
+     - final database after five ECO rounds; sign-off of ``make signoff``: SIGNOFF PASS, 30 checks; ``--release`` beside it: 30 checks pass, ``record`` fails against the older recorded figures, and again on the recorded figures: SIGNOFF PASS, 31 checks; every project check passes
      - +0.246 (sign-off)
      - 0.000
      - +0.029 (fast)

@@ -65,8 +65,8 @@ target passed (`runs/release_project_checks.txt`). `make signoff` took
 The top's `--release` run beside `make signoff` passed 30 checks and
 failed `record` alone, since it compared its figures with those recorded
 from the build of commit 04b6844 before this build's were written
-(`runs/acq_top_release.txt`). It was started again at 06:27 UTC on the
-recorded figures, and was running when this was written.
+(`runs/acq_top_release.txt`). Started again on the recorded figures, it
+ended in "SIGNOFF PASS acq_top: 31 passed; not applicable: frozen, rebuilt, faults" (`runs/acq_top_release_2.txt`).
 
 The bench's nine runs take 57 s on this machine (budget 40 s); the bench of
 commit 04b6844 takes 54 s here, so the cause is the machine and the RTL's
@@ -81,8 +81,10 @@ not run; it stays a listed weakness.
 
 ## Release
 
-Release 1.0 has not been made yet: it waits for the top's `--release` run
-on the release build's recorded figures. `runs/release_1.0.rst` lists what stands and what is open. The
+Release 1.0 is the release build of commit ee1af93 (fast-forwarded to
+4c816e3 for its project checks): both levels signed off in `make signoff`
+and with `--release` on that build. Its records are in this commit's
+`runs/`, and `runs/release_1.0.rst` lists the views and what was not run. `runs/release_1.0.rst` lists what stands and what is open. The
 hand-off views of both levels were written from the release build's final
 databases and read back by `make check-views` (both PASS).
 
