@@ -85,8 +85,7 @@ Release 1.0 is the release build of commit ee1af93 (fast-forwarded to
 4c816e3 for its project checks): both levels signed off in `make signoff`
 and with `--release` on that build. Its records were committed in
 86c1990 (`runs/release_build.rst`), and `runs/release_1.0.rst` lists the
-views and what was not run. `runs/release_1.0.rst` lists what stands and what is open. The
-hand-off views of both levels were written from the release build's final
+views and what was not run. The hand-off views of both levels were written from the release build's final
 databases and read back by `make check-views` (both PASS).
 
 ## RTL freeze
