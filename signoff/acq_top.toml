@@ -6,6 +6,11 @@ design   = "design.json"
 # its usual time-out.
 patience = 3
 
+# The kit's extra DRC rules are left out, as a --release run leaves them out
+# at this size; the main rules run in every sign-off.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/acq_top/1_synth.v"
 odb   = "build/acq_top/6_final.odb"

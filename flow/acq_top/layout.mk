@@ -46,7 +46,7 @@ export SCAN_ENABLE_PORT    = scan_en
 export SCAN_CORE_CHAINS    = 8 9 10
 export SCAN_FABRIC_CHAINS  = 11
 export SCAN_EXCLUDE_BLOCKS = u_core_reset u_fabric_reset u_wr_peer_rst u_rd_peer_rst \
-                             u_rd_gray_sync u_wr_gray_sync u_core_up u_fabric_up
+                             u_rd_gray_sync u_wr_gray_sync u_wr_peer_up u_rd_peer_up
 
 # ------------------------------------------------------------------------------
 # Power grid
