@@ -196,7 +196,8 @@ and the design now carries the fix.
        windows.
      - medium
      - Such a descriptor is discarded, both stored descriptors stay, a status
-       packet reports it, and the receive link never stalls for it.
+       packet reports it, and the receive link never waits on the window to
+       discard it.
      - ``malformed``
 
 Found in layout

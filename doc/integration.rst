@@ -167,8 +167,8 @@ asynchronously, alone or with the other, and is released inside the macro
 through a two-flop synchronizer of its own clock. Its release must reach
 the macro within the budget above, because the release is timed to the
 synchronizer flops. The clock of a domain must run while its reset is
-released. After a fabric reset, ``s_axis_tready`` rises at the sixth
-``clk_fabric`` edge.
+released. After a fabric reset alone, ``s_axis_tready`` rises at the sixth
+``clk_fabric`` edge after ``rst_fabric_n`` rises.
 
 Test
 ====

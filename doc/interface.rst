@@ -128,7 +128,7 @@ Beat   Bits     Field           Meaning
 0      4:0      edge            ``e``, data-bit edge phase 0 to 19, or 31 for none
 1      31:16    ref_ms          ``M_ref``, reference millisecond number
 1      15:10    reserved
-1      9:0      g2_init         initial state of the G2 register (section 6.2)
+1      9:0      g2_init         initial state of the G2 register (section 5.5)
 2      31:11    reserved
 2      10:0     code_index      half-chip index at ``M_ref``, below 2046
 3      31:27    reserved
@@ -150,7 +150,10 @@ beats is read up to and including its ``tlast`` beat and counts as one
 malformed descriptor. A malformed descriptor is discarded and raises status
 flag ``DESC_MALFORMED``.
 
-The receiver never stalls for a descriptor that it discards.
+The receiver never waits on a window to discard a descriptor. Outside
+installation it takes a packet of ``n`` beats in ``n + 2`` ``clk_core`` cycles,
+so back-to-back packets of fewer than four beats can hold ``s_axis_tready`` at 0
+for a few cycles.
 
 Windows and dwells
 ==================
@@ -168,9 +171,11 @@ the descriptor's window and tag.
 Installation
 ------------
 
-Installation takes place once per frame, at cycle 1,664 of slot 28, for the
-next millisecond ``M_next``. ``M_next`` is one more than the frame's own
-millisecond number. The windows are handled in index order, as follows.
+Installation takes place once per frame for the next millisecond ``M_next``,
+one more than the frame's own millisecond number. Installation starts at
+cycle 1,664 of slot 28 and handles one window per ``clk_core`` cycle in index
+order, so a status packet can show it partly done. Each window is handled as
+follows.
 
 1. A window whose active dwell had its last millisecond in this frame becomes
    idle.
@@ -182,8 +187,7 @@ millisecond number. The windows are handled in index order, as follows.
 A descriptor takes part in installation only if it has been written to the
 pending entry before cycle 1,664 of slot 28. A descriptor whose last beat is
 accepted at least 200 ``clk_fabric`` cycles before that point is always in
-time. One whose last beat is accepted later than 40 ``clk_core`` cycles before
-it can miss it and then waits for the next frame.
+time. One accepted later can miss it and then waits for the next frame.
 
 Code and carrier of a millisecond
 ---------------------------------
@@ -214,7 +218,7 @@ with sample components ``x_I`` and ``x_Q``:
   for ``q`` = 0 to 7.
 * Half-chip index: ``h = (floor((P(M) + n x R) / 2^27) - k) mod 2046``.
 * Chip: ``a = CA(h / 2)`` (integer division), the C/A chip of the window's
-  code (section 6.2).
+  code (section 5.5).
 * The cell sum ``s = (s_I, s_Q)`` adds ``w_I`` and ``w_Q`` over the 4,092
   samples, negated where ``a`` is 1. Both parts lie between -36,828 and
   36,828.
@@ -311,7 +315,7 @@ Beat   Bits     Field        Meaning
 0      21:16    flags        bit 0 ``CORE_RESET``, 1 ``FABRIC_RESET``,
                              2 ``RESULT_DROPPED``, 3 ``MS_DROPPED``,
                              4 ``DESC_REJECTED``, 5 ``DESC_MALFORMED``
-0      15:0     capture_ms   number of the millisecond being captured
+0      15:0     capture_ms   millisecond of the last strobe counted
 1      31:16    sequence     next result sequence number
 1      15:0     active       bit ``w`` set when window ``w`` is active
 2      31:16    pending      bit ``w`` set when window ``w`` has a pending entry
@@ -326,7 +330,8 @@ Beat   Bits     Field        Meaning
 
 Beat 3 reports the last descriptor discarded since the previous status packet,
 with the window and tag fields taken from bits 27:24 and 23:16 of its first
-beat. ``capture_ms`` is 0 before the first strobe after a core reset.
+beat. With reason 0, window and tag are 0. ``capture_ms`` is 0 before the
+first strobe after a core reset.
 
 An abort beat (``0xF000_0000`` with ``tlast``) closes a packet that a core reset
 cut off. The host discards that packet.
@@ -341,22 +346,30 @@ Core reset alone
 ----------------
 
 A core reset clears the capture unit, the frame sequence, every window, the
-grid state, the peak search and the result sequence number.
+grid state, the peak search, the result sequence number, and the status flags
+and counts, so its status packet carries ``CORE_RESET`` and no flag or count
+from before the reset.
 
 * ``s_axis_tready`` falls at a ``clk_fabric`` edge, at the latest the fourth
   edge after ``rst_core_n`` falls. It is never cleared between edges, so the
   host and the engine agree on every beat.
-* Beats accepted after ``rst_core_n`` falls are discarded, together with any
-  descriptor that is not yet complete in the engine.
+* Beats accepted from the fall of ``rst_core_n`` until ``s_axis_tready`` falls
+  are discarded, together with any descriptor that is not yet complete in the
+  engine.
 * ``s_axis_tready`` stays 0 until the core is out of reset. If the last beat
-  accepted before the reset was not a ``tlast`` beat, the receiver then accepts
-  and discards beats up to and including the next ``tlast``.
+  accepted before ``s_axis_tready`` falls was not a ``tlast`` beat, the
+  receiver then accepts and discards beats up to and including the next
+  ``tlast``.
 * ``m_axis`` keeps a beat that it is presenting and keeps ``tvalid`` until the
-  beat transfers. Results in the result buffer are lost. If the last beat sent,
+  beat transfers. Results in the result buffer are lost, except one beat that
+  can still leave it at the first ``clk_fabric`` edge after ``rst_core_n``
+  falls, which is presented and sent like a kept beat. If the last beat sent,
   or the one presented, was not a ``tlast`` beat, the transmitter then sends an
   abort beat.
-* The first packet after a core reset is a status packet with ``CORE_RESET``,
-  all windows idle and sequence number 0.
+* The first packet after a core reset, not counting one that the beat above
+  ends or that an abort beat closes, is a status packet with ``CORE_RESET``,
+  all windows idle and sequence number 0, unless a fabric reset clears it from
+  the result buffer first.
 
 Fabric reset alone
 ------------------
@@ -377,12 +390,16 @@ buffers on both sides.
   for four beats, and at edge 6 it raises ``s_axis_tready``. The host's first
   beat can therefore transfer at edge 7.
 * After a fabric reset the receiver expects a first beat.
-* A descriptor that the core had partly received is discarded. Windows, dwells
-  and the capture continue.
-* Results in the result buffer are lost, and their sequence numbers are not
-  reused. ``FABRIC_RESET`` is raised when a fabric reset begins while the core
-  is out of reset, so a status packet follows once the link is up. A fabric
-  reset that overlaps a core reset raises only ``CORE_RESET``.
+* A descriptor that the core had partly received is discarded. A descriptor
+  still in the descriptor buffer is lost as well. One whose last beat was
+  accepted at least 4 ``clk_fabric`` cycles before ``rst_fabric_n`` falls, with
+  no earlier beat waiting, has left it and is kept. Windows, dwells and the
+  capture continue.
+* Results in the result buffer, and a result being written to it when the
+  fabric reset begins, are lost, and their sequence numbers are not reused.
+  ``FABRIC_RESET`` is raised when a fabric reset begins while the core is out
+  of reset, so a status packet follows once the link is up. A fabric reset
+  that overlaps a core reset raises only ``CORE_RESET``.
 
 Both resets
 -----------

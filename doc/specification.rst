@@ -101,8 +101,11 @@ therefore never out of step.
 alone. The core reset reaches them only through a two-flop level synchronizer
 (``acq_sync``), so ``s_axis_tready`` falls on a clock edge. The ``m_axis``
 output register and the transmitter's packet flag are also reset by the fabric
-reset alone. A core reset that cuts a packet makes the transmitter send an
-abort beat after the beat it presents.
+reset alone. The read side's empty flag and read select of each FIFO are reset
+by the read domain alone, so one more entry can be read at the first edge of a
+reset of the write domain. A core reset can therefore still pass one beat of
+the result FIFO to ``m_axis``. A packet that the core reset cuts is closed by
+an abort beat after the last beat presented.
 
 Reset and synchronizer flops are left off the scan chains, and ``scan_en``
 holds every internal reset inactive.
@@ -133,7 +136,7 @@ Cycles         Step
 =============  ==============================================================
 0 to 600       Last dumps of pass 27 drain into the grid SRAMs
 640 to 2599    Finished windows report their results
-1664           Pending descriptors are installed
+1664 to 1675   Pending descriptors are installed, one window per cycle
 1664 to 2047   Code phase, bit-edge counter and carrier of every active window
                are computed for the next millisecond
 2048 to 2303   Configuration of slot 0 of the next frame is shifted out
@@ -195,8 +198,9 @@ bits ``4 (n mod 16) + 3`` down to ``4 (n mod 16)``, as ``{smp_i, smp_q}``.
 4,092 samples fill 255 words and 12 samples of word 255. The last word is
 written when the 4,092nd sample arrives. Each buffer is in one of the states
 free, filling, ready and replaying. The capture unit takes a free buffer at the
-first strobe of each millisecond, or counts a dropped millisecond. It keeps the
-millisecond number ``capture_ms``.
+first strobe of each millisecond, or counts a dropped millisecond. It loads
+``capture_ms`` with the millisecond number at that strobe, for a dropped
+millisecond as well.
 
 Replay
 ------
