@@ -183,10 +183,10 @@ chains are listed in the table below.
 Chain    Clock           Flops                           Length
 =======  ==============  ==============================  ==============
 0 to 7   ``clk_core``    in the four tiles               2,344 to 2,348
-8        ``clk_core``    top                             3,823
-9        ``clk_core``    top                             3,824
-10       ``clk_core``    top                             3,824
-11       ``clk_fabric``  top                             649
+8        ``clk_core``    top                             3,822
+9        ``clk_core``    top                             3,822
+10       ``clk_core``    top                             3,823
+11       ``clk_fabric``  top                             645
 =======  ==============  ==============================  ==============
 
 The SRAMs' BIST ports are tied inactive inside the macro (``A_BIST_EN`` and

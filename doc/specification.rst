@@ -622,12 +622,10 @@ design are listed in the table below.
 Chain    Clock           Flops                             Length
 =======  ==============  ================================  ==============
 0 to 7   ``clk_core``    586 or 587 in each of four tiles  2,344 to 2,348
-8        ``clk_core``    top                               3,823
-9        ``clk_core``    top                               3,824
-10       ``clk_core``    top                               3,824
-11       ``clk_fabric``  top                               649
+8        ``clk_core``    top                               3,822
+9        ``clk_core``    top                               3,822
+10       ``clk_core``    top                               3,823
+11       ``clk_fabric``  top                               645
 =======  ==============  ================================  ==============
 
-The longest chain shifts in 3,824 cycles of the 25 MHz test clock. (The top's
-chains grew by 420 flops with the peak unit's stored metrics, and lost 8 when
-synthesis kept the state registers' own encoding.)
+The longest chain shifts in 3,823 cycles of the 25 MHz test clock.

@@ -562,6 +562,38 @@ def reaches(net, inst_name, mterm_name):
     return False
 
 
+# Flops of these modules stay plain, wherever the RTL instantiates them
+SYNCHRONIZER_MODULES = ("acq_reset_sync", "acq_sync")
+
+
+def rtl_instances(rtl_dir, top, leaves=()):
+    """Hierarchical paths of every module instance below top, by module."""
+    bodies = {}
+    for name in sorted(os.listdir(rtl_dir)):
+        if not name.endswith(".sv"):
+            continue
+        with open(os.path.join(rtl_dir, name)) as handle:
+            text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", handle.read(), flags=re.S)
+        for match in re.finditer(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, flags=re.S):
+            bodies[match.group(1)] = match.group(2)
+    if top not in bodies:
+        raise ValueError(f"no module {top} in {rtl_dir}")
+
+    parameters = r"(?:#\s*\((?:[^()]|\([^()]*\))*\))?"
+    found = {}
+    queue = [(top, "")]
+    while queue:
+        module, path = queue.pop(0)
+        for match in re.finditer(rf"\b(\w+)\s*{parameters}\s*(\w+)\s*\(", bodies[module]):
+            child, instance = match.group(1), match.group(2)
+            if child in bodies and child != module:
+                child_path = f"{path}.{instance}" if path else instance
+                found.setdefault(child, []).append(child_path)
+                if child not in leaves:
+                    queue.append((child, child_path))
+    return found
+
+
 def chain_list(settings, name):
     return [int(value) for value in setting(settings, name).split()]
 
@@ -579,6 +611,24 @@ def check_scan(report, settings, floor):
     named = set().union(*members.values())
     unmatched = [name for name in blocks if not members[name]]
 
+    # Every flop of a reset or level synchronizer in the RTL must be plain
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    instances = rtl_instances(os.path.join(root, "rtl"), block.getName(),
+                              leaves=[setting(settings, "TILE_MASTER")])
+    paths = [path for module in SYNCHRONIZER_MODULES for path in instances.get(module, [])]
+    synchronizers = {}
+    for path in paths:
+        pattern = re.compile(rf"(^|\.){re.escape(path)}\.")
+        synchronizers[path] = {inst.getName() for inst in registers
+                               if pattern.search(inst.getName().replace("\\", "").replace("/", "."))}
+    empty = [path for path in paths if not synchronizers[path]]
+    on_chain = sorted(set().union(set(), *synchronizers.values()) - plain)
+    report.result("synchronizer_flops", bool(paths) and not empty and not on_chain,
+                  f"{len(paths)} reset and level synchronizers in the RTL, "
+                  f"{sum(len(flops) for flops in synchronizers.values())} flops, "
+                  f"{len(on_chain)} of them scan flops{listed(on_chain[:4])}, "
+                  f"synchronizers without a flop: {' '.join(empty) or 'none'}")
+
     # Reset synchronizers take a port on their reset pin, and the first stage
     # of a synchronizer captures a flop of the other clock
     clocks = {inst.getName(): source_of(inst.findITerm("CLK"), through_gates=True) for inst in registers}
@@ -591,7 +641,7 @@ def check_scan(report, settings, floor):
         if isinstance(data, odb.dbInst) and data.getName() in clocks \
                 and clocks[data.getName()] != clocks[inst.getName()]:
             found.add(inst.getName())
-    report.result("plain_flops", plain == named and found <= named,
+    report.result("plain_flops", plain == named and found <= named and not unmatched,
                   f"{len(plain)} plain flops, {len(named)} in {len(blocks)} reset and synchronizer "
                   f"blocks, {len(found)} found by their reset port or clock crossing, others: "
                   f"{' '.join(sorted((plain ^ named) | (found - named))[:4]) or 'none'}, "

@@ -6,6 +6,7 @@
 #             --settings FILE --stage {2_floorplan,3_pdn,4_place} ODB
 
 import argparse
+import re
 import sys
 
 import odb
@@ -152,6 +153,39 @@ def synchronizer_listed_off(floor, settings):
     return "plain_flops"
 
 
+def stale_name_listed(floor, settings):
+    settings["SCAN_EXCLUDE_BLOCKS"] = setting(settings, "SCAN_EXCLUDE_BLOCKS") + " u_core_up"
+    return "plain_flops"
+
+
+def to_scan_twin(block, inst):
+    """Replace a plain flop by its scan twin in place, as the floorplan's swap does."""
+    twin = block.getDataBase().findMaster(inst.getMaster().getName().replace("sg13g2_", "sg13g2_s", 1))
+    name, origin, orient = inst.getName(), inst.getLocation(), inst.getOrient()
+    nets = {iterm.getMTerm().getName(): iterm.getNet() for iterm in inst.getITerms() if iterm.getNet()}
+    odb.dbInst_destroy(inst)
+    flop = odb.dbInst_create(block, twin, name)
+    for pin, net in nets.items():
+        flop.findITerm(pin).connect(net)
+    flop.setOrient(orient)
+    flop.setLocation(*origin)
+    flop.setPlacementStatus("PLACED")
+
+
+def synchronizer_swapped(floor, settings):
+    # The level synchronizers under a list that names them by stale instances
+    names = setting(settings, "SCAN_EXCLUDE_BLOCKS").split()
+    settings["SCAN_EXCLUDE_BLOCKS"] = " ".join(
+        [name for name in names if name not in ("u_wr_peer_up", "u_rd_peer_up")] + ["u_core_up", "u_fabric_up"])
+    swapped = [inst for inst in floor.block.getInsts()
+               if re.search(r"[./]u_(wr|rd)_peer_up[./]", inst.getName().replace("\\", ""))]
+    if not swapped:
+        raise ValueError("no flop of a peer level synchronizer to swap")
+    for inst in swapped:
+        to_scan_twin(floor.block, inst)
+    return "synchronizer_flops"
+
+
 def chain_cut(floor, settings):
     net = floor.block.findBTerm("scan_in[9]").getNet()
     for iterm in net.getITerms():
@@ -199,6 +233,8 @@ ALTERATIONS = [
     (block_layers_raised,     "2_floorplan"),
     (pin_on_top_metal,        "2_floorplan"),
     (synchronizer_listed_off, "2_floorplan"),
+    (stale_name_listed,       "2_floorplan"),
+    (synchronizer_swapped,    "2_floorplan"),
     (ratio_changed,           "2_floorplan"),
     (margin_changed,          "2_floorplan"),
     (signals_on_top_metal,    "2_floorplan"),
