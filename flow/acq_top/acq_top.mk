@@ -303,7 +303,9 @@ do-top-mend3:
 # Clock round on the third round's extracted wires: the late clock gates get
 # new buffers higher in the tree (eco_skew.tcl, clock_balance.tcl); it
 # repairs nothing else, since its new nets have no parasitics in its session.
-TOP_SKEW_SETTINGS := SKEW_LATE_NS=0.25 SKEW_BUFFER_NS=0.18 SKEW_BUFFER=sg13g2_buf_16
+# A moved gate's earliest register may land up to SKEW_EARLY_NS before the
+# top's mean register, which keeps it after the tiles' registers.
+TOP_SKEW_SETTINGS := SKEW_LATE_NS=0.25 SKEW_EARLY_NS=0.25 SKEW_BUFFER_NS=0.18 SKEW_BUFFER=sg13g2_buf_16
 # Runs beside a sign-off run: the thread count is pinned.
 TOP_SKEW_THREADS  := 6
 

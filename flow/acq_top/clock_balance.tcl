@@ -130,9 +130,9 @@ proc clock_ancestors {iterm} {
 # before routing), brings the gate's registers nearest the top's mean without
 # bringing its earliest register before the mean less early_ns. Gates that
 # choose the same net share buffers, up to limit gates each (Liberty's fanout
-# limit), each buffer placed at the centre of its gates; the chosen net must
-# stay within the limit too. The procedure returns the nets whose pins
-# changed.
+# limit), each buffer placed at the centre of its gates. A net already at the
+# limit is not chosen, and the chosen net must stay within the limit. The
+# procedure returns the nets whose pins changed.
 proc regroup_late_gates {clock_name late_ns early_ns buffer_ns limit master_name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
@@ -171,7 +171,7 @@ proc regroup_late_gates {clock_name late_ns early_ns buffer_ns limit master_name
         foreach ancestor [lrange [clock_ancestors $clk] 1 end] {
             lassign $ancestor net arrival
             set reached [expr {$arrival + $buffer_ns}]
-            if {$reached < $floor} {
+            if {$reached < $floor || [llength [net_loads $net]] >= $limit} {
                 continue
             }
             set gap [expr {abs($reached - $wanted)}]

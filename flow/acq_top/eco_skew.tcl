@@ -39,7 +39,7 @@ set before [eco_masters]
 remove_fillers
 global_route -start_incremental
 
-set clock_nets [regroup_late_gates $::env(CLOCK_PORT) $::env(SKEW_LATE_NS) $::env(ECO_CLOCK_EARLY_NS) \
+set clock_nets [regroup_late_gates $::env(CLOCK_PORT) $::env(SKEW_LATE_NS) $::env(SKEW_EARLY_NS) \
     $::env(SKEW_BUFFER_NS) $::env(ECO_CLOCK_MAX_FANOUT) $::env(SKEW_BUFFER)]
 if {[llength $clock_nets] == 0} {
     error "eco_skew: no late clock gate was moved"
