@@ -305,7 +305,7 @@ do-top-mend3:
 # repairs nothing else, since its new nets have no parasitics in its session.
 # A moved gate's earliest register may land up to SKEW_EARLY_NS before the
 # top's mean register, which keeps it after the tiles' registers.
-TOP_SKEW_SETTINGS := SKEW_LATE_NS=0.25 SKEW_EARLY_NS=0.25 SKEW_BUFFER_NS=0.18 SKEW_BUFFER=sg13g2_buf_16
+TOP_SKEW_SETTINGS := SKEW_LATE_NS=0.2 SKEW_EARLY_NS=0.25 SKEW_BUFFER_NS=0.18 SKEW_BUFFER=sg13g2_buf_16
 # Runs beside a sign-off run: the thread count is pinned.
 TOP_SKEW_THREADS  := 6
 

@@ -128,9 +128,11 @@ proc clock_ancestors {iterm} {
 # top's mean register gets a new driver: a buffer (master) on the clock net
 # above it whose arrival, plus the buffer's own delay (buffer_ns, an estimate
 # before routing), brings the gate's registers nearest the top's mean without
-# bringing its earliest register before the mean less early_ns. Gates that
-# choose the same net share buffers, up to limit gates each (Liberty's fanout
-# limit), each buffer placed at the centre of its gates. A net already at the
+# bringing its earliest register before the mean less early_ns. An SRAM whose
+# clock pin arrives more than late_ns after the mean is moved the same way.
+# Gates and SRAMs that choose the same net share buffers, up to limit each
+# (Liberty's fanout limit), each buffer placed at the centre of their clock
+# pins. A net already at the
 # limit is not chosen, and the chosen net must stay within the limit. The
 # procedure returns the nets whose pins changed.
 proc regroup_late_gates {clock_name late_ns early_ns buffer_ns limit master_name} {
@@ -143,14 +145,24 @@ proc regroup_late_gates {clock_name late_ns early_ns buffer_ns limit master_name
     puts [format "clock_balance: top registers' mean clock arrival %.3f ns; gates regrouped whose registers' mean is after %.3f ns" \
         $mean [expr {$mean + $late_ns}]]
 
-    # Choices: tap net name -> list of gates
+    # Choices: tap net name -> list of gates and SRAMs, each with its clock pin
     set choices {}
     set taps {}
+    set clock_pins {}
     foreach inst [$block getInsts] {
-        if {![is_clock_gate [[$inst getMaster] getName]]} {
+        set master [$inst getMaster]
+        if {[is_clock_gate [$master getName]]} {
+            set clk [$inst findITerm CLK]
+            set sinks [clock_sinks_behind [[$inst findITerm GCLK] getNet]]
+        } elseif {[$master isBlock] && [$master getName] ne $::env(TILE_MASTER)} {
+            set clk [$inst findITerm A_CLK]
+            if {$clk eq "NULL" || [$clk getNet] eq "NULL"} {
+                error "clock_balance: SRAM [$inst getName] has no clock on A_CLK"
+            }
+            set sinks [list $clk]
+        } else {
             continue
         }
-        set sinks [clock_sinks_behind [[$inst findITerm GCLK] getNet]]
         if {$sinks eq "tile" || [llength $sinks] == 0} {
             continue
         }
@@ -160,7 +172,6 @@ proc regroup_late_gates {clock_name late_ns early_ns buffer_ns limit master_name
         if {$sinks_mean <= $mean + $late_ns} {
             continue
         }
-        set clk [$inst findITerm CLK]
         set clk_arrival [pin_mid_arrival [iterm_pin $clk]]
         # The gate's CLK pin arrival that would put its registers' mean on
         # the top's mean
@@ -188,6 +199,7 @@ proc regroup_late_gates {clock_name late_ns early_ns buffer_ns limit master_name
         }
         dict lappend choices [$best getName] $inst
         dict set taps [$best getName] $best
+        dict set clock_pins [$inst getName] $clk
         puts [format "clock_balance: %s registers from %.3f, mean %.3f ns; clock pin %.3f ns, wanted %.3f, tap %s gives about %.3f" \
             [$inst getName] $earliest $sinks_mean $clk_arrival $wanted [$best getName] $best_arrival]
     }
@@ -220,12 +232,14 @@ proc regroup_late_gates {clock_name late_ns early_ns buffer_ns limit master_name
             set sum_x 0
             set sum_y 0
             foreach gate $group {
-                set clk [$gate findITerm CLK]
+                set clk [dict get $clock_pins [$gate getName]]
                 set old [$clk getNet]
                 $clk disconnect
                 $clk connect $out
                 dict set touched [$old getName] 1
-                lassign [$gate getLocation] x y
+                set box [$clk getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
                 incr sum_x $x
                 incr sum_y $y
                 incr moved

@@ -8,8 +8,9 @@
 # buffers below the gates of the other six entries, on nets that the first
 # round could not lift them from without passing the fanout limit.
 #
-# This round gives each late gate a new clock buffer on the net above it that
-# brings its registers nearest the top's mean (clock_balance.tcl), places
+# This round gives each late gate, and each SRAM whose clock pin is late, a
+# new clock buffer on the net above it that brings its registers or its pin
+# nearest the top's mean (clock_balance.tcl), places
 # and legalises the new buffers alone, and routes the changed clock nets
 # again. Setup and hold are repaired in the next round on this round's
 # extracted wires (eco_mend.tcl), since the new nets have no parasitics here.
