@@ -124,7 +124,7 @@ proc clock_ancestors {iterm} {
 # of the result FIFO's sixteen entry gates, 330 registers, up to 0.68 ns after
 # the top's mean register and set the flat skew.
 #
-# Here each gate whose registers' mean arrives more than late_ns after the
+# Here each gate whose latest register arrives more than late_ns after the
 # top's mean register gets a new driver: a buffer (master) on the clock net
 # above it whose arrival, plus the buffer's own delay (buffer_ns, an estimate
 # before routing), brings the gate's registers nearest the top's mean without
@@ -142,7 +142,7 @@ proc regroup_late_gates {clock_name late_ns early_ns buffer_ns limit master_name
         error "clock_balance: no master $master_name"
     }
     set mean [top_register_mean $clock_name]
-    puts [format "clock_balance: top registers' mean clock arrival %.3f ns; gates regrouped whose registers' mean is after %.3f ns" \
+    puts [format "clock_balance: top registers' mean clock arrival %.3f ns; gates regrouped whose latest register is after %.3f ns" \
         $mean [expr {$mean + $late_ns}]]
 
     # Choices: tap net name -> list of gates and SRAMs, each with its clock pin
@@ -150,11 +150,11 @@ proc regroup_late_gates {clock_name late_ns early_ns buffer_ns limit master_name
     set taps {}
     set clock_pins {}
     foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[is_clock_gate [$master getName]]} {
+        set cell [$inst getMaster]
+        if {[is_clock_gate [$cell getName]]} {
             set clk [$inst findITerm CLK]
             set sinks [clock_sinks_behind [[$inst findITerm GCLK] getNet]]
-        } elseif {[$master isBlock] && [$master getName] ne $::env(TILE_MASTER)} {
+        } elseif {[$cell isBlock] && [$cell getName] ne $::env(TILE_MASTER)} {
             set clk [$inst findITerm A_CLK]
             if {$clk eq "NULL" || [$clk getNet] eq "NULL"} {
                 error "clock_balance: SRAM [$inst getName] has no clock on A_CLK"
@@ -169,7 +169,8 @@ proc regroup_late_gates {clock_name late_ns early_ns buffer_ns limit master_name
         set arrivals [lmap sink $sinks {pin_mid_arrival [iterm_pin $sink]}]
         set sinks_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
         set earliest [tcl::mathfunc::min {*}$arrivals]
-        if {$sinks_mean <= $mean + $late_ns} {
+        set latest [tcl::mathfunc::max {*}$arrivals]
+        if {$latest <= $mean + $late_ns} {
             continue
         }
         set clk_arrival [pin_mid_arrival [iterm_pin $clk]]
@@ -200,8 +201,8 @@ proc regroup_late_gates {clock_name late_ns early_ns buffer_ns limit master_name
         dict lappend choices [$best getName] $inst
         dict set taps [$best getName] $best
         dict set clock_pins [$inst getName] $clk
-        puts [format "clock_balance: %s registers from %.3f, mean %.3f ns; clock pin %.3f ns, wanted %.3f, tap %s gives about %.3f" \
-            [$inst getName] $earliest $sinks_mean $clk_arrival $wanted [$best getName] $best_arrival]
+        puts [format "clock_balance: %s registers %.3f to %.3f, mean %.3f ns; clock pin %.3f ns, wanted %.3f, tap %s gives about %.3f" \
+            [$inst getName] $earliest $latest $sinks_mean $clk_arrival $wanted [$best getName] $best_arrival]
     }
 
     set touched {}
