@@ -300,8 +300,9 @@ do-top-mend3:
 	  MEND_SOURCE=6_2_mend MEND_OUTPUT=6_3_mend MEND_DESIGN=0 \
 	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/eco_mend.tcl RUN_LOG_NAME_STEM=6_3_mend run
 
-# Clock round on the third round's extracted wires: the late clock gates get
-# new buffers higher in the tree (eco_skew.tcl, clock_balance.tcl); it
+# Clock round on the third round's extracted wires: the late clock gates and
+# SRAM clock pins get new buffers higher in the tree (eco_skew.tcl,
+# clock_balance.tcl); it
 # repairs nothing else, since its new nets have no parasitics in its session.
 # A moved gate's earliest register may land up to SKEW_EARLY_NS before the
 # top's mean register, which keeps it after the tiles' registers.

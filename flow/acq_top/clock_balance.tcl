@@ -211,18 +211,29 @@ proc regroup_late_gates {clock_name late_ns early_ns buffer_ns limit master_name
     set serial 0
     dict for {tap_name gates} $choices {
         set tap [dict get $taps $tap_name]
-        set groups [expr {([llength $gates] + $limit - 1) / $limit}]
+        set srams [lmap gate $gates {expr {[[$gate getMaster] isBlock] ? $gate : [continue]}}]
+        set others [lmap gate $gates {expr {[[$gate getMaster] isBlock] ? [continue] : $gate}}]
+        set groups [expr {[llength $srams] + ([llength $others] + $limit - 1) / $limit}]
         if {[llength [net_loads $tap]] + $groups > $limit} {
             puts "clock_balance: $tap_name has [llength [net_loads $tap]] loads; $groups more would pass the fanout limit of $limit, [llength $gates] gates left"
             continue
         }
-        # Gates sorted along x, then cut into groups of at most limit
-        set sorted [lsort -command [list apply {{a b} {
-            expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
-        }}] $gates]
-        set size [expr {([llength $sorted] + $groups - 1) / $groups}]
-        for {set first 0} {$first < [llength $sorted]} {incr first $size} {
-            set group [lrange $sorted $first [expr {$first + $size - 1}]]
+        # Each SRAM gets a buffer of its own beside the tap's driver, so that
+        # the strong buffer drives the long wire to the SRAM field. Gates are
+        # sorted along x, then cut into groups of at most limit.
+        set batches [lmap sram $srams {list driver [list $sram]}]
+        if {[llength $others]} {
+            set sorted [lsort -command [list apply {{a b} {
+                expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+            }}] $others]
+            set gate_groups [expr {([llength $sorted] + $limit - 1) / $limit}]
+            set size [expr {([llength $sorted] + $gate_groups - 1) / $gate_groups}]
+            for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+                lappend batches [list centre [lrange $sorted $first [expr {$first + $size - 1}]]]
+            }
+        }
+        foreach batch $batches {
+            lassign $batch place group
             set name "clkgate_tap_$serial"
             incr serial
             set buffer [odb::dbInst_create $block $master $name]
@@ -261,7 +272,11 @@ proc regroup_late_gates {clock_name late_ns early_ns buffer_ns limit master_name
                     }
                 }
             }
-            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            if {$place eq "driver"} {
+                $buffer setLocation {*}[[[$tap getFirstOutput] getInst] getLocation]
+            } else {
+                $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            }
             $buffer setPlacementStatus PLACED
             dict set touched [$tap getName] 1
             dict set touched [$out getName] 1
