@@ -593,3 +593,30 @@ means the stage does not produce the figure.
      - 0 (sign-off drc with the extra rules)
      - 1,330,182
      - release_build
+   * - ``acq_top``, build of commit 871acbc (synchronizers off the chains)
+     - final database after five ECO rounds; SIGNOFF PASS, 30 checks; ``flat-timing`` fails ``clk_core`` skew, 0.858 ns at slow
+     - +0.141 (sign-off)
+     - 0.000
+     - +0.021 (fast)
+     - --
+     - 0
+     - 1,325,500
+     - scan_build
+   * - ``acq_top``, build of commit 8d76869
+     - clock round moves 22 gates and 3 SRAMs; SIGNOFF PASS, 30 checks; ``flat-timing`` fails ``clk_core`` skew, 0.761 ns at slow
+     - +0.141 (sign-off)
+     - 0.000
+     - +0.017 (fast)
+     - --
+     - 0
+     - 1,326,300
+     - scan_build
+   * - ``acq_top``, build of commit 438a33a
+     - each late SRAM on a buffer of its own beside the tap's driver; SIGNOFF FAIL on ``electrical`` (one SRAM clock pin, 0.883 ns slew against 0.595); every project check passes, skew 0.682 ns at slow
+     - +0.141 (sign-off)
+     - 0.000
+     - +0.019 (fast)
+     - --
+     - 0
+     - 1,328,700
+     - scan_build

@@ -43,7 +43,7 @@ settings changed between runs.
    * - 4
      - 438a33a
      - 01:27
-     - RUN4_RESULT
+     - top SIGNOFF FAIL, ``electrical`` alone (slew at one SRAM clock pin); every project check and ``test-`` target passed, ``flat-timing`` with 0.682 ns of skew
 
 Tile
 ====
@@ -110,9 +110,53 @@ new layout it needed three changes, each from the run before it.
      - 0.761
      - column 1, row 0 grid SRAM
    * - 4
-     - RUN4_MIN
-     - RUN4_MAX
-     - RUN4_SKEW
-     - RUN4_LATEST
+     - 3.417
+     - 4.099
+     - 0.682
+     - ``u_pkt_tx/u_fifo/g_entry[1]`` register
 
-RUN4_SECTION
+Last run
+========
+
+The top's sign-off in run 4 (the whole log is
+``runs/acq_top_signoff_438a33a.txt``)::
+
+   FAIL  electrical   13 of 19 items passed, 110 s
+     fail slew/func/slow_1p08V_125C: 1 pins over; worst
+       g_column[2].g_row[0].g_port.u_grid_port/u_sram/u_macro/A_CLK 0.8825 ns (at most 0.5952)
+   PASS  slack        39 of 39 items passed, 113 s
+   figures: bench_windows_realtime=10 synth_cells=36231 die_area_um2=8.2874e+06
+     core_area_um2=8.122e+06 cell_area_um2=1.3287e+06 wire_length_um=4.2479e+06
+     power_mw=187.6 period_ns=8.427 setup_slack_ns=0.14093 hold_slack_ns=0.019268
+     timed_endpoints=56498 exceptions=10 excepted_endpoints=932 max_delays_ns=61.76
+   SIGNOFF FAIL acq_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, faults, record
+
+The six failing items are the same pin in both modes at three corners. The
+buffer that commit 438a33a gives that SRAM stands beside ``wire24654`` at
+x = 2,118 um, and the SRAM's clock pin lies at x = 396 um, so the buffer
+drives 1.7 mm of wire. Runs 2 and 3, whose buffers stood near the SRAMs,
+passed ``electrical`` (``runs/acq_top_signoff_438a33a.txt`` holds run 4
+only; runs 2 and 3 ended "SIGNOFF PASS acq_top: 30 passed"). The next step
+is a buffer of its own at each far SRAM's pin, fed by one beside the
+driver, or a repeater halfway; the item stands in ``signoff/pending``.
+
+Every project check and ``test-`` target passed in run 4
+(``runs/project_checks_438a33a.txt``):
+
+* ``flat-timing``: 173 passed, 0 failed (``runs/flat_timing_438a33a.txt``).
+  ``clk_core`` over 30,273 sinks: 3.417 / 3.746 / 4.099 ns at slow with
+  0.682 ns of skew, 1.501 / 1.625 / 1.877 ns at fast with 0.376 ns. Worst
+  flat setup +0.141 ns (func, slow), worst design hold +0.019 ns (fast).
+* ``hold-share``: tile 0.33%, top 4,257 hold cells, 5.23%.
+* ``scan-shift``: 12 chains, 12 pass, at the new lengths of the
+  specification's table (3,822, 3,822, 3,823 and 645 at the top).
+* ``reset-xcheck``: 3 control outputs, 409 samples, 0 failures.
+* ``dump-latency``, ``check-views`` (both levels) and the two floorplan
+  checks passed; ``check-top-floorplan`` reports ``synchronizer_flops``
+  with 60 flops, none a scan flop.
+
+Not run on this build: ``signoff run --release`` at either level, the
+kit's extra DRC rules at the top, the layout picture of the new top (the
+committed ``runs/acq_top_route.png`` is release 1.0's), and the
+``clk_fabric`` insertion of the datasheet (from release 1.0).
+

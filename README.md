@@ -14,11 +14,14 @@ the design review are in `doc/`.
 
 ## Targets and results
 
-The release build (`runs/release_build.rst`) is one `make signoff` in a
-clean clone of commit ee1af93 with an empty build folder (fast-forwarded to
-commit 4c816e3, which changes only the project-checks recipe, before that
-step). Every figure below comes from it, on its final databases, unless
-the row says otherwise.
+The table gives the figures of release 1.0, the release build of commit
+ee1af93 (`runs/release_build.rst`): one `make signoff` in a clean clone with
+an empty build folder (fast-forwarded to commit 4c816e3, which changes only
+the project-checks recipe, before that step), on its final databases,
+unless the row says otherwise. Release 1.0 has 8 level-synchronizer flops
+of the FIFOs on the top's scan chains. The build of commit 438a33a takes
+them off and is not yet signed off at the top (see Status); the
+specification and the datasheet give its scan chains.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,38 +43,46 @@ the row says otherwise.
 | Antennas | no violation | both levels pass sign-off `antenna`, which judges the nets into the tiles | sign-off `antenna` |
 | Routing and DRC | no violation | `routing` and `drc` pass at both levels (the top's `drc` in `make signoff` with the kit's extra rules too) | sign-off `routing`, `drc` |
 | Power on the workload | reported | tile 31.56 mW, top 188.41 mW | sign-off `power` |
-| Scan chains | every chain shifts | 12 of 12 at their specified length | `make scan-shift` |
+| Scan chains | every chain shifts | 12 of 12 (top chains 3,823, 3,824, 3,824 and 649); build of 438a33a: 12 of 12 at the specified 3,822, 3,822, 3,823 and 645 | `make scan-shift` |
 | Control outputs after reset | never unknown | 3 control outputs, 409 samples, 0 failures | `make reset-xcheck` |
 | Lane to combiner | at most 9 cycles | 3, 5, 7 and 9 cycles from tiles 0 to 3 | `make dump-latency` |
 | Gate-level simulation | every run passes | tile 4 of 4, top 18 of 18 | sign-off `gatesim` |
 | Coverage | 90% of lines and branches | sign-off `coverage` passes at both levels | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 | sign-off `mutants` passes at both levels (survivors: tile 6 and 100, top 1, 5, 11 and 21) | sign-off `mutants` |
-| Bench run time | runs under 40 s | **not met**: 57 s for the nine runs one after another on this machine, nearly idle (the bench of commit 04b6844 takes 54 s there); 28.3 s on the machine of 2026-12-22 | `runs/release_build.rst`, "Bench time"; `runs/bench_time.rst` |
+| Bench run time | runs under 40 s | **not met** on the Intel Xeon machine of 2026-12-23: 57 s for the nine runs one after another (the bench of commit 04b6844 takes 54 s there); 28.3 s on the AMD EPYC machine of 2026-12-22 | `runs/release_build.rst`, "Bench time"; `runs/bench_time.rst` |
 
 ## Status
 
-`acq_tile` is signed off from the release build: its sign-off in `make
-signoff` ends in SIGNOFF PASS (28 checks passed, `lock` among them), and
-`signoff run --release` on the same build ends in SIGNOFF PASS with 29
-checks passed.
+Current build: commit 438a33a, one build folder in a clean clone
+(`runs/scan_build.rst`), with the FIFOs' peer level synchronizers kept off
+the scan chains and a floorplan check that fails on a synchronizer scan
+flop or a stale exclusion name (`runs/scan_synchronizers.rst`).
 
-`acq_top` is signed off from the same build: its sign-off in `make
-signoff` ends in SIGNOFF PASS (30 checks passed, `slack` 39 of 39, `drc`
-with the kit's extra rules), and every project check and its `test-`
-target passed (`runs/release_project_checks.txt`). `make signoff` took
-6 h 32 min and exited 0; `--record` wrote both levels' figures to
-`runs/signoff.csv`.
+- `acq_tile`: SIGNOFF PASS (28 checks), the same figures as release 1.0.
+- `acq_top`: **not signed off**. `signoff run` ends in SIGNOFF FAIL with
+  29 checks passed and `electrical` failed at one pin: the clock pin of
+  the row-0 grid SRAM in column 2 has 0.883 ns of slew at slow against
+  0.595 ns, behind the buffer that the clock round placed 1.7 mm away
+  beside its tap's driver. The item stands in `signoff/pending`. Slack
+  passes (39 of 39, setup +0.141 ns, hold +0.019 ns), power 187.6 mW.
+  The top's sign-off now leaves the kit's extra DRC rules out, as its
+  `--release` run does at this size.
+- Every project check and `test-` target passed on this build, flat
+  timing with 173 of 173 items and `clk_core` skew 0.682 ns at slow
+  (`runs/project_checks_438a33a.txt`, `runs/flat_timing_438a33a.txt`).
+- Open: the slew item above; `--release` at both levels; a new layout
+  picture of the top; the datasheet's `clk_fabric` insertion and the
+  targets table above still come from release 1.0.
 
-The top's `--release` run beside `make signoff` passed 30 checks and
-failed `record` alone, since it compared its figures with those recorded
-from the build of commit 04b6844 before this build's were written
-(`runs/acq_top_release.txt`). Started again on the recorded figures, it
-ended in "SIGNOFF PASS acq_top: 31 passed; not applicable: frozen, rebuilt, faults" (`runs/acq_top_release_2.txt`).
+Release 1.0 (commit ee1af93) was signed off at both levels, in `make
+signoff` (tile 28 checks, top 30 with the kit's extra DRC rules) and with
+`--release` (tile 29, top 31), and every project check passed
+(`runs/release_project_checks.txt`).
 
-The bench's nine runs take 57 s on this machine (budget 40 s); the bench of
-commit 04b6844 takes 54 s here, so the cause is the machine and the RTL's
-111 clock gates (`runs/bench_time.rst`), not the bench. The pending list
-(`signoff/pending`) is empty; the bench time is not a sign-off item.
+The bench's nine runs took 57 s on the machine of 2026-12-23 (Intel Xeon,
+budget 40 s) and 28.3 s on the AMD EPYC machine of 2026-12-22
+(`runs/bench_time.rst`); the cause is the RTL's 111 clock gates as
+simulator triggers, not the bench. The bench time is not a sign-off item.
 
 The six mutant survivors are argued from the RTL in the test plan
 (`tests/cases/README.rst`, "Mutants that no port shows"). Tile survivor 6
