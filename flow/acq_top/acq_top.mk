@@ -305,8 +305,11 @@ do-top-mend3:
 # clock_balance.tcl); it
 # repairs nothing else, since its new nets have no parasitics in its session.
 # A moved gate's earliest register may land up to SKEW_EARLY_NS before the
-# top's mean register, which keeps it after the tiles' registers.
-TOP_SKEW_SETTINGS := SKEW_LATE_NS=0.2 SKEW_EARLY_NS=0.25 SKEW_BUFFER_NS=0.18 SKEW_BUFFER=sg13g2_buf_16
+# top's mean register, which keeps it after the tiles' registers. A tap's
+# driver lies within SKEW_REACH_UM of the moved pin; SKEW_WIRE_NS is the
+# wire's delay at 1 mm in the round's estimate.
+TOP_SKEW_SETTINGS := SKEW_LATE_NS=0.2 SKEW_EARLY_NS=0.25 SKEW_BUFFER_NS=0.18 SKEW_BUFFER=sg13g2_buf_16 \
+                     SKEW_REACH_UM=500 SKEW_WIRE_NS=0.25
 # Runs beside a sign-off run: the thread count is pinned.
 TOP_SKEW_THREADS  := 6
 

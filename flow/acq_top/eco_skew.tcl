@@ -9,8 +9,8 @@
 # round could not lift them from without passing the fanout limit.
 #
 # This round gives each late gate, and each SRAM whose clock pin is late, a
-# new clock buffer on the net above it that brings its registers or its pin
-# nearest the top's mean (clock_balance.tcl), places
+# new clock buffer on a nearby net of the same clock that brings its
+# registers or its pin nearest the top's mean (clock_balance.tcl), places
 # and legalises the new buffers alone, and routes the changed clock nets
 # again. Setup and hold are repaired in the next round on this round's
 # extracted wires (eco_mend.tcl), since the new nets have no parasitics here.
@@ -41,7 +41,7 @@ remove_fillers
 global_route -start_incremental
 
 set clock_nets [regroup_late_gates $::env(CLOCK_PORT) $::env(SKEW_LATE_NS) $::env(SKEW_EARLY_NS) \
-    $::env(SKEW_BUFFER_NS) $::env(ECO_CLOCK_MAX_FANOUT) $::env(SKEW_BUFFER)]
+    $::env(SKEW_BUFFER_NS) $::env(ECO_CLOCK_MAX_FANOUT) $::env(SKEW_BUFFER) $::env(SKEW_REACH_UM) $::env(SKEW_WIRE_NS)]
 if {[llength $clock_nets] == 0} {
     error "eco_skew: no late clock gate was moved"
 }
