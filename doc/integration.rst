@@ -125,15 +125,14 @@ the range. ``clk_fabric`` reaches no tile register.
 ================  ======  ==========================================  ==============
 Clock             Corner  Insertion delay inside the macro            Sinks
 ================  ======  ==========================================  ==============
-``clk_core``      slow    3.476 to 4.082 ns, mean 3.791 ns            30,273
-``clk_core``      fast    1.524 to 1.845 ns, mean 1.656 ns            30,273
-``clk_fabric``    slow    1.184 to 1.457 ns, mean 1.239 ns            675
-``clk_fabric``    fast    0.528 to 0.672 ns, mean 0.557 ns            675
+``clk_core``      slow    3.417 to 4.080 ns, mean 3.747 ns            30,273
+``clk_core``      fast    1.501 to 1.787 ns, mean 1.625 ns            30,273
+``clk_fabric``    slow    1.068 to 1.349 ns, mean 1.175 ns            675
+``clk_fabric``    fast    0.473 to 0.611 ns, mean 0.519 ns            675
 ================  ======  ==========================================  ==============
 
-The figures come from the release build of commit ee1af93
-(``runs/release_build.rst``, "Project checks" and "Clock insertion of
-clk_fabric").
+The figures come from release 1.1, the build of commit 760218d
+(``runs/scan_build.rst``, "Release 1.1").
 
 Port budgets
 ============

@@ -620,3 +620,21 @@ means the stage does not produce the figure.
      - 0
      - 1,328,700
      - scan_build
+   * - ``acq_top``, build of commit ec6b76b
+     - taps within 500 um of each moved pin, wire in the estimate; SIGNOFF FAIL on ``electrical``'s pending row alone (nothing fails under it); every project check passes, skew 0.663 ns at slow
+     - +0.141 (sign-off)
+     - 0.000
+     - +0.016 (fast)
+     - --
+     - 0
+     - 1,325,700
+     - scan_build
+   * - ``acq_top``, build of commit 760218d (release 1.1)
+     - the same layout, pending row removed; SIGNOFF PASS, 30 checks; every project check passes
+     - +0.141 (sign-off)
+     - 0.000
+     - +0.016 (fast)
+     - --
+     - 0
+     - 1,325,700
+     - scan_build

@@ -10,12 +10,13 @@ the top's scan exclusion list (``runs/scan_synchronizers.rst``) and leaves
 the kit's extra DRC rules out of the top's sign-off, as its ``--release``
 run does at this size. The machine was an AMD EPYC with 15 cores.
 
-The target ran four times in the same build folder. Each run kept every
+The target ran six times in the same build folder. Each run kept every
 stage whose inputs were unchanged, so the tile and the top up to its third
 ECO round were built once, and the later runs began at the clock round
-(``top-skew``). The clone was fast-forwarded before each run, and once
-during the first, to the commits below; only the clock round's scripts and
-settings changed between runs.
+(``top-skew``); run 6 rebuilt no stage. The clone was fast-forwarded before
+each run, and once during the first, to the commits below; only the clock
+round's scripts and settings and, before run 6, the pending list changed
+between runs.
 
 .. list-table:: Runs of make signoff (UTC, 2026-12-23 and 24)
    :header-rows: 1
@@ -44,6 +45,19 @@ settings changed between runs.
      - 438a33a
      - 01:27
      - top SIGNOFF FAIL, ``electrical`` alone (slew at one SRAM clock pin); every project check and ``test-`` target passed, ``flat-timing`` with 0.682 ns of skew
+   * - 5
+     - ec6b76b
+     - 03:54
+     - top SIGNOFF FAIL, ``electrical`` alone, on its pending row only:
+       every slew item passed, and the check reported "nothing fails under
+       the pending row acq_top:electrical:slew/\*: remove the row"; every
+       project check and ``test-`` target passed, ``flat-timing`` with
+       0.663 ns of skew
+   * - 6
+     - 760218d (pending row removed)
+     - 04:54
+     - tile SIGNOFF PASS (28 checks), top SIGNOFF PASS (30 checks), every
+       project check and ``test-`` target passed; ``make signoff`` exit 0
 
 Tile
 ====
@@ -85,6 +99,30 @@ new layout it needed three changes, each from the run before it.
    tap net's driver, still read 4.160 to 4.178 ns (0.761 ns of skew). Each
    late SRAM now gets a buffer of its own beside the tap's driver, so that
    the strong buffer drives the long wire (commit 438a33a).
+4. In run 4 that buffer drove 1.7 mm of wire to the row-0 SRAM of column 2,
+   whose clock pin read 0.883 ns of slew at slow against 0.595 ns
+   (``electrical``; run 4's logs are ``runs/acq_top_signoff_438a33a.txt``,
+   ``runs/acq_tile_signoff_438a33a.txt``,
+   ``runs/project_checks_438a33a.txt`` and
+   ``runs/flat_timing_438a33a.txt``). Both faults came from taking only nets above the pin
+   in its own tree, whose drivers can stand far away, with no bound on the
+   distance and no wire in the estimate. The round now takes any net of the
+   same clock root (the same clock, behind the same gate if any) whose
+   driver lies within 500 um of the moved pin (``SKEW_REACH_UM``), adds the
+   wire to its estimate (0.25 ns at 1 mm, squared, from run 3's 0.5 ns at
+   1.44 mm; ``SKEW_WIRE_NS``), takes gates and SRAMs latest first, plans
+   each net's new loads against the fanout limit, and places each new
+   buffer at its loads (commit ec6b76b). In run 5 it moved 19 gates and
+   the three SRAMs behind 10 buffers, on taps 345 to 496 um away; three
+   window-table gates whose latest registers read 4.038 to 4.062 ns in the
+   flow found no tap within reach and stayed. Sign-off's parasitics at slow
+   (OpenSTA on the final netlist) give the three SRAMs' clock pins 0.038
+   to 0.044 ns of slew, and each new buffer's output 0.028 to 0.038 ns.
+
+   A second trial of the round, in a copy of the build folder, placed each
+   new buffer beside its tap's driver, with taps up to 700 um away; it moved
+   all 22 gates and SRAMs and was taken to the final database, but not
+   signed off, since run 5 met every limit.
 
 .. list-table:: Flat clock of clk_core at slow (make flat-timing)
    :header-rows: 1
@@ -114,49 +152,76 @@ new layout it needed three changes, each from the run before it.
      - 4.099
      - 0.682
      - ``u_pkt_tx/u_fifo/g_entry[1]`` register
+   * - 5 and 6
+     - 3.417
+     - 4.080
+     - 0.663
+     - ``g_column[0].g_row[1]`` grid port register ``capture_data[55]``
 
-Last run
-========
+Release 1.1
+===========
 
-The top's sign-off in run 4 (the whole log is
-``runs/acq_top_signoff_438a33a.txt``)::
+Run 6 (commit 760218d) is release 1.1. ``make signoff`` ended with exit 0;
+its logs are ``runs/acq_tile_signoff_760218d.txt``,
+``runs/acq_top_signoff_760218d.txt`` and (lines kept by ``grep``)
+``runs/project_checks_760218d.txt``::
 
-   FAIL  electrical   13 of 19 items passed, 110 s
-     fail slew/func/slow_1p08V_125C: 1 pins over; worst
-       g_column[2].g_row[0].g_port.u_grid_port/u_sram/u_macro/A_CLK 0.8825 ns (at most 0.5952)
-   PASS  slack        39 of 39 items passed, 113 s
+   SIGNOFF PASS acq_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
    figures: bench_windows_realtime=10 synth_cells=36231 die_area_um2=8.2874e+06
-     core_area_um2=8.122e+06 cell_area_um2=1.3287e+06 wire_length_um=4.2479e+06
-     power_mw=187.6 period_ns=8.427 setup_slack_ns=0.14093 hold_slack_ns=0.019268
+     core_area_um2=8.122e+06 cell_area_um2=1.3257e+06 wire_length_um=4.2404e+06
+     power_mw=187.53 period_ns=8.427 setup_slack_ns=0.14124 hold_slack_ns=0.015751
      timed_endpoints=56498 exceptions=10 excepted_endpoints=932 max_delays_ns=61.76
-   SIGNOFF FAIL acq_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS acq_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-The six failing items are the same pin in both modes at three corners. The
-buffer that commit 438a33a gives that SRAM stands beside ``wire24654`` at
-x = 2,118 um, and the SRAM's clock pin lies at x = 396 um, so the buffer
-drives 1.7 mm of wire. Runs 2 and 3, whose buffers stood near the SRAMs,
-passed ``electrical`` (``runs/acq_top_signoff_438a33a.txt`` holds run 4
-only; runs 2 and 3 ended "SIGNOFF PASS acq_top: 30 passed"). The next step
-is a buffer of its own at each far SRAM's pin, fed by one beside the
-driver, or a repeater halfway; the item stands in ``signoff/pending``.
+The tile's figures equal release 1.0's to the last digit. The top's
+``electrical`` passed 19 of 19 items.
 
-Every project check and ``test-`` target passed in run 4
-(``runs/project_checks_438a33a.txt``):
+Every project check and ``test-`` target passed:
 
-* ``flat-timing``: 173 passed, 0 failed (``runs/flat_timing_438a33a.txt``).
-  ``clk_core`` over 30,273 sinks: 3.417 / 3.746 / 4.099 ns at slow with
-  0.682 ns of skew, 1.501 / 1.625 / 1.877 ns at fast with 0.376 ns. Worst
-  flat setup +0.141 ns (func, slow), worst design hold +0.019 ns (fast).
-* ``hold-share``: tile 0.33%, top 4,257 hold cells, 5.23%.
-* ``scan-shift``: 12 chains, 12 pass, at the new lengths of the
-  specification's table (3,822, 3,822, 3,823 and 645 at the top).
+* ``flat-timing``: 173 passed, 0 failed (``runs/flat_timing_760218d.txt``).
+  ``clk_core`` over 30,273 sinks: 3.417 / 3.747 / 4.080 ns at slow with
+  0.663 ns of skew, 1.501 / 1.625 / 1.787 ns at fast with 0.286 ns. Worst
+  flat setup +0.141 ns (func, slow), worst design hold +0.016 ns (fast).
+* ``hold-share``: tile 103 hold cells, 0.33%; top 4,064, 5.01%.
+* ``scan-shift``: 12 chains, 12 pass, at 3,822, 3,822, 3,823 and 645 at the
+  top.
 * ``reset-xcheck``: 3 control outputs, 409 samples, 0 failures.
-* ``dump-latency``, ``check-views`` (both levels) and the two floorplan
-  checks passed; ``check-top-floorplan`` reports ``synchronizer_flops``
-  with 60 flops, none a scan flop.
+* ``dump-latency``: 3, 5, 7 and 9 cycles at most from tiles 0 to 3.
+* ``check-views`` (both levels PASS) and the two floorplan checks;
+  ``synchronizer_flops`` reads "14 reset and level synchronizers in the
+  RTL, 60 flops, 0 of them scan flops".
 
-Not run on this build: ``signoff run --release`` at either level, the
-kit's extra DRC rules at the top, the layout picture of the new top (the
-committed ``runs/acq_top_route.png`` is release 1.0's), and the
-``clk_fabric`` insertion of the datasheet (from release 1.0).
+``signoff run signoff/NAME.toml --release`` ran at each level in the clone
+once run 6 had recorded its figures, each with its own output folder (tile
+``-j 3``, top ``-j 8``, side by side, 05:39 to 06:10). Logs
+``runs/acq_tile_release_760218d.txt`` and
+``runs/acq_top_release_760218d.txt``::
 
+   SIGNOFF PASS acq_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS acq_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top's ``--release`` run left the kit's extra DRC rules out ("this is a
+release of over 10,000 cells") and passed ``drc`` with 3 of 3 items and
+``record`` with 16 of 16.
+
+``clk_fabric`` insertion for the datasheet, by ``make flat-timing
+FLAT_CLOCK=clk_fabric FLAT_MODES=func FLAT_DIR=<scratch>`` on this build
+(``runs/clk_fabric_760218d.txt``)::
+
+   clock clk_fabric: 675 sinks, insertion 1.068 / 1.175 / 1.349 ns, skew 0.281 ns   (slow)
+   clock clk_fabric: 675 sinks, insertion 0.473 / 0.519 / 0.611 ns, skew 0.138 ns   (fast)
+
+That run ended "79 passed, 8 failed": the 8 are the per-tile sink items,
+since no tile register is on ``clk_fabric``, as in release 1.0. It is a
+measurement, not a project check.
+
+``make top-route-image`` drew ``runs/acq_top_route.png`` from this build's
+final database. ``runs/signoff.csv`` is the clone's, as run 6's
+``--record`` wrote it: the top's setup 0.24574 to 0.141237 ns, hold
+0.029216 to 0.015751 ns, power 188.405 to 187.529 mW, cell area 1.33018e+06
+to 1.3257e+06 um2, wire length 4.30636e+06 to 4.24036e+06 um and timed
+endpoints 56,514 to 56,498 against release 1.0; the tile's rows are
+unchanged.
+
+Not run on this build: the kit's extra DRC rules at the top, and the
+kit's density rules (sign-off's ``drc`` does not check density).

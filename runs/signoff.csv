@@ -13,16 +13,16 @@ acq_tile,synth_cells,24560
 acq_tile,timed_endpoints,18910
 acq_tile,wire_length_um,1.14538e+06
 acq_top,bench_windows_realtime,10
-acq_top,cell_area_um2,1.33018e+06
+acq_top,cell_area_um2,1.3257e+06
 acq_top,core_area_um2,8.12197e+06
 acq_top,die_area_um2,8.28738e+06
 acq_top,excepted_endpoints,932
 acq_top,exceptions,10
-acq_top,hold_slack_ns,0.029216
+acq_top,hold_slack_ns,0.015751
 acq_top,max_delays_ns,61.76
 acq_top,period_ns,8.427
-acq_top,power_mw,188.405
-acq_top,setup_slack_ns,0.24574
+acq_top,power_mw,187.529
+acq_top,setup_slack_ns,0.141237
 acq_top,synth_cells,36231
-acq_top,timed_endpoints,56514
-acq_top,wire_length_um,4.30636e+06
+acq_top,timed_endpoints,56498
+acq_top,wire_length_um,4.24036e+06

@@ -301,9 +301,9 @@ do-top-mend3:
 	  RUN_SCRIPT=$(CURDIR)/flow/acq_top/eco_mend.tcl RUN_LOG_NAME_STEM=6_3_mend run
 
 # Clock round on the third round's extracted wires: the late clock gates and
-# SRAM clock pins get new buffers higher in the tree (eco_skew.tcl,
-# clock_balance.tcl); it
-# repairs nothing else, since its new nets have no parasitics in its session.
+# SRAM clock pins get new buffers on earlier nets of the same clock near them
+# (eco_skew.tcl, clock_balance.tcl); it repairs nothing else, since its new
+# nets have no parasitics in its session.
 # A moved gate's earliest register may land up to SKEW_EARLY_NS before the
 # top's mean register, which keeps it after the tiles' registers. A tap's
 # driver lies within SKEW_REACH_UM of the moved pin; SKEW_WIRE_NS is the

@@ -10,74 +10,66 @@ grid SRAM per window and reports the best and second cell of each window
 over AXI4-Stream. The design, its interface, the integration datasheet and
 the design review are in `doc/`.
 
-<img src="runs/acq_top_route.png" width="800" alt="routed acq_top of the release build: SRAM field, logic column and four tiles">
+<img src="runs/acq_top_route.png" width="800" alt="routed acq_top of release 1.1: SRAM field, logic column and four tiles">
 
 ## Targets and results
 
-The table gives the figures of release 1.0, the release build of commit
-ee1af93 (`runs/release_build.rst`): one `make signoff` in a clean clone with
-an empty build folder (fast-forwarded to commit 4c816e3, which changes only
-the project-checks recipe, before that step), on its final databases,
-unless the row says otherwise. Release 1.0 has 8 level-synchronizer flops
-of the FIFOs on the top's scan chains. The build of commit 438a33a takes
-them off and is not yet signed off at the top (see Status); the
-specification and the datasheet give its scan chains.
+The table gives the figures of release 1.1, the build of commit 760218d
+(`runs/scan_build.rst`, run 6): `make signoff` in a clean clone, on its
+final databases, unless the row says otherwise. Its build folder was
+started empty at commit a47f60e and kept across six runs of the target;
+each run rebuilt only the stages whose inputs had changed, and the last
+rebuilt none. The layout picture above is this build's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Windows in real time (`bench_windows_realtime`) | at least 10 | 10, every window of the three-lane build | sign-off `goals` |
-| `clk_core` 8.427 ns, `acq_tile` | setup at slow, hold at slow and fast | setup +0.322 ns, hold +0.038 ns, sign-off extraction | sign-off `slack` (`runs/acq_tile_signoff.txt`) |
-| `clk_core` 8.427 ns, `acq_top` | setup at slow, hold at slow and fast | setup +0.246 ns, hold +0.029 ns (lowest over corners and modes) | sign-off `slack`, 39 of 39 (`runs/acq_top_signoff.txt`) |
+| `clk_core` 8.427 ns, `acq_tile` | setup at slow, hold at slow and fast | setup +0.322 ns, hold +0.038 ns, sign-off extraction | sign-off `slack` (`runs/acq_tile_signoff_760218d.txt`) |
+| `clk_core` 8.427 ns, `acq_top` | setup at slow, hold at slow and fast | setup +0.141 ns, hold +0.016 ns (lowest over corners and modes) | sign-off `slack`, 39 of 39 (`runs/acq_top_signoff_760218d.txt`) |
 | `clk_fabric` 13.333 ns | setup at slow | met (no `clk_fabric` item fails) | sign-off `slack` |
 | Tile outline (`die_area_um2`) | at most 853,200 um2 | 853,194 um2 (654.24 x 1,304.10 um) | sign-off `goals` |
 | Top outline (`die_area_um2`) | at most 8,287,400 um2 | 8,287,380 um2 (6,107.04 x 1,357.02 um, 4.500:1) | sign-off `goals` |
-| Tile utilization | 58% | 57.8% placed, before the clock tree | `runs/tile_placement.rst` |
+| Tile utilization | 58% | 57.8% placed, before the clock tree | `make check-tile-floorplan` |
 | Channels between tiles | at most 20 um | 19.68 um | `make check-top-floorplan` |
 | Lanes per tile | 3 or 4, nearest 18,500 cells | 3 (24,594 cells; 32,357 at four) | `runs/first_synthesis.rst` |
-| Insertion delay, flat | at most 5.1 ns | `clk_core` 3.476 to 4.082 ns at slow, 1.524 to 1.845 ns at fast | `make flat-timing` |
-| Skew over all sinks, flat | at most 0.7 ns | 0.606 ns at slow, 0.320 ns at fast | `make flat-timing` |
-| Neighbour crossings, flat | setup and hold at slow and fast | 173 of 173 flat items pass; worst flat setup +0.246 ns, hold +0.029 ns | `make flat-timing` (`runs/release_flat_timing.txt`) |
+| Insertion delay, flat | at most 5.1 ns | `clk_core` 3.417 to 4.080 ns at slow, 1.501 to 1.787 ns at fast | `make flat-timing` |
+| Skew over all sinks, flat | at most 0.7 ns | 0.663 ns at slow, 0.286 ns at fast | `make flat-timing` |
+| Neighbour crossings, flat | setup and hold at slow and fast | 173 of 173 flat items pass; worst flat setup +0.141 ns, hold +0.016 ns | `make flat-timing` (`runs/flat_timing_760218d.txt`) |
 | Tile clock pins | within 30 ps at each corner | sign-off `clocks` 16 of 16 | sign-off `clocks` |
-| Hold buffers | under 10% of cell area | tile 0.33%, top 5.19% | `make hold-share` |
+| Hold buffers | under 10% of cell area | tile 0.33%, top 5.01% | `make hold-share` |
 | Static IR drop | 1.5% in each level | both pass sign-off `ir` | sign-off `ir` |
 | Antennas | no violation | both levels pass sign-off `antenna`, which judges the nets into the tiles | sign-off `antenna` |
-| Routing and DRC | no violation | `routing` and `drc` pass at both levels (the top's `drc` in `make signoff` with the kit's extra rules too) | sign-off `routing`, `drc` |
-| Power on the workload | reported | tile 31.56 mW, top 188.41 mW | sign-off `power` |
-| Scan chains | every chain shifts | 12 of 12 (top chains 3,823, 3,824, 3,824 and 649); build of 438a33a: 12 of 12 at the specified 3,822, 3,822, 3,823 and 645 | `make scan-shift` |
+| Routing and DRC | no violation | `routing` and `drc` pass at both levels; the top's `drc` leaves the kit's extra rules out (`[decks] extra_rules = false`), as its `--release` run does at this size | sign-off `routing`, `drc` |
+| Power on the workload | reported | tile 31.56 mW, top 187.53 mW | sign-off `power` |
+| Scan chains | every chain shifts | 12 of 12; top chains 3,822, 3,822, 3,823 and 645, with no reset or synchronizer flop on any chain | `make scan-shift`, `make check-top-floorplan` |
 | Control outputs after reset | never unknown | 3 control outputs, 409 samples, 0 failures | `make reset-xcheck` |
 | Lane to combiner | at most 9 cycles | 3, 5, 7 and 9 cycles from tiles 0 to 3 | `make dump-latency` |
 | Gate-level simulation | every run passes | tile 4 of 4, top 18 of 18 | sign-off `gatesim` |
 | Coverage | 90% of lines and branches | sign-off `coverage` passes at both levels | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 | sign-off `mutants` passes at both levels (survivors: tile 6 and 100, top 1, 5, 11 and 21) | sign-off `mutants` |
-| Bench run time | runs under 40 s | **not met** on the Intel Xeon machine of 2026-12-23: 57 s for the nine runs one after another (the bench of commit 04b6844 takes 54 s there); 28.3 s on the AMD EPYC machine of 2026-12-22 | `runs/release_build.rst`, "Bench time"; `runs/bench_time.rst` |
+| Bench run time | runs under 40 s | **not met** on the Intel Xeon machine of 2026-12-23: 57 s for the nine runs one after another; 28.3 s on the AMD EPYC machine of 2026-12-22; in this build the top's sign-off noted "the runs took 40 s in all", beside the project checks | `runs/release_build.rst`, "Bench time"; `runs/bench_time.rst` |
+
+Every figure comes from `runs/acq_tile_signoff_760218d.txt`,
+`runs/acq_top_signoff_760218d.txt`, `runs/project_checks_760218d.txt` and
+`runs/flat_timing_760218d.txt`, the logs of run 6.
 
 ## Status
 
-Current build: commit 438a33a, one build folder in a clean clone
-(`runs/scan_build.rst`), with the FIFOs' peer level synchronizers kept off
-the scan chains and a floorplan check that fails on a synchronizer scan
-flop or a stale exclusion name (`runs/scan_synchronizers.rst`).
+Release 1.1 (commit 760218d, `runs/release_1.1.rst`) is signed off at
+both levels: in `make signoff`, `acq_tile` SIGNOFF PASS (28 checks) and
+`acq_top` SIGNOFF PASS (30 checks), with every project check and `test-`
+target passing; and with `signoff run --release`, tile SIGNOFF PASS (29)
+and top SIGNOFF PASS (31). The pending list (`signoff/pending`) is empty.
+The reset and synchronizer flops are off the scan chains, and the top's
+floorplan check fails on a synchronizer scan flop or a stale exclusion
+name (`runs/scan_synchronizers.rst`). Not run: the kit's extra DRC rules
+at the top (left out at this size, by the sign-off configuration and by
+`--release`) and the kit's density rules.
 
-- `acq_tile`: SIGNOFF PASS (28 checks), the same figures as release 1.0.
-- `acq_top`: **not signed off**. `signoff run` ends in SIGNOFF FAIL with
-  29 checks passed and `electrical` failed at one pin: the clock pin of
-  the row-0 grid SRAM in column 2 has 0.883 ns of slew at slow against
-  0.595 ns, behind the buffer that the clock round placed 1.7 mm away
-  beside its tap's driver. The item stands in `signoff/pending`. Slack
-  passes (39 of 39, setup +0.141 ns, hold +0.019 ns), power 187.6 mW.
-  The top's sign-off now leaves the kit's extra DRC rules out, as its
-  `--release` run does at this size.
-- Every project check and `test-` target passed on this build, flat
-  timing with 173 of 173 items and `clk_core` skew 0.682 ns at slow
-  (`runs/project_checks_438a33a.txt`, `runs/flat_timing_438a33a.txt`).
-- Open: the slew item above; `--release` at both levels; a new layout
-  picture of the top; the datasheet's `clk_fabric` insertion and the
-  targets table above still come from release 1.0.
-
-Release 1.0 (commit ee1af93) was signed off at both levels, in `make
-signoff` (tile 28 checks, top 30 with the kit's extra DRC rules) and with
-`--release` (tile 29, top 31), and every project check passed
-(`runs/release_project_checks.txt`).
+Release 1.0 (commit ee1af93) was signed off in the same way, but its top
+has the 8 flops of the FIFOs' peer level synchronizers on scan chains 8
+to 11, against the interface specification (Scan); release 1.1 replaces
+it.
 
 The bench's nine runs took 57 s on the machine of 2026-12-23 (Intel Xeon,
 budget 40 s) and 28.3 s on the AMD EPYC machine of 2026-12-22
@@ -92,12 +84,16 @@ not run; it stays a listed weakness.
 
 ## Release
 
-Release 1.0 is the release build of commit ee1af93 (fast-forwarded to
-4c816e3 for its project checks): both levels signed off in `make signoff`
-and with `--release` on that build. Its records were committed in
-86c1990 (`runs/release_build.rst`), and `runs/release_1.0.rst` lists the
-views and what was not run. The hand-off views of both levels were written from the release build's final
-databases and read back by `make check-views` (both PASS).
+Release 1.1 is the build of commit 760218d (`runs/scan_build.rst`, runs 1
+to 6; `runs/release_1.1.rst` lists its sign-off runs and what was not
+run): both levels signed off in `make signoff` and with `--release` on
+that build. The hand-off views of both levels were written from its final
+databases and read back by `make check-views` (both PASS). No ECO script
+or patch outside the build's stages was needed for it: every stage of the
+top, from the floorplan to the final database, is in `make signoff`.
+
+Release 1.0 (commit ee1af93, `runs/release_1.0.rst`,
+`runs/release_build.rst`) is superseded.
 
 ## RTL freeze
 
@@ -164,5 +160,6 @@ failing on a bad input:
 | `dump-latency` | every sum of the workload from a lane's dump register to the combiner, at most 3 + 2k cycles from tile k |
 | `check-views` | every hand-off view of both levels read back by the tool that consumes it |
 
-Earlier builds and their figures are recorded in `runs/build_history.rst`
-and the run records it names.
+Release 1.0's figures are in `runs/release_build.rst`; earlier builds and
+their figures are recorded in `runs/build_history.rst` and the run records
+it names.
