@@ -134,8 +134,8 @@ committed vectors are current, runs `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, takes `acq_tile` through
 placement and `acq_top` through its power grid, checks both floorplans and
 shows each check failing on a bad input, runs `signoff run --early` on each
-level and ends with a line `N passed, N failed`. The last dry run on a clean clone (commit 4e1f6e7, empty HOME) passed 14
-of 14 in 14 minutes.
+level and ends with a line `N passed, N failed`. The last dry run on a clean clone (commit ffbdcd7, empty HOME) passed 14
+of 14 in 16 minutes.
 
 ## Building and signing off
 
