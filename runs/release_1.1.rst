@@ -18,7 +18,11 @@ rebuilt only the stages whose inputs had changed, and run 6 rebuilt none.
 The tile and the top up to its third ECO round come from run 1, the top's
 clock round and later stages from run 5 (commit ec6b76b; commit 760218d
 changes only the pending list). Both levels' final databases, GDS and
-hand-off views come from that folder.
+hand-off views come from that folder. A second ``make signoff`` of commit
+760218d in a new clone, from an empty build folder, gave SIGNOFF PASS at
+both levels with the same figures, every project check passing and the
+same top databases (``runs/scan_build.rst``, "Rebuild from an empty
+folder").
 
 Sign-off
 ========

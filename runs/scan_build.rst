@@ -225,3 +225,26 @@ unchanged.
 
 Not run on this build: the kit's extra DRC rules at the top, and the
 kit's density rules (sign-off's ``drc`` does not check density).
+
+Rebuild from an empty folder
+============================
+
+``make signoff`` ran once more in a second clean clone of commit 760218d,
+with ``build/`` linked to an empty folder and the locked limits beside the
+clone, from 05:50 to 08:25 UTC, beside the ``--release`` runs and a CI dry
+run for its first half hour. It ended with exit 0 (logs
+``runs/acq_tile_signoff_760218d_empty.txt`` and
+``runs/acq_top_signoff_760218d_empty.txt``)::
+
+   SIGNOFF PASS acq_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS acq_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Both levels' figures lines equal run 6's, and every check has the same
+verdict and item count. Every project check and ``test-`` target passed,
+and ``make flat-timing``'s report equals run 6's line for line but for the
+build folder's path in its file names. The top's databases of every stage
+from placement on (``4_place``, ``6_route``, the ECO rounds ``6_1_eco`` to
+``6_5_mend`` and ``6_final``) and the final netlists of both levels are
+byte for byte those of the first build folder; ``5_cts.odb``, the tile's
+``6_final.odb`` and the top's GDS differ in their bytes (not examined
+further), while every later stage and the figures agree.

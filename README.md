@@ -19,7 +19,11 @@ The table gives the figures of release 1.1, the build of commit 760218d
 final databases, unless the row says otherwise. Its build folder was
 started empty at commit a47f60e and kept across six runs of the target;
 each run rebuilt only the stages whose inputs had changed, and the last
-rebuilt none. The layout picture above is this build's.
+rebuilt none. A second `make signoff` in a new clone of the same commit,
+from an empty build folder, ended with exit 0 and the same figures and
+verdicts, its routed and final top databases byte for byte the same
+(`runs/scan_build.rst`, "Rebuild from an empty folder"). The layout
+picture above is this build's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
