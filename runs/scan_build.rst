@@ -112,8 +112,12 @@ new layout it needed three changes, each from the run before it.
    wire to its estimate (0.25 ns at 1 mm, squared, from run 3's 0.5 ns at
    1.44 mm; ``SKEW_WIRE_NS``), takes gates and SRAMs latest first, plans
    each net's new loads against the fanout limit, and places each new
-   buffer at its loads (commit ec6b76b). In run 5 it moved 19 gates and
-   the three SRAMs behind 10 buffers, on taps 345 to 496 um away; three
+   buffer at its loads (commit ec6b76b). In run 5 it moved 16 gates and
+   the three SRAMs behind 10 buffers, on taps 246 to 496 um away (the
+   round's log counts the 19 together as "19 late clock gates"; the
+   commit message of ec6b76b, which says that a trial moved all 19 late
+   gates, misreads that count the same way: the trial moved 16 of the 19 late
+   gates and the three SRAMs, as run 5 did); three
    window-table gates whose latest registers read 4.038 to 4.062 ns in the
    flow found no tap within reach and stayed. Sign-off's parasitics at slow
    (OpenSTA on the final netlist) give the three SRAMs' clock pins 0.038
